@@ -1,0 +1,484 @@
+.. ============================================================================
+.. spec.rst : specification of the string and palette reconstruction unit
+.. ============================================================================
+
+=====================================================
+Myrtlet-SPR string and palette reconstruction unit
+=====================================================
+
+1. Overview
+===========
+
+The string and palette reconstruction unit (``spr``) rebuilds the samples of
+AVS3 screen-content coding units that use string prediction. It takes string
+descriptors and unmatched pixels from the entropy decoder, writes the 4:2:0
+samples of one 64x64 CTU into a banked sample buffer, and sends each finished
+CTU to the loop filter as 64-bit sample beats with a 16-bit position tag. A
+289-bit memory-fabric bus crosses the block on its own clock and is not read
+by the unit.
+
+The block is one flat ASAP7 layout with 16 SRAM macros, closed at 900 MHz at
+the SS corner (0.63 V, 100 C) on the approved cell list. The customer's
+requirements are the source of every target in this document.
+
+1.1 Sizing parameter
+--------------------
+
+``LANES`` sets the number of scan positions that the pixel lanes cover in one
+cycle. The customer accepts 2 to 8. A lane window never crosses a row of a
+coding unit, and the narrowest coding unit is 8 pixels wide, so ``LANES`` must
+divide 8. A window of 8 pixels would need two word writes a cycle into one
+luma bank, which a single-port 32-bit macro cannot take, so the values that
+the design supports are 2 and 4. The default and signed-off value is 4. The
+cell count at each value is recorded in section 11.
+
+2. Clocks, resets and modes
+===========================
+
+The three clocks are mutually asynchronous. Their targets are given in the
+following table.
+
+=========== ================ =========== ================= ====================================
+Clock       Func period      Shift       Setup / hold unc. Contents
+=========== ================ =========== ================= ====================================
+``clk``     1.111 ns         10 ns       33 / 8 ps         every unit except the two below
+``fab_clk`` 1.000 ns         10 ns       30 / 8 ps         the two pass-through stages
+``reg_clk`` 10 ns            10 ns       300 / 8 ps        register file, its side of crossings
+=========== ================ =========== ================= ====================================
+
+Every reset is active low, asserted and released synchronously to its own
+clock by the SoC reset controller, and every register that has a reset uses
+it synchronously. The ASAP7 scan flops have no asynchronous reset, which suits
+this choice.
+
+2.1 Reset of one domain
+-----------------------
+
+A reset of one domain clears only that domain. While a domain is in reset its
+ports accept nothing, and the other domains keep working. The outputs held
+during each reset are listed in the following table.
+
+============= ============================================= ================================
+Reset         Outputs held low                              Minimum length
+============= ============================================= ================================
+``rst_n``     ``desc_ready``, ``pix_ready``, ``smp_valid``  40 ``clk`` cycles
+``fab_rst_n`` ``fab_out_valid``                             40 ``fab_clk`` cycles
+``reg_rst_n`` ``reg_ack``                                   4 ``reg_clk`` cycles
+============= ============================================= ================================
+
+The lengths are derived as follows. ``rst_n`` must clear the longest core
+pipeline (12 cycles) and must be seen by the register domain, whose
+synchronizer needs the level for at least three ``reg_clk`` edges, which is
+33.3 core cycles. It is rounded up to 40. The same register-domain view sets
+the fabric length, because the pass-through itself needs only 2 cycles.
+``reg_rst_n`` must clear the register file and its two-flop synchronizers,
+which needs 3 edges, rounded up to 4.
+
+A core reset during a status transfer to ``reg_clk`` leaves the held-data
+register as it is (it has no reset), so the register domain never samples
+changing data. The register domain shows its reset values for core status
+while it sees the core in reset (section 8).
+
+2.2 Modes
+---------
+
+In ``func`` mode ``scan_en`` is 0. In ``shift`` mode every clock runs at
+100 MHz, ``scan_en`` is 1 and every clock gate is forced open through its test
+enable. Chains hold at most 500 flops and one clock each.
+
+3. Streams and formats
+======================
+
+A beat moves on a rising edge of ``clk`` where valid and ready are both high.
+
+3.1 Descriptor format
+---------------------
+
+A descriptor is 64 bits. Bits 63:60 give its kind, as the following table
+shows. Bits that a kind does not name are reserved and ignored.
+
+====== ============ ===========================================================
+Kind   Name         Fields
+====== ============ ===========================================================
+1      CTU start    59:55 CTU tag, 54:52 extent width in blocks - 1,
+                    51:49 extent height in blocks - 1
+2      CU header    59:57 x in blocks, 56:54 y in blocks, 53:51 width in blocks
+                    - 1, 50:48 height in blocks - 1, 47:16 reuse flags (bit i
+                    for entry i), 15:10 count of new entries (0 to 63)
+3      List entries 47:24 first entry, 23:0 second entry, each {Y, Cb, Cr}
+4      Strings      59:58 string count (1 to 3), then strings at 57:40, 39:22
+                    and 21:4, in order
+5      Unmatched    59:48 pixel count - 1 (1 to 4,096 pixels)
+6      CTU end      none
+other  (bad kind)   none
+====== ============ ===========================================================
+
+A block is 8x8 luma samples. A string field of a Strings descriptor holds,
+from its top bit, the type (1 bit, 0 equal-value, 1 copy-above), the length
+minus one (12 bits) and the list index (5 bits, ignored for copy-above).
+Packing three strings in a descriptor keeps the descriptor stream below the
+throughput bound (section 6).
+
+3.2 Pixel format
+----------------
+
+An unmatched pixel arrives as one beat of ``pix_data``: bits 23:16 are Y,
+15:8 Cb and 7:0 Cr. Bits 31:24 are reserved and ignored.
+
+3.3 Sample beat and tag
+-----------------------
+
+A sample beat holds 8 consecutive samples of one row of one component. Byte i
+(bits 8i+7:8i) is the sample at x = 8 x beat + i. The tag fields are given in
+the following table.
+
+======= ==========================================================
+Bits    Field
+======= ==========================================================
+15:11   CTU tag from the CTU start descriptor
+10:9    component (0 Y, 1 Cb, 2 Cr)
+8:3     row in the CTU (0 to 63 for Y, 0 to 31 for chroma)
+2:0     beat in the row (0 to 7 for Y, 0 to 3 for chroma)
+======= ==========================================================
+
+Every CTU gives exactly 768 beats (6,144 samples) in a fixed order. Luma
+comes first, in row pairs (0,1), (2,3) up to (62,63). Within a pair the beats
+alternate between the two rows, beat 0 of the upper row, beat 0 of the lower
+row, beat 1 of the upper row and so on. Chroma follows, in chroma row pairs
+(0,1) up to (30,31), and for each pair the four Cb beats of both rows in the
+same alternating order, then the four Cr beats.
+
+4. Decoding rules
+=================
+
+4.1 CTU and extent
+------------------
+
+A CTU start opens a CTU and gives its extent, the part of the 64x64 CTU that
+lies inside the picture, in blocks. A CTU cut by the bottom edge of an 8K
+picture (4,320 rows, 67 x 64 + 32) has an extent 4 blocks high. Blocks
+outside the extent are never written and raise no error.
+
+The unit keeps a 64-bit block map of the open CTU. A CU header claims its
+blocks. The CTU closes when every block inside the extent is claimed and the
+last CU is complete, or at a CTU end descriptor, or at the next CTU start.
+Its slot then passes to the drain. When the drain reads a word of a block that
+no CU claimed, inside or outside the extent, it sends the defined value in
+place of the word. The defined value is 0x80 for every component.
+
+4.2 Coding units and scan order
+-------------------------------
+
+A CU header gives the position and size of a CU in blocks. Widths and heights
+are 8 to 64 in steps of 8. Pixels are visited in horizontal traverse order
+inside the CU. Scan position p gives row r = p / w and column c = p mod w,
+and x = x0 + c in even rows and x = x0 + w - 1 - c in odd rows. A CU is
+complete when all w x h positions are written.
+
+A pixel at even x and even y also carries the chroma pair of its 2x2 block.
+An equal-value string takes the chroma pair from its list entry, an unmatched
+pixel from its pixel beat, and a copy-above string from the chroma row above
+(chroma row y / 2 - 1).
+
+4.3 Strings
+-----------
+
+An equal-value string writes the list entry at its index to each of its
+positions. A copy-above string copies the sample at (x, y - 1) to (x, y). An
+unmatched run of n pixels takes n beats of the pixel stream, one for each
+position, and waits for them however late they arrive. Strings follow each
+other in scan order from position 0 of the CU.
+
+4.4 Reference list
+------------------
+
+The list holds up to 32 entries of 8-bit Y, Cb and Cr in flops. A CU header
+rebuilds it from the list of the previous CU: the entries whose reuse flags
+are set, in index order, followed by the new entries in arrival order. The new
+entries arrive in ceil(count / 2) list descriptors that follow the header,
+two a descriptor, and the second entry of the last descriptor is ignored when
+the count is odd. The list persists across CUs and CTUs, and is empty after
+``rst_n``.
+
+4.5 Copy-above reference
+------------------------
+
+Inside a CU, each row copies the row above it, which the same CU has written.
+The first row of a CU copies row y0 - 1 of an earlier CU. That reference is
+missing when the CU lies in the top row of the CTU (y0 = 0) or when the block
+above the pixel is not claimed. Chroma copies of the first row use the same
+block above.
+
+5. Errors
+=========
+
+A malformed descriptor never stalls the streams or the output. Each error
+sets its sticky cause (section 8) and has the outcome given in the following
+table.
+
+===== ============== ============================================== ===========================================
+Bit   Cause          Raised by                                      Outcome
+===== ============== ============================================== ===========================================
+0     kind           undefined kind, Strings with count 0, a CTU    descriptor dropped
+                     end that ends no CTU
+1     overrun        a string or run that passes the end of its CU, the part inside the CU is written, the rest
+                     or that arrives with no CU open                 is dropped; a run still takes all its pixels
+2     index          equal-value index at or beyond the list size   the string writes the defined value
+3     list           list over 32 entries, reuse flag at or beyond  list cut to 32 entries; the flag is ignored;
+                     the old size, missing or extra list            a missing entry holds the defined value; an
+                     descriptor                                     extra descriptor is dropped
+4     noref          copy-above pixel with a missing reference      that pixel writes the defined value
+5     cu             CU outside the extent, over claimed blocks,    CU rejected: it claims nothing, its strings
+                     or with no CTU open                            are dropped, its runs take their pixels
+6     early          CU header, CTU start or CTU end before the     rest of the CU written with the defined
+                     current CU is complete                         value, then the descriptor is taken
+7     incomplete     CTU closed by CTU start or CTU end with        unclaimed blocks drain as the defined value
+                     unclaimed blocks inside the extent
+===== ============== ============================================== ===========================================
+
+Every unmatched run takes exactly its count of pixel beats, including a run
+that overruns its CU, a run with no CU open and a run of a rejected CU. The
+pixels that are not written are discarded. This keeps the pixel stream
+aligned with the descriptor stream after any error.
+
+A rejected CU still rebuilds the list, so that the list stays in step with
+the encoder. A list descriptor with no header before it is an extra
+descriptor. The error count (section 8) adds one for each distinct cause that
+a descriptor raises. Each string of a Strings descriptor and each unmatched
+run counts as a descriptor of its own for the causes overrun, index and
+noref, so a string whose pixels miss their reference several times counts
+once. A CTU end directly after a CTU that closed on its last CU is that
+CTU's end and raises nothing. Any other CTU end with no CTU open raises the
+kind cause.
+
+6. Throughput
+=============
+
+The sequencer takes one descriptor a cycle and starts at most one string a
+cycle. The lanes cover the positions of one aligned window a cycle, the next
+``LANES`` positions of the scan that end on a multiple of ``LANES``. A window
+can hold the tail of one string and the head of the next. Strings of
+``LANES`` pixels or more then run at ``LANES`` pixels a cycle, one-pixel
+strings at one a cycle, and unmatched pixels at one a cycle.
+
+The customer's bound is 1,600 cycles a CTU at four lanes for strings of four
+pixels or more, scaled as 6,400 / ``LANES``. It is stated for strings of at
+least max(4, ``LANES``) pixels. The cycles of a CTU of 64 CUs of 8x8 are
+derived in the following table for four lanes.
+
+===================================================== ===========
+Item                                                  Cycles
+===================================================== ===========
+windows, 64 positions / 4 lanes x 64 CUs              1,024
+list switch, one a CU                                 64
+CTU start and pipeline fill                           12
+first-row fetch, up to 4 a CU where the row above is  256
+not held in the staging buffer
+total                                                 1,356
+bound                                                 1,600
+===================================================== ===========
+
+Headers and list descriptors are decoded into a second list while the
+current CU's windows run, so they add no cycles while the descriptor stream
+keeps up. The stream needs one header, up to 16 list descriptors and
+ceil(strings / 3) string descriptors a CU. For 16 four-pixel strings and 16
+new entries that is 1 + 8 + 6 = 15 beats a CU against 16 windows, so the
+stream is not the limit. A CU with 32 new entries needs 23 beats, which gives
+64 x 23 + 1 = 1,473 cycles, still within the bound. At two lanes the bound
+is 3,200 and the windows take 2,048 cycles.
+
+The bench's workload run prints ``FIGURE ctu_cycles N``, the largest number of
+cycles between the sequencer taking a CTU start descriptor and the last
+sample of that CTU being written into the sample buffer, over CTUs sent back
+to back with the sample stream always ready, and ``FIGURE lanes N``.
+
+7. Pipeline and memories
+========================
+
+7.1 Pipeline and latency
+------------------------
+
+The latency from a descriptor's acceptance to its samples being written into
+the sample buffer is at most 11 cycles without contention. The budget is
+given in the following table.
+
+================================ =======
+Stage                            Cycles
+================================ =======
+input register                   1
+descriptor FIFO bypass           1
+descriptor decode                1
+string issue                     1
+window decode                    1
+lanes and staging write          1
+commit decision                  1
+SRAM write                       1
+total                            8
+================================ =======
+
+A word that a string leaves incomplete is written as it stands in the cycle
+after the string's last window when no window follows, and written again
+once complete. Every write stays a whole word, and the drain reads only a
+closed CTU, so the interim bytes are never sent.
+
+7.2 Staging buffer
+------------------
+
+The staging buffer holds two full-width rows of each component in flops,
+selected by row parity: 16 luma words and 8 words each of Cb and Cr a row.
+Each word carries a tag, a valid bit and the row that last wrote it, and all
+valid bits clear at a CTU start. A copy-above reads the word above from the
+staging buffer. Inside a CU that word was written by the row before. For the
+first row of a CU, each word of row y0 - 1 whose tag does not match is fetched
+from the sample buffer into the staging buffer before the CU's first window.
+The fetch starts only after every commit of the earlier CUs has been written,
+so a fetch never reads a word whose commit is pending.
+
+Commits have priority over fetches on every bank. A word is committed in the
+cycle after its last write when the next window moves to another word or no
+window follows. The commit copies the word out of the staging buffer, so the
+buffer can be written again at once.
+
+7.3 Sample buffer
+-----------------
+
+The sample buffer holds two CTU slots in twelve fakeram7_256x32 macros, one
+being written and one draining. Every write is a whole 32-bit word, because
+the macros have no write mask. The mapping is given in the following table.
+
+=================== ============== ============ ===================================
+Samples             Macros         Bank of row  Word address
+=================== ============== ============ ===================================
+Y, slot 0           4, one a bank  y mod 4      {y / 4 (4 bits), x / 4 (4 bits)}
+Y, slot 1           4, one a bank  y mod 4      as above
+Cb and Cr, slots    4, one a bank  cy mod 4     {slot, cy / 4 (3 bits), component,
+0 and 1                                         x / 4 (3 bits)}
+=================== ============== ============ ===================================
+
+Here cy is the chroma row and x the sample column of that component. The row
+above a row is always in another bank. The chroma macros are shared between
+the slot being written and the slot draining. Each bank's port is arbitrated
+every cycle: commits first, fetches second, the drain third.
+
+7.4 Drain
+---------
+
+The drain reads two rows in two banks each cycle, so it forms one beat a
+cycle on average. A luma bank of the draining slot has no other user. A
+chroma bank is taken by the writer for at most 512 commits and 128 fetch
+words a CTU, so the drain needs at most 768 + 640 = 1,408 cycles a CTU, below
+the bound. The drain stops while the output FIFO cannot take its beats.
+
+7.5 FIFOs
+---------
+
+The descriptor FIFO and the output FIFO each store 256 entries of 64 bits in
+two fakeram7_128x64 macros, interleaved by entry (even entries in macro 0),
+with a two-entry flop head and a one-entry write-hold register. The macros
+are single-port and give their data a cycle after the address. The FIFO
+follows these rules:
+
+* A push into an empty FIFO goes to the head directly (the bypass), and
+  appears at the output in the next cycle.
+* The head is refilled from the macros ahead of use.
+* A push whose macro is being read in that cycle waits in the hold register
+  and is written in the next cycle, when the pointers' parities differ.
+* A pop can take the entry in the hold register directly.
+* With these a push and a pop proceed in every cycle at every occupancy, so
+  that a stream passes at one beat a cycle.
+
+8. Registers and crossings
+==========================
+
+The register port uses a four-phase handshake on ``reg_clk``. The register
+file answers every access from its own domain, reading shadow copies of core
+status, so an access never waits for the core and completes while the core is
+in reset. doc/interface.rst gives the map.
+
+Core status crosses to ``reg_clk`` by a four-phase request and acknowledge
+with a held-data register, which carries the error count, the CTU count, the
+idle bit and the causes raised since the last transfer. The sticky cause
+bits live on ``reg_clk``. Each transfer ORs its causes into them, so each
+cause event is sent exactly once. A write of one clears a bit, and when a
+set and a clear meet in one cycle the set wins. The enable bit crosses to
+``clk`` through a two-flop synchronizer. The state of ``rst_n`` and of
+``fab_rst_n`` reaches ``reg_clk`` through two-flop synchronizers of its own,
+and while the core shows reset the shadows read their reset values.
+
+The register file also shows the largest number of core cycles that one CTU
+took since ``rst_n``, from the sequencer taking its CTU start to the last
+sample write of that CTU (register CTU_CYCLES). The bench's throughput figure
+reads it.
+
+Clearing enable stops the sequencer before it takes the next CTU start, and
+setting it again resumes there.
+
+9. Pass-through
+===============
+
+The 289-bit fabric bus (valid, 32-bit tag, 256-bit data) passes through two
+flop stages on ``fab_clk``. Nothing in the unit reads it. The valid bit is
+reset by ``fab_rst_n``, and the data and tag stages are behind a clock gate
+enabled by the valid bit of their input.
+
+10. Physical plan
+=================
+
+10.1 Outline
+------------
+
+Twelve 256x32 macros (8.36 x 42 um) make 4,214 um2 and four 128x64 macros
+(16.72 x 21.6 um) make 1,445 um2. The standard-cell area is taken from the
+first synthesis. At a starting utilization of 54% and an aspect ratio of
+1.2:1 the outline is set from these figures. The outline is frozen at RTL
+freeze.
+
+10.2 Floorplan
+--------------
+
+The floorplan follows the data flow from north to south. Descriptors, pixels
+and register accesses enter on the north edge, where the descriptor FIFO
+macros, the sequencer, the list and the register file sit. The twelve sample
+macros form one row across the middle of the die as six facing pairs. In each
+pair one macro is mirrored (MY) so that both pin edges face a shared channel
+of about 6 um. Slot 0 and slot 1 of one luma bank form a pair. The drain, the
+output FIFO macros and the sample stream pins sit in the southern half.
+
+The pass-through enters on the west edge and leaves on the east edge, at the
+height of the macro row. Its first stage is fenced in a strip along the west
+edge and its second in a strip along the east edge. Macro channels get soft
+placement blockages.
+
+10.3 Power grid
+---------------
+
+Rails run on M1 and M2, straps on M5 and M6 reach the macros' M4 supply pins,
+and an M8 and M9 mesh carries the supply to pins on M9. Signals use M1 to M7.
+The static drop stays within 3% on each rail with 1.5 mW for every active
+SRAM.
+
+10.4 Approved cells
+-------------------
+
+The don't-use list is written by a project script from the installed
+libraries: every logic cell below x1 drive, the AO333, AOI333, OA333 and
+OAI333 cells, and every SLVT sequential cell. LVT gives the flops and clock
+buffers, and SLVT is used for logic only, within 28% of instances.
+
+11. Timing budget
+=================
+
+The budget for the slow corner with 5% OCV on cells and nets and 10% on the
+SRAMs is given in the following table.
+
+============================ =================================================
+Path                         Budget
+============================ =================================================
+core register to register    1,111 ps less 33 ps uncertainty and about 80 ps of
+                             clock-to-Q and setup
+descriptor and pixel inputs  1,111 - 420 - 33 = 658 ps to the first flop
+sample outputs               1,111 - 450 - 33 = 628 ps from the last flop
+pass-through input leg       1,000 - 550 - 30 = 420 ps
+pass-through output leg      1,000 - 500 - 30 = 470 ps
+register port                10 - 4 - 0.3 = 5.7 ns each way
+============================ =================================================

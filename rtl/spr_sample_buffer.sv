@@ -1,0 +1,240 @@
+// ============================================================================
+// spr_sample_buffer.sv : twelve sample macros and their bank arbitration
+// ============================================================================
+
+module spr_sample_buffer (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // staging commits, highest priority
+  input  logic        luma_commit_valid,
+  input  logic        luma_commit_slot,
+  input  logic [1:0]  luma_commit_bank,
+  input  logic [7:0]  luma_commit_address,
+  input  logic [31:0] luma_commit_data,
+  input  logic        chroma_commit_valid,
+  input  logic [1:0]  chroma_commit_bank,
+  input  logic [7:0]  chroma_commit_address,
+  input  logic [31:0] chroma_commit_data,
+
+  // first-row fetch
+  input  logic        luma_fetch_valid,
+  input  logic        luma_fetch_slot,
+  input  logic [1:0]  luma_fetch_bank,
+  input  logic [7:0]  luma_fetch_address,
+  output logic [31:0] luma_fetch_data,
+  input  logic        chroma_fetch_valid,
+  input  logic [1:0]  chroma_fetch_bank,
+  input  logic [7:0]  chroma_fetch_address,
+  output logic [31:0] chroma_fetch_data,
+
+  // drain, two rows in two banks, lowest priority
+  input  logic        drain_luma_valid,
+  input  logic        drain_slot,
+  input  logic        drain_bank_high,
+  input  logic [7:0]  drain_luma_address,
+  input  logic        drain_chroma_valid,
+  input  logic [7:0]  drain_chroma_address,
+  output logic        drain_chroma_grant,
+  output logic [31:0] drain_upper_data,
+  output logic [31:0] drain_lower_data
+);
+
+  // ==========================================================================
+  // Requests per macro
+  // ==========================================================================
+
+  logic        luma_ce [2][4];
+  logic        luma_we [2][4];
+  logic [7:0]  luma_address [2][4];
+  logic [31:0] luma_wdata [2][4];
+  logic [31:0] luma_rdata [2][4];
+  logic        chroma_ce [4];
+  logic        chroma_we [4];
+  logic [7:0]  chroma_address [4];
+  logic [31:0] chroma_wdata [4];
+  logic [31:0] chroma_rdata [4];
+
+  logic [3:0]  chroma_taken;
+  logic [3:0]  drain_banks;
+
+  assign drain_banks = drain_bank_high ? 4'b1100 : 4'b0011;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      chroma_taken[bank] = (chroma_commit_valid && chroma_commit_bank == 2'(bank))
+                           || (chroma_fetch_valid && chroma_fetch_bank == 2'(bank));
+    end
+  end
+
+  assign drain_chroma_grant = drain_chroma_valid && !(|(chroma_taken & drain_banks));
+
+  logic        next_luma_ce [2][4];
+  logic        next_luma_we [2][4];
+  logic [7:0]  next_luma_address [2][4];
+  logic        next_chroma_ce [4];
+  logic        next_chroma_we [4];
+  logic [7:0]  next_chroma_address [4];
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        next_luma_ce[slot][bank] = 1'b0;
+        next_luma_we[slot][bank] = 1'b0;
+        next_luma_address[slot][bank] = drain_luma_address;
+        if (luma_commit_valid && luma_commit_slot == 1'(slot) && luma_commit_bank == 2'(bank)) begin
+          next_luma_ce[slot][bank] = 1'b1;
+          next_luma_we[slot][bank] = 1'b1;
+          next_luma_address[slot][bank] = luma_commit_address;
+        end else if (luma_fetch_valid && luma_fetch_slot == 1'(slot) && luma_fetch_bank == 2'(bank)) begin
+          next_luma_ce[slot][bank] = 1'b1;
+          next_luma_address[slot][bank] = luma_fetch_address;
+        end else if (drain_luma_valid && drain_slot == 1'(slot) && drain_banks[bank]) begin
+          next_luma_ce[slot][bank] = 1'b1;
+        end
+      end
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      next_chroma_ce[bank] = 1'b0;
+      next_chroma_we[bank] = 1'b0;
+      next_chroma_address[bank] = drain_chroma_address;
+      if (chroma_commit_valid && chroma_commit_bank == 2'(bank)) begin
+        next_chroma_ce[bank] = 1'b1;
+        next_chroma_we[bank] = 1'b1;
+        next_chroma_address[bank] = chroma_commit_address;
+      end else if (chroma_fetch_valid && chroma_fetch_bank == 2'(bank)) begin
+        next_chroma_ce[bank] = 1'b1;
+        next_chroma_address[bank] = chroma_fetch_address;
+      end else if (drain_chroma_grant && drain_banks[bank]) begin
+        next_chroma_ce[bank] = 1'b1;
+      end
+    end
+  end
+
+  // Macro inputs come from flops, so that every macro pin sees a short path
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          luma_ce[slot][bank] <= 1'b0;
+        end
+      end
+      for (int bank = 0; bank < 4; bank++) begin
+        chroma_ce[bank] <= 1'b0;
+      end
+    end else begin
+      luma_ce <= next_luma_ce;
+      chroma_ce <= next_chroma_ce;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    luma_we <= next_luma_we;
+    luma_address <= next_luma_address;
+    chroma_we <= next_chroma_we;
+    chroma_address <= next_chroma_address;
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        luma_wdata[slot][bank] <= luma_commit_data;
+      end
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      chroma_wdata[bank] <= chroma_commit_data;
+    end
+  end
+
+  // ==========================================================================
+  // Macros
+  // ==========================================================================
+
+  spr_sram_256x32 u_luma_slot0_bank0 (
+    .clk(clk), .ce(luma_ce[0][0]), .we(luma_we[0][0]), .addr(luma_address[0][0]),
+    .wdata(luma_wdata[0][0]), .rdata(luma_rdata[0][0])
+  );
+  spr_sram_256x32 u_luma_slot0_bank1 (
+    .clk(clk), .ce(luma_ce[0][1]), .we(luma_we[0][1]), .addr(luma_address[0][1]),
+    .wdata(luma_wdata[0][1]), .rdata(luma_rdata[0][1])
+  );
+  spr_sram_256x32 u_luma_slot0_bank2 (
+    .clk(clk), .ce(luma_ce[0][2]), .we(luma_we[0][2]), .addr(luma_address[0][2]),
+    .wdata(luma_wdata[0][2]), .rdata(luma_rdata[0][2])
+  );
+  spr_sram_256x32 u_luma_slot0_bank3 (
+    .clk(clk), .ce(luma_ce[0][3]), .we(luma_we[0][3]), .addr(luma_address[0][3]),
+    .wdata(luma_wdata[0][3]), .rdata(luma_rdata[0][3])
+  );
+  spr_sram_256x32 u_luma_slot1_bank0 (
+    .clk(clk), .ce(luma_ce[1][0]), .we(luma_we[1][0]), .addr(luma_address[1][0]),
+    .wdata(luma_wdata[1][0]), .rdata(luma_rdata[1][0])
+  );
+  spr_sram_256x32 u_luma_slot1_bank1 (
+    .clk(clk), .ce(luma_ce[1][1]), .we(luma_we[1][1]), .addr(luma_address[1][1]),
+    .wdata(luma_wdata[1][1]), .rdata(luma_rdata[1][1])
+  );
+  spr_sram_256x32 u_luma_slot1_bank2 (
+    .clk(clk), .ce(luma_ce[1][2]), .we(luma_we[1][2]), .addr(luma_address[1][2]),
+    .wdata(luma_wdata[1][2]), .rdata(luma_rdata[1][2])
+  );
+  spr_sram_256x32 u_luma_slot1_bank3 (
+    .clk(clk), .ce(luma_ce[1][3]), .we(luma_we[1][3]), .addr(luma_address[1][3]),
+    .wdata(luma_wdata[1][3]), .rdata(luma_rdata[1][3])
+  );
+  spr_sram_256x32 u_chroma_bank0 (
+    .clk(clk), .ce(chroma_ce[0]), .we(chroma_we[0]), .addr(chroma_address[0]),
+    .wdata(chroma_wdata[0]), .rdata(chroma_rdata[0])
+  );
+  spr_sram_256x32 u_chroma_bank1 (
+    .clk(clk), .ce(chroma_ce[1]), .we(chroma_we[1]), .addr(chroma_address[1]),
+    .wdata(chroma_wdata[1]), .rdata(chroma_rdata[1])
+  );
+  spr_sram_256x32 u_chroma_bank2 (
+    .clk(clk), .ce(chroma_ce[2]), .we(chroma_we[2]), .addr(chroma_address[2]),
+    .wdata(chroma_wdata[2]), .rdata(chroma_rdata[2])
+  );
+  spr_sram_256x32 u_chroma_bank3 (
+    .clk(clk), .ce(chroma_ce[3]), .we(chroma_we[3]), .addr(chroma_address[3]),
+    .wdata(chroma_wdata[3]), .rdata(chroma_rdata[3])
+  );
+
+  // ==========================================================================
+  // Read return
+  // ==========================================================================
+
+  // Read data follows the request by two cycles: the input flops, then the
+  // macro itself.
+  logic       luma_fetch_slot_delay [2];
+  logic [1:0] luma_fetch_bank_delay [2];
+  logic [1:0] chroma_fetch_bank_delay [2];
+  logic       drain_slot_delay [2];
+  logic       drain_high_delay [2];
+  logic       drain_chroma_delay [2];
+
+  always_ff @(posedge clk) begin
+    luma_fetch_slot_delay[0] <= luma_fetch_slot;
+    luma_fetch_slot_delay[1] <= luma_fetch_slot_delay[0];
+    luma_fetch_bank_delay[0] <= luma_fetch_bank;
+    luma_fetch_bank_delay[1] <= luma_fetch_bank_delay[0];
+    chroma_fetch_bank_delay[0] <= chroma_fetch_bank;
+    chroma_fetch_bank_delay[1] <= chroma_fetch_bank_delay[0];
+    drain_slot_delay[0] <= drain_slot;
+    drain_slot_delay[1] <= drain_slot_delay[0];
+    drain_high_delay[0] <= drain_bank_high;
+    drain_high_delay[1] <= drain_high_delay[0];
+    drain_chroma_delay[0] <= drain_chroma_grant;
+    drain_chroma_delay[1] <= drain_chroma_delay[0];
+  end
+
+  assign luma_fetch_data = luma_rdata[luma_fetch_slot_delay[1]][luma_fetch_bank_delay[1]];
+  assign chroma_fetch_data = chroma_rdata[chroma_fetch_bank_delay[1]];
+
+  always_comb begin
+    if (drain_chroma_delay[1]) begin
+      drain_upper_data = chroma_rdata[{drain_high_delay[1], 1'b0}];
+      drain_lower_data = chroma_rdata[{drain_high_delay[1], 1'b1}];
+    end else begin
+      drain_upper_data = luma_rdata[drain_slot_delay[1]][{drain_high_delay[1], 1'b0}];
+      drain_lower_data = luma_rdata[drain_slot_delay[1]][{drain_high_delay[1], 1'b1}];
+    end
+  end
+
+endmodule

@@ -1,0 +1,491 @@
+// ============================================================================
+// spr_staging.sv : row staging buffer, commits and first-row fetch
+// ============================================================================
+
+module spr_staging (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        ctu_open,
+
+  // lane writes
+  input  logic        luma_valid,
+  input  logic        luma_slot,
+  input  logic [5:0]  luma_row,
+  input  logic [15:0] luma_word,
+  input  logic [3:0]  luma_enable,
+  input  logic [3:0]  luma_above,
+  input  logic [31:0] luma_value,
+  input  logic        chroma_valid,
+  input  logic [7:0]  chroma_word,
+  input  logic [3:0]  chroma_enable,
+  input  logic [3:0]  chroma_above,
+  input  logic [31:0] chroma_cb_value,
+  input  logic [31:0] chroma_cr_value,
+
+  // fetch request
+  input  logic        fetch_start,
+  input  logic        fetch_slot,
+  input  logic [5:0]  fetch_row,
+  input  logic [2:0]  fetch_x0,
+  input  logic [2:0]  fetch_width,
+  input  logic [7:0]  fetch_above_ok,
+  output logic        fetch_done,
+
+  // sample buffer
+  output logic        luma_commit_valid,
+  output logic        luma_commit_slot,
+  output logic [1:0]  luma_commit_bank,
+  output logic [7:0]  luma_commit_address,
+  output logic [31:0] luma_commit_data,
+  output logic        chroma_commit_valid,
+  output logic [1:0]  chroma_commit_bank,
+  output logic [7:0]  chroma_commit_address,
+  output logic [31:0] chroma_commit_data,
+  output logic        luma_fetch_valid,
+  output logic        luma_fetch_slot,
+  output logic [1:0]  luma_fetch_bank,
+  output logic [7:0]  luma_fetch_address,
+  input  logic [31:0] luma_fetch_data,
+  output logic        chroma_fetch_valid,
+  output logic [1:0]  chroma_fetch_bank,
+  output logic [7:0]  chroma_fetch_address,
+  input  logic [31:0] chroma_fetch_data,
+
+  output logic        busy,
+  output logic        commit_backlog
+);
+
+  // Row buffers, selected by row parity
+  logic [31:0] luma_buffer [2][16];
+  logic        luma_tag_valid [2][16];
+  logic [5:0]  luma_tag_row [2][16];
+  logic [31:0] cb_buffer [2][8];
+  logic [31:0] cr_buffer [2][8];
+  logic        chroma_tag_valid [2][8];
+  logic [4:0]  chroma_tag_row [2][8];
+
+  logic       luma_parity;
+  logic       chroma_parity;
+  logic [4:0] chroma_row;
+
+  assign luma_parity = luma_row[0];
+  assign chroma_row = luma_row[5:1];
+  assign chroma_parity = chroma_row[0];
+
+  // ==========================================================================
+  // Lane merge
+  // ==========================================================================
+
+  // The word above comes from the other parity of the same column. This is
+  // the one loop that cannot be pipelined: a row can copy the word that the
+  // previous cycle wrote.
+  logic [31:0] luma_above_word;
+  logic [31:0] cb_above_word;
+  logic [31:0] cr_above_word;
+
+  always_comb begin
+    luma_above_word = 32'd0;
+    for (int word = 0; word < 16; word++) begin
+      if (luma_word[word]) begin
+        luma_above_word = luma_above_word | luma_buffer[!luma_parity][word];
+      end
+    end
+    cb_above_word = 32'd0;
+    cr_above_word = 32'd0;
+    for (int word = 0; word < 8; word++) begin
+      if (chroma_word[word]) begin
+        cb_above_word = cb_above_word | cb_buffer[!chroma_parity][word];
+        cr_above_word = cr_above_word | cr_buffer[!chroma_parity][word];
+      end
+    end
+  end
+
+  logic [31:0] luma_merge;
+  logic [31:0] cb_merge;
+  logic [31:0] cr_merge;
+
+  always_comb begin
+    for (int byte_index = 0; byte_index < 4; byte_index++) begin
+      luma_merge[byte_index * 8 +: 8] = luma_above[byte_index] ? luma_above_word[byte_index * 8 +: 8]
+                                                                : luma_value[byte_index * 8 +: 8];
+      cb_merge[byte_index * 8 +: 8] = chroma_above[byte_index] ? cb_above_word[byte_index * 8 +: 8]
+                                                              : chroma_cb_value[byte_index * 8 +: 8];
+      cr_merge[byte_index * 8 +: 8] = chroma_above[byte_index] ? cr_above_word[byte_index * 8 +: 8]
+                                                              : chroma_cr_value[byte_index * 8 +: 8];
+    end
+  end
+
+  // ==========================================================================
+  // First-row fetch
+  // ==========================================================================
+
+  logic        fetch_active;
+  logic        fetch_scan;
+  logic        request_slot;
+  logic [5:0]  request_row;
+  logic [2:0]  request_x0;
+  logic [2:0]  request_width;
+  logic [7:0]  request_above_ok;
+  logic [15:0] luma_pending;
+  logic [7:0]  chroma_pending;
+  logic        chroma_second;
+  logic [5:0]  above_row;
+  logic [4:0]  above_chroma_row;
+  logic [1:0]  luma_return_valid;
+  logic [3:0]  luma_return_word [2];
+  logic [1:0]  chroma_return_valid;
+  logic [2:0]  chroma_return_word [2];
+  logic [1:0]  chroma_return_second;
+
+  assign above_row = request_row - 6'd1;
+  assign above_chroma_row = request_row[5:1] - 5'd1;
+
+  // Words of the row above that the staging buffer does not hold
+  logic [15:0] luma_missing;
+  logic [7:0]  chroma_missing;
+
+  always_comb begin
+    for (int word = 0; word < 16; word++) begin
+      luma_missing[word] = 4'(word >> 1) >= {1'b0, request_x0}
+                           && 4'(word >> 1) <= {1'b0, request_x0} + {1'b0, request_width}
+                           && request_above_ok[3'(4'(word >> 1) - {1'b0, request_x0})]
+                           && !(luma_tag_valid[above_row[0]][word] && luma_tag_row[above_row[0]][word] == above_row);
+    end
+    for (int word = 0; word < 8; word++) begin
+      chroma_missing[word] = 4'(word) >= {1'b0, request_x0}
+                             && 4'(word) <= {1'b0, request_x0} + {1'b0, request_width}
+                             && request_above_ok[3'(4'(word) - {1'b0, request_x0})]
+                             && !(chroma_tag_valid[above_chroma_row[0]][word]
+                                  && chroma_tag_row[above_chroma_row[0]][word] == above_chroma_row);
+    end
+  end
+
+  logic [3:0] luma_pick;
+  logic [2:0] chroma_pick;
+
+  always_comb begin
+    luma_pick = 4'd0;
+    for (int word = 15; word >= 0; word--) begin
+      if (luma_pending[word]) begin
+        luma_pick = 4'(word);
+      end
+    end
+    chroma_pick = 3'd0;
+    for (int word = 7; word >= 0; word--) begin
+      if (chroma_pending[word]) begin
+        chroma_pick = 3'(word);
+      end
+    end
+  end
+
+  assign luma_fetch_valid = fetch_active && !fetch_scan && luma_pending != 16'd0;
+  assign luma_fetch_slot = request_slot;
+  assign luma_fetch_bank = above_row[1:0];
+  assign luma_fetch_address = {above_row[5:2], luma_pick};
+  assign chroma_fetch_valid = fetch_active && !fetch_scan && chroma_pending != 8'd0;
+  assign chroma_fetch_bank = above_chroma_row[1:0];
+  assign chroma_fetch_address = {request_slot, above_chroma_row[4:2], chroma_second, chroma_pick};
+
+  always_ff @(posedge clk) begin
+    if (fetch_start) begin
+      request_slot <= fetch_slot;
+      request_row <= fetch_row;
+      request_x0 <= fetch_x0;
+      request_width <= fetch_width;
+      request_above_ok <= fetch_above_ok;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_active <= 1'b0;
+      fetch_scan <= 1'b0;
+      luma_pending <= 16'd0;
+      chroma_pending <= 8'd0;
+      chroma_second <= 1'b0;
+      luma_return_valid <= 2'd0;
+      chroma_return_valid <= 2'd0;
+      fetch_done <= 1'b0;
+    end else begin
+      fetch_done <= 1'b0;
+      luma_return_valid <= {luma_return_valid[0], luma_fetch_valid};
+      chroma_return_valid <= {chroma_return_valid[0], chroma_fetch_valid};
+      if (fetch_start) begin
+        fetch_active <= 1'b1;
+        fetch_scan <= 1'b1;
+      end else if (fetch_scan) begin
+        fetch_scan <= 1'b0;
+        luma_pending <= luma_missing;
+        chroma_pending <= chroma_missing;
+        chroma_second <= 1'b0;
+      end else if (fetch_active) begin
+        if (luma_fetch_valid) begin
+          luma_pending[luma_pick] <= 1'b0;
+        end
+        if (chroma_fetch_valid) begin
+          chroma_second <= !chroma_second;
+          if (chroma_second) begin
+            chroma_pending[chroma_pick] <= 1'b0;
+          end
+        end
+        if (luma_pending == 16'd0 && chroma_pending == 8'd0 && luma_return_valid == 2'd0
+            && chroma_return_valid == 2'd0) begin
+          fetch_active <= 1'b0;
+          fetch_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    luma_return_word[0] <= luma_pick;
+    luma_return_word[1] <= luma_return_word[0];
+    chroma_return_word[0] <= chroma_pick;
+    chroma_return_word[1] <= chroma_return_word[0];
+    chroma_return_second <= {chroma_return_second[0], chroma_second};
+  end
+
+  // ==========================================================================
+  // Buffer writes
+  // ==========================================================================
+
+  for (genvar parity = 0; parity < 2; parity++) begin : g_parity
+    for (genvar word = 0; word < 16; word++) begin : g_luma
+      logic        lane_write;
+      logic        fetch_write;
+      logic        word_clk;
+      logic [31:0] word_data;
+
+      assign luma_buffer[parity][word] = word_data;
+      assign lane_write = luma_valid && luma_parity == 1'(parity) && luma_word[word];
+      assign fetch_write = luma_return_valid[1] && above_row[0] == 1'(parity) && luma_return_word[1] == 4'(word);
+
+      spr_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (lane_write || fetch_write),
+        .test_enable(scan_en),
+        .gated_clk  (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        if (fetch_write) begin
+          word_data <= luma_fetch_data;
+        end else if (lane_write) begin
+          for (int byte_index = 0; byte_index < 4; byte_index++) begin
+            if (luma_enable[byte_index]) begin
+              word_data[byte_index * 8 +: 8] <= luma_merge[byte_index * 8 +: 8];
+            end
+          end
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n || ctu_open) begin
+          luma_tag_valid[parity][word] <= 1'b0;
+        end else if (lane_write || fetch_write) begin
+          luma_tag_valid[parity][word] <= 1'b1;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (lane_write) begin
+          luma_tag_row[parity][word] <= luma_row;
+        end else if (fetch_write) begin
+          luma_tag_row[parity][word] <= above_row;
+        end
+      end
+    end
+
+    for (genvar word = 0; word < 8; word++) begin : g_chroma
+      logic        lane_write;
+      logic        fetch_write;
+      logic        word_clk;
+      logic [31:0] cb_data;
+      logic [31:0] cr_data;
+
+      assign cb_buffer[parity][word] = cb_data;
+      assign cr_buffer[parity][word] = cr_data;
+      assign lane_write = chroma_valid && chroma_parity == 1'(parity) && chroma_word[word];
+      assign fetch_write = chroma_return_valid[1] && above_chroma_row[0] == 1'(parity)
+                           && chroma_return_word[1] == 3'(word);
+
+      spr_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (lane_write || fetch_write),
+        .test_enable(scan_en),
+        .gated_clk  (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        if (fetch_write && !chroma_return_second[1]) begin
+          cb_data <= chroma_fetch_data;
+        end else if (lane_write) begin
+          for (int byte_index = 0; byte_index < 4; byte_index++) begin
+            if (chroma_enable[byte_index]) begin
+              cb_data[byte_index * 8 +: 8] <= cb_merge[byte_index * 8 +: 8];
+            end
+          end
+        end
+      end
+
+      always_ff @(posedge word_clk) begin
+        if (fetch_write && chroma_return_second[1]) begin
+          cr_data <= chroma_fetch_data;
+        end else if (lane_write) begin
+          for (int byte_index = 0; byte_index < 4; byte_index++) begin
+            if (chroma_enable[byte_index]) begin
+              cr_data[byte_index * 8 +: 8] <= cr_merge[byte_index * 8 +: 8];
+            end
+          end
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n || ctu_open) begin
+          chroma_tag_valid[parity][word] <= 1'b0;
+        end else if (lane_write || (fetch_write && chroma_return_second[1])) begin
+          chroma_tag_valid[parity][word] <= 1'b1;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (lane_write) begin
+          chroma_tag_row[parity][word] <= chroma_row;
+        end else if (fetch_write) begin
+          chroma_tag_row[parity][word] <= above_chroma_row;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Commits
+  // ==========================================================================
+
+  // A word is committed in the cycle after its last write, so a string that
+  // ends inside a word is written as it stands and written again once the
+  // word is complete.
+  logic       last_luma_valid;
+  logic       last_luma_slot;
+  logic       last_luma_parity;
+  logic [3:0] last_luma_word;
+  logic [5:0] last_luma_row;
+  logic [3:0] luma_word_index;
+
+  always_comb begin
+    luma_word_index = 4'd0;
+    for (int word = 0; word < 16; word++) begin
+      if (luma_word[word]) begin
+        luma_word_index = 4'(word);
+      end
+    end
+  end
+
+  assign luma_commit_valid = last_luma_valid
+                             && !(luma_valid && luma_parity == last_luma_parity && luma_word_index == last_luma_word);
+  assign luma_commit_slot = last_luma_slot;
+  assign luma_commit_bank = last_luma_row[1:0];
+  assign luma_commit_address = {last_luma_row[5:2], last_luma_word};
+  assign luma_commit_data = luma_buffer[last_luma_parity][last_luma_word];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_luma_valid <= 1'b0;
+    end else begin
+      last_luma_valid <= luma_valid || (last_luma_valid && !luma_commit_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (luma_valid) begin
+      last_luma_slot <= luma_slot;
+      last_luma_parity <= luma_parity;
+      last_luma_word <= luma_word_index;
+      last_luma_row <= luma_row;
+    end
+  end
+
+  // Chroma commits pass a short queue, since Cb and Cr share a bank
+  logic       last_chroma_valid;
+  logic       last_chroma_slot;
+  logic [2:0] last_chroma_word;
+  logic [4:0] last_chroma_row;
+  logic [2:0] chroma_word_index;
+  logic       chroma_commit_now;
+
+  always_comb begin
+    chroma_word_index = 3'd0;
+    for (int word = 0; word < 8; word++) begin
+      if (chroma_word[word]) begin
+        chroma_word_index = 3'(word);
+      end
+    end
+  end
+
+  assign chroma_commit_now = last_chroma_valid
+                             && !(chroma_valid && chroma_row == last_chroma_row && chroma_word_index == last_chroma_word);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_chroma_valid <= 1'b0;
+    end else begin
+      last_chroma_valid <= chroma_valid || (last_chroma_valid && !chroma_commit_now);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chroma_valid) begin
+      last_chroma_slot <= luma_slot;
+      last_chroma_word <= chroma_word_index;
+      last_chroma_row <= chroma_row;
+    end
+  end
+
+  localparam int QUEUE_DEPTH = 8;
+
+  logic [41:0] queue_entry [QUEUE_DEPTH];
+  logic [2:0]  queue_write;
+  logic [2:0]  queue_read;
+  logic [3:0]  queue_count;
+  logic [7:0]  commit_address_cb;
+  logic [7:0]  commit_address_cr;
+
+  assign commit_address_cb = {last_chroma_slot, last_chroma_row[4:2], 1'b0, last_chroma_word};
+  assign commit_address_cr = {last_chroma_slot, last_chroma_row[4:2], 1'b1, last_chroma_word};
+
+  always_ff @(posedge clk) begin
+    if (chroma_commit_now) begin
+      queue_entry[queue_write] <= {last_chroma_row[1:0], commit_address_cb,
+                                   cb_buffer[last_chroma_row[0]][last_chroma_word]};
+      queue_entry[queue_write + 3'd1] <= {last_chroma_row[1:0], commit_address_cr,
+                                          cr_buffer[last_chroma_row[0]][last_chroma_word]};
+    end
+  end
+
+  assign chroma_commit_valid = queue_count != 4'd0;
+  assign chroma_commit_bank = queue_entry[queue_read][41:40];
+  assign chroma_commit_address = queue_entry[queue_read][39:32];
+  assign chroma_commit_data = queue_entry[queue_read][31:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write <= 3'd0;
+      queue_read <= 3'd0;
+      queue_count <= 4'd0;
+    end else begin
+      if (chroma_commit_now) begin
+        queue_write <= queue_write + 3'd2;
+      end
+      if (chroma_commit_valid) begin
+        queue_read <= queue_read + 3'd1;
+      end
+      queue_count <= queue_count + (chroma_commit_now ? 4'd2 : 4'd0) - {3'd0, chroma_commit_valid};
+    end
+  end
+
+  assign commit_backlog = queue_count > 4'd2;
+  assign busy = luma_valid || chroma_valid || last_luma_valid || last_chroma_valid || queue_count != 4'd0
+                || fetch_active;
+
+endmodule

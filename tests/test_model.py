@@ -1,0 +1,262 @@
+# ============================================================================
+# test_model.py : hand-computed checks of the spr reference model
+# ============================================================================
+
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
+
+from spr_model import (copy_above, encode_bad_kind, encode_ctu_end,  # noqa: E402
+                       encode_ctu_start, encode_cu_header, encode_list,
+                       encode_pixel, encode_strings, encode_unmatched,
+                       equal_value, run_model)
+
+FILLER = 0x8080808080808080
+
+
+def beat_at(result, tag, component, row, beat):
+    key = tag << 11 | component << 9 | row << 3 | beat
+    matches = [data for beat_tag, data in result.beats if beat_tag == key]
+    assert len(matches) == 1
+    return matches[0]
+
+
+def pixels(values):
+    return [encode_pixel(value) for value in values]
+
+
+# ============================================================================
+# Equal-value CU and output order
+# ============================================================================
+
+def test_single_equal_value_cu():
+    descriptors = [
+        encode_ctu_start(5, 1, 1),
+        encode_cu_header(0, 0, 1, 1, 0, 1),
+        encode_list((0x0A, 0x14, 0x1E), (0xFF, 0xFF, 0xFF)),
+        encode_strings([equal_value(64, 0)]),
+    ]
+    result = run_model(descriptors, [])
+
+    assert (result.cause, result.error_count, result.ctu_count) == (0, 0, 1)
+    assert len(result.beats) == 768
+    assert beat_at(result, 5, 0, 0, 0) == 0x0A0A0A0A0A0A0A0A
+    assert beat_at(result, 5, 0, 7, 0) == 0x0A0A0A0A0A0A0A0A
+    assert beat_at(result, 5, 0, 0, 1) == FILLER
+    assert beat_at(result, 5, 0, 8, 0) == FILLER
+    assert beat_at(result, 5, 1, 3, 0) == 0x8080808014141414
+    assert beat_at(result, 5, 2, 0, 0) == 0x808080801E1E1E1E
+    assert beat_at(result, 5, 1, 4, 0) == FILLER
+
+
+def test_beat_order():
+    result = run_model([encode_ctu_start(3, 1, 1), encode_ctu_end()], [])
+    tags = [tag for tag, _ in result.beats]
+
+    assert result.cause == 0x80
+    assert tags[0] == 3 << 11
+    assert tags[1] == 3 << 11 | 1 << 3
+    assert tags[2] == 3 << 11 | 1
+    assert tags[16] == 3 << 11 | 2 << 3
+    assert tags[511] == 3 << 11 | 63 << 3 | 7
+    assert tags[512] == 3 << 11 | 1 << 9
+    assert tags[513] == 3 << 11 | 1 << 9 | 1 << 3
+    assert tags[520] == 3 << 11 | 2 << 9
+    assert tags[528] == 3 << 11 | 1 << 9 | 2 << 3
+    assert tags[767] == 3 << 11 | 2 << 9 | 31 << 3 | 3
+    assert all(data == FILLER for _, data in result.beats)
+
+
+# ============================================================================
+# Traverse order and copy-above
+# ============================================================================
+
+def test_traverse_and_copy_above():
+    first_row = [(value, 0x40 + value, 0x60 + value) for value in range(1, 9)]
+    second_row = [(0x11, 0, 0), (0x12, 0, 0), (0x13, 0, 0)]
+    descriptors = [
+        encode_ctu_start(1, 1, 1),
+        encode_cu_header(0, 0, 1, 1),
+        encode_unmatched(11),
+        encode_strings([copy_above(53)]),
+    ]
+    result = run_model(descriptors, pixels(first_row + second_row))
+
+    assert (result.cause, result.error_count) == (0, 0)
+    assert beat_at(result, 1, 0, 0, 0) == 0x0807060504030201
+    for row in range(1, 8):
+        assert beat_at(result, 1, 0, row, 0) == 0x1112130504030201
+    for row in range(4):
+        assert beat_at(result, 1, 1, row, 0) == 0x8080808047454341
+        assert beat_at(result, 1, 2, row, 0) == 0x8080808067656361
+
+
+def test_copy_above_across_cus_and_noref():
+    descriptors = [
+        encode_ctu_start(2, 1, 2),
+        encode_cu_header(0, 0, 1, 1, 0, 1),
+        encode_list((0x21, 0x31, 0x41)),
+        encode_strings([equal_value(64, 0)]),
+        encode_cu_header(0, 1, 1, 1, 0x1, 0),
+        encode_strings([copy_above(64)]),
+        encode_ctu_start(3, 1, 2),
+        encode_cu_header(0, 1, 1, 1, 0x1, 0),
+        encode_strings([copy_above(3), equal_value(61, 0)]),
+        encode_cu_header(0, 0, 1, 1, 0x1, 0),
+        encode_strings([equal_value(64, 0)]),
+    ]
+    result = run_model(descriptors, [])
+
+    assert result.ctu_count == 2
+    assert beat_at(result, 2, 0, 15, 0) == 0x2121212121212121
+    assert beat_at(result, 2, 1, 7, 0) == 0x8080808031313131
+    assert beat_at(result, 3, 0, 8, 0) == 0x2121212121808080
+    assert beat_at(result, 3, 1, 4, 0) == 0x8080808031318080
+    assert beat_at(result, 3, 2, 4, 0) == 0x8080808041418080
+    assert result.cause == 1 << 4
+    assert result.error_count == 1
+
+
+# ============================================================================
+# Pixel consumption after errors
+# ============================================================================
+
+def test_rejected_run_takes_its_pixels():
+    values = [(index, 0, 0) for index in range(5)] + [(0x50 + index, 0, 0) for index in range(64)]
+    descriptors = [
+        encode_ctu_start(4, 1, 1),
+        encode_cu_header(1, 0, 1, 1),
+        encode_unmatched(5),
+        encode_cu_header(0, 0, 1, 1),
+        encode_unmatched(64),
+    ]
+    result = run_model(descriptors, pixels(values))
+
+    assert result.pixels_used == 69
+    assert result.cause == 1 << 5
+    assert result.error_count == 1
+    assert beat_at(result, 4, 0, 0, 0) == 0x5756555453525150
+    assert beat_at(result, 4, 0, 1, 0) == 0x58595A5B5C5D5E5F
+
+
+def test_overrunning_run():
+    descriptors = [
+        encode_ctu_start(6, 2, 1),
+        encode_cu_header(0, 0, 1, 1, 0, 1),
+        encode_list((0x33, 0x44, 0x55)),
+        encode_strings([equal_value(60, 0)]),
+        encode_unmatched(10),
+        encode_cu_header(1, 0, 1, 1, 0x1, 0),
+        encode_unmatched(1),
+        encode_strings([equal_value(63, 0)]),
+    ]
+    values = [(0x70 + index, 0x90, 0xA0) for index in range(11)]
+    result = run_model(descriptors, pixels(values))
+
+    assert result.pixels_used == 11
+    assert result.cause == 1 << 1
+    assert result.error_count == 1
+    assert beat_at(result, 6, 0, 7, 0) == 0x3333333370717273
+    assert beat_at(result, 6, 0, 0, 1) == 0x333333333333337A
+    assert beat_at(result, 6, 1, 0, 0) == 0x4444449044444444
+    assert beat_at(result, 6, 2, 0, 0) == 0x555555A055555555
+
+
+# ============================================================================
+# List rebuild and error counting
+# ============================================================================
+
+def test_list_rebuild():
+    descriptors = [
+        encode_ctu_start(7, 1, 1),
+        encode_cu_header(0, 0, 1, 1, 0, 3),
+        encode_list((1, 1, 1), (2, 2, 2)),
+        encode_list((3, 3, 3), (9, 9, 9)),
+        encode_strings([equal_value(64, 2)]),
+        encode_ctu_start(8, 1, 1),
+        encode_cu_header(0, 0, 1, 1, 0b101, 1),
+        encode_list((4, 4, 4)),
+        encode_strings([equal_value(8, 1), equal_value(8, 2), equal_value(48, 3)]),
+    ]
+    result = run_model(descriptors, [])
+
+    assert beat_at(result, 7, 0, 0, 0) == 0x0303030303030303
+    assert beat_at(result, 8, 0, 0, 0) == 0x0303030303030303
+    assert beat_at(result, 8, 0, 1, 0) == 0x0404040404040404
+    assert beat_at(result, 8, 0, 2, 0) == FILLER
+    assert result.cause == 1 << 2
+    assert result.error_count == 1
+
+
+def test_missing_list_entries_hold_defined_value():
+    descriptors = [
+        encode_ctu_start(9, 1, 1),
+        encode_cu_header(0, 0, 1, 1, 0, 4),
+        encode_list((5, 6, 7), (8, 9, 10)),
+        encode_strings([equal_value(32, 1), equal_value(32, 3)]),
+    ]
+    result = run_model(descriptors, [])
+
+    assert beat_at(result, 9, 0, 0, 0) == 0x0808080808080808
+    assert beat_at(result, 9, 0, 4, 0) == FILLER
+    assert result.cause == 1 << 3
+    assert result.error_count == 1
+
+
+def test_each_string_counts_once():
+    descriptors = [
+        encode_ctu_end(),
+        encode_ctu_start(10, 1, 1),
+        encode_cu_header(0, 0, 1, 1, 0, 1),
+        encode_list((1, 2, 3)),
+        encode_strings([equal_value(60, 0), equal_value(8, 0), copy_above(2)]),
+        encode_bad_kind(0),
+        encode_strings([equal_value(4, 0)], count=0),
+    ]
+    result = run_model(descriptors, [])
+
+    assert result.cause == 1 << 0 | 1 << 1
+    assert result.error_count == 5
+    assert result.ctu_count == 1
+
+
+def test_early_header_fills_defined_value():
+    descriptors = [
+        encode_ctu_start(11, 2, 1),
+        encode_cu_header(0, 0, 1, 1, 0, 1),
+        encode_list((0x10, 0x20, 0x30)),
+        encode_strings([equal_value(10, 0)]),
+        encode_cu_header(1, 0, 1, 1, 0x1, 0),
+        encode_strings([equal_value(64, 0)]),
+    ]
+    result = run_model(descriptors, [])
+
+    assert beat_at(result, 11, 0, 1, 0) == 0x1010808080808080
+    assert beat_at(result, 11, 0, 0, 1) == 0x1010101010101010
+    assert result.cause == 1 << 6
+    assert result.ctu_count == 1
+
+
+# ============================================================================
+# Sample buffer words
+# ============================================================================
+
+def test_latency_words():
+    descriptors = [
+        encode_ctu_start(12, 8, 8),
+        encode_ctu_start(12, 8, 8),
+        encode_cu_header(2, 1, 1, 1, 0, 1),
+        encode_list((0xAA, 0xBB, 0xCC)),
+        encode_strings([equal_value(8, 0)]),
+        encode_strings([equal_value(3, 0)]),
+    ]
+    result = run_model(descriptors, [], record_words=True)
+
+    assert sorted(result.words) == [
+        (4, 4, 0x24, 0xF, 0xAAAAAAAA),
+        (4, 4, 0x25, 0xF, 0xAAAAAAAA),
+        (4, 8, 0x92, 0xF, 0xBBBBBBBB),
+        (4, 8, 0x9A, 0xF, 0xCCCCCCCC),
+        (5, 5, 0x25, 0xE, 0xAAAAAA00),
+    ]
