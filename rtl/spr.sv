@@ -152,6 +152,7 @@ module spr #(
   logic [2:0]  fetch_width;
   logic [7:0]  fetch_above_ok;
   logic        fetch_done;
+  logic        probe_held;
   logic        ctu_open;
   logic        writer_slot;
   logic        close_valid;
@@ -215,6 +216,8 @@ module spr #(
     .fetch_width       (fetch_width),
     .fetch_above_ok    (fetch_above_ok),
     .fetch_done        (fetch_done),
+    .probe_held        (probe_held),
+    .lanes_busy        (window_valid || luma_valid || chroma_valid),
     .ctu_open          (ctu_open),
     .writer_slot       (writer_slot),
     .close_valid       (close_valid),
@@ -335,6 +338,7 @@ module spr #(
     .fetch_width          (fetch_width),
     .fetch_above_ok       (fetch_above_ok),
     .fetch_done           (fetch_done),
+    .probe_held           (probe_held),
     .luma_commit_valid    (luma_commit_valid),
     .luma_commit_slot     (luma_commit_slot),
     .luma_commit_bank     (luma_commit_bank),

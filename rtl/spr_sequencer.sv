@@ -62,6 +62,8 @@ module spr_sequencer #(
   output logic [2:0]  fetch_width,
   output logic [7:0]  fetch_above_ok,
   input  logic        fetch_done,
+  input  logic        probe_held,
+  input  logic        lanes_busy,
   output logic        ctu_open,
   output logic        writer_slot,
 
@@ -732,14 +734,16 @@ module spr_sequencer #(
   assign boundary_needs_fetch = held_payload[5:3] != 3'd0 && !held_payload[12];
 
   // Boundary steps: a CU waits for the pipeline to drain before its fetch,
-  // so that a fetch never reads a word whose commit is still pending.
+  // so that a fetch never reads a word whose commit is still pending. When
+  // the staging buffer already holds the row above, only the lane writes in
+  // flight must land, since they update the tags.
   logic boundary_go;
 
   always_comb begin
     boundary_go = 1'b0;
     if (boundary_ready && !boundary_early) begin
       case (held_type)
-        ITEM_CU: boundary_go = !boundary_needs_fetch || !pipeline_busy;
+        ITEM_CU: boundary_go = !boundary_needs_fetch || !pipeline_busy || (!lanes_busy && probe_held);
         ITEM_CTU_OPEN: boundary_go = 1'b1;
         default: boundary_go = 1'b1;
       endcase
@@ -750,7 +754,7 @@ module spr_sequencer #(
   assign issue_switch = boundary_go && held_type == ITEM_CU;
   assign list_switch = issue_switch;
 
-  assign fetch_start = boundary_go && held_type == ITEM_CU && boundary_needs_fetch;
+  assign fetch_start = boundary_go && held_type == ITEM_CU && boundary_needs_fetch && !(!lanes_busy && probe_held);
   assign fetch_row = boundary_y;
   assign fetch_x0 = held_payload[2:0];
   assign fetch_width = held_payload[8:6];

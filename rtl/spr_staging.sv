@@ -31,6 +31,7 @@ module spr_staging (
   input  logic [2:0]  fetch_width,
   input  logic [7:0]  fetch_above_ok,
   output logic        fetch_done,
+  output logic        probe_held,
 
   // sample buffer
   output logic        luma_commit_valid,
@@ -142,24 +143,35 @@ module spr_staging (
   assign above_chroma_row = request_row[5:1] - 5'd1;
 
   // Words of the row above that the staging buffer does not hold
+  function automatic logic [23:0] missing_words(input logic [5:0] row, input logic [2:0] x0, input logic [2:0] width,
+                                                input logic [7:0] above_ok);
+    logic [5:0] luma_row_above;
+    logic [4:0] chroma_row_above;
+    logic [3:0] block;
+
+    luma_row_above = row - 6'd1;
+    chroma_row_above = row[5:1] - 5'd1;
+    for (int word = 0; word < 16; word++) begin
+      block = 4'(word >> 1);
+      missing_words[word] = block >= {1'b0, x0} && block <= {1'b0, x0} + {1'b0, width}
+                            && above_ok[3'(block - {1'b0, x0})]
+                            && !(luma_tag_valid[luma_row_above[0]][word]
+                                 && luma_tag_row[luma_row_above[0]][word] == luma_row_above);
+    end
+    for (int word = 0; word < 8; word++) begin
+      block = 4'(word);
+      missing_words[16 + word] = block >= {1'b0, x0} && block <= {1'b0, x0} + {1'b0, width}
+                                 && above_ok[3'(block - {1'b0, x0})]
+                                 && !(chroma_tag_valid[chroma_row_above[0]][word]
+                                      && chroma_tag_row[chroma_row_above[0]][word] == chroma_row_above);
+    end
+  endfunction
+
   logic [15:0] luma_missing;
   logic [7:0]  chroma_missing;
 
-  always_comb begin
-    for (int word = 0; word < 16; word++) begin
-      luma_missing[word] = 4'(word >> 1) >= {1'b0, request_x0}
-                           && 4'(word >> 1) <= {1'b0, request_x0} + {1'b0, request_width}
-                           && request_above_ok[3'(4'(word >> 1) - {1'b0, request_x0})]
-                           && !(luma_tag_valid[above_row[0]][word] && luma_tag_row[above_row[0]][word] == above_row);
-    end
-    for (int word = 0; word < 8; word++) begin
-      chroma_missing[word] = 4'(word) >= {1'b0, request_x0}
-                             && 4'(word) <= {1'b0, request_x0} + {1'b0, request_width}
-                             && request_above_ok[3'(4'(word) - {1'b0, request_x0})]
-                             && !(chroma_tag_valid[above_chroma_row[0]][word]
-                                  && chroma_tag_row[above_chroma_row[0]][word] == above_chroma_row);
-    end
-  end
+  assign {chroma_missing, luma_missing} = missing_words(request_row, request_x0, request_width, request_above_ok);
+  assign probe_held = missing_words(fetch_row, fetch_x0, fetch_width, fetch_above_ok) == 24'd0;
 
   logic [3:0] luma_pick;
   logic [2:0] chroma_pick;
