@@ -327,17 +327,27 @@ closed CTU, so the interim bytes are never sent.
 The staging buffer holds two full-width rows of each component in flops,
 selected by row parity: 16 luma words and 8 words each of Cb and Cr a row.
 Each word carries a tag, a valid bit and the row that last wrote it, and all
-valid bits clear at a CTU start. A copy-above reads the word above from the
-staging buffer. Inside a CU that word was written by the row before. For the
-first row of a CU, each word of row y0 - 1 whose tag does not match is fetched
-from the sample buffer into the staging buffer before the CU's first window.
-The fetch starts only after every commit of the earlier CUs has been written,
-so a fetch never reads a word whose commit is pending.
+valid bits clear at a CTU start. The lanes merge their bytes into the word of
+the current row, and a copy-above takes its bytes from the word of the other
+parity in the same column. Inside a CU that word was written by the row
+before, possibly in the previous cycle, which is the one loop of the design
+that cannot be pipelined.
 
-Commits have priority over fetches on every bank. A word is committed in the
-cycle after its last write when the next window moves to another word or no
-window follows. The commit copies the word out of the staging buffer, so the
-buffer can be written again at once.
+For the first row of a CU below the top of the CTU, the sequencer compares
+the tags of the words of row y0 - 1 under the CU with that row. When every
+word is held, the CU starts as soon as the lane writes in flight have landed.
+Otherwise the CU waits until every commit of the earlier CUs has been written,
+and the missing words are then read from the sample buffer into the staging
+buffer before the CU's first window. A fetch therefore never reads a word
+whose commit is pending. Words above an unclaimed block are not fetched,
+because their pixels take the defined value.
+
+A word is committed in the cycle after its last write, when the next window
+moves to another word or no window follows. The commit copies the word out of
+the staging buffer, so the buffer can be written again at once. Luma commits
+go straight to their bank. Cb and Cr commits share a chroma bank and pass a
+queue of eight entries, and the sequencer stops issuing windows while more
+than two entries wait.
 
 7.3 Sample buffer
 -----------------
@@ -363,11 +373,17 @@ every cycle: commits first, fetches second, the drain third.
 7.4 Drain
 ---------
 
-The drain reads two rows in two banks each cycle, so it forms one beat a
-cycle on average. A luma bank of the draining slot has no other user. A
-chroma bank is taken by the writer for at most 512 commits and 128 fetch
-words a CTU, so the drain needs at most 768 + 640 = 1,408 cycles a CTU, below
-the bound. The drain stops while the output FIFO cannot take its beats.
+The drain reads two rows in two banks each cycle, one word of each, and forms
+two beats every two cycles. A luma bank of the draining slot has no other
+user. A chroma bank is taken by the writer for its commits and fetches, and
+the drain waits while either of its two banks is taken. The drain needs 768
+read cycles a CTU, plus the cycles that the writer takes from the chroma
+banks. It stops while its six-entry beat buffer cannot take two more beats.
+
+The output FIFO macros are 64 bits wide and store the beat data only. The tag
+of each beat is formed at the FIFO output from a beat counter, which follows
+the fixed order of section 3.3, and a four-entry queue of CTU tags that the
+drain fills once a CTU.
 
 7.5 FIFOs
 ---------

@@ -145,6 +145,8 @@ module spr #(
   logic        window_early;
 
   logic        staging_busy;
+  logic        luma_valid;
+  logic        chroma_valid;
   logic        commit_backlog;
   logic        fetch_start;
   logic [5:0]  fetch_row;
@@ -236,14 +238,12 @@ module spr #(
   // Lanes and staging
   // ==========================================================================
 
-  logic        luma_valid;
   logic        luma_slot;
   logic [5:0]  luma_row;
   logic [15:0] luma_word;
   logic [3:0]  luma_enable;
   logic [3:0]  luma_above;
   logic [31:0] luma_value;
-  logic        chroma_valid;
   logic [7:0]  chroma_word;
   logic [3:0]  chroma_enable;
   logic [3:0]  chroma_above;

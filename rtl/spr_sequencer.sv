@@ -935,7 +935,7 @@ module spr_sequencer #(
       end else if (counting && cycle_count != 16'hffff) begin
         cycle_count <= cycle_count + 16'd1;
       end
-      if (close_valid) begin
+      if (closing && !pipeline_busy && counting) begin
         counting <= 1'b0;
         if (cycle_count > ctu_cycles) begin
           ctu_cycles <= cycle_count;

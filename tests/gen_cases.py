@@ -4,7 +4,9 @@
 # ============================================================================
 
 import random
+import shutil
 import sys
+import tempfile
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -581,7 +583,15 @@ def generate(name):
 
 
 def main():
-    names = sys.argv[1:] or list(CASES)
+    # With --check the vectors are written to a scratch folder and compared
+    # with the committed ones, so that a stale case fails.
+    global CASES_DIR
+    arguments = sys.argv[1:]
+    check = "--check" in arguments
+    names = [name for name in arguments if name != "--check"] or list(CASES)
+    committed = CASES_DIR
+    if check:
+        CASES_DIR = Path(tempfile.mkdtemp())
     print(f"{'case':<10}{'desc':>7}{'pix':>7}{'beats':>7}{'ctus':>6}{'errors':>8}"
           f"{'latency':>9}  causes")
     for name in names:
@@ -589,6 +599,14 @@ def main():
         causes = ",".join(CAUSE_NAMES[bit] for bit in range(8) if counts[3] >> bit & 1)
         print(f"{name:<10}{counts[0]:>7}{counts[1]:>7}{counts[2]:>7}{counts[7]:>6}"
               f"{counts[4]:>8}{counts[6]:>9}  {causes or '-'}")
+    if check:
+        stale = [str(path.relative_to(CASES_DIR)) for path in sorted(CASES_DIR.rglob("*.hex"))
+                 if not (committed / path.relative_to(CASES_DIR)).exists()
+                 or (committed / path.relative_to(CASES_DIR)).read_bytes() != path.read_bytes()]
+        shutil.rmtree(CASES_DIR)
+        if stale:
+            sys.exit("stale case vectors: " + ", ".join(stale))
+        print("case vectors match the model")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,49 @@
+{
+  "top": "spr",
+  "files": [
+    "rtl/spr_clock_gate.sv",
+    "rtl/spr_sync.sv",
+    "rtl/spr_sram_256x32.sv",
+    "rtl/spr_sram_128x64.sv",
+    "rtl/spr_sram_fifo.sv",
+    "rtl/spr_desc_fifo.sv",
+    "rtl/spr_out_fifo.sv",
+    "rtl/spr_pix_buffer.sv",
+    "rtl/spr_ref_list.sv",
+    "rtl/spr_sequencer.sv",
+    "rtl/spr_lanes.sv",
+    "rtl/spr_staging.sv",
+    "rtl/spr_sample_buffer.sv",
+    "rtl/spr_drain.sv",
+    "rtl/spr_regs.sv",
+    "rtl/spr_passthru.sv",
+    "rtl/spr.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "fab_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [
+    {"port": "fab_rst_n", "active": "low", "sync": true},
+    {"port": "reg_rst_n", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "spr_tb",
+    "files": ["tb/models/sram_mirror_pkg.sv", "tb/models/fakeram7_256x32.sv", "tb/models/fakeram7_128x64.sv", "tb/spr_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=traffic +seed=1", "+test=workload +seed=2"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/spr_model.py",
+  "macros": ["fakeram7_256x32", "fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/spr_func.sdc", "constraints/spr_shift.sdc"]},
+  "goal": {"figure": "ctu_lane_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
