@@ -65,6 +65,7 @@ module spr #(
   spr_desc_fifo u_desc_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .desc_valid(desc_valid),
     .desc_ready(desc_ready),
     .desc_data (desc_data),
@@ -82,6 +83,7 @@ module spr #(
   spr_pix_buffer u_pix_buffer (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .pix_valid(pix_valid),
     .pix_ready(pix_ready),
     .pix_data (pix_data),
@@ -446,6 +448,7 @@ module spr #(
   spr_out_fifo u_out_fifo (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .in_valid (beat_valid),
     .in_ready (beat_ready),
     .in_data  (beat_data),
@@ -481,6 +484,7 @@ module spr #(
     .clk       (clk),
     .rst_n     (rst_n),
     .fab_rst_n (fab_rst_n),
+    .scan_en   (scan_en),
     .cause_set (sequencer_causes | lane_causes),
     .error_add (4'(sequencer_errors) + 4'(lane_errors)),
     .ctu_closed(ctu_closed),
