@@ -298,9 +298,12 @@ to back with the sample stream always ready, and ``FIGURE lanes N``.
 7.1 Pipeline and latency
 ------------------------
 
-The latency from a descriptor's acceptance to its samples being written into
-the sample buffer is at most 11 cycles without contention. The budget is
-given in the following table.
+The latency from a descriptor's acceptance to the write of its first
+window's samples into the sample buffer is at most 11 cycles without
+contention. Each further window of the same descriptor is written one cycle
+after the one before, and a window of an unmatched run also waits for its
+pixel beat, so a run of n pixels that are already buffered ends n - 1 cycles
+later. The budget of the first window is given in the following table.
 
 ================================ =======
 Stage                            Cycles
@@ -308,12 +311,14 @@ Stage                            Cycles
 input register                   1
 descriptor FIFO bypass           1
 descriptor decode                1
+string register                  1
 string issue                     1
 window decode                    1
 lanes and staging write          1
 commit decision                  1
-SRAM write                       1
-total                            8
+SRAM input register              1
+SRAM write (Cb, Cr one later)    1 (2)
+total                            10 (11)
 ================================ =======
 
 A word that a string leaves incomplete is written as it stands in the cycle

@@ -427,8 +427,15 @@ module spr_sequencer #(
   assign queue_type = queue_entry[queue_read][58:56];
   assign queue_payload = queue_entry[queue_read][55:0];
 
+  // An item meets an empty queue and a free item register: it goes straight
+  // to the register, to keep the decode-to-issue latency at one cycle.
+  logic held_free;
+  logic queue_direct;
+
+  assign queue_direct = item_push && queue_count == 3'd0 && held_free;
+
   always_ff @(posedge clk) begin
-    if (item_push) begin
+    if (item_push && !queue_direct) begin
       queue_entry[queue_write] <= {item_push_type, item_push_payload};
     end
   end
@@ -439,13 +446,13 @@ module spr_sequencer #(
       queue_read <= 2'd0;
       queue_count <= 3'd0;
     end else begin
-      if (item_push) begin
+      if (item_push && !queue_direct) begin
         queue_write <= queue_write + 2'd1;
       end
       if (queue_pop) begin
         queue_read <= queue_read + 2'd1;
       end
-      queue_count <= queue_count + {2'd0, item_push} - {2'd0, queue_pop};
+      queue_count <= queue_count + {2'd0, item_push && !queue_direct} - {2'd0, queue_pop};
     end
   end
 
@@ -484,7 +491,8 @@ module spr_sequencer #(
     end
   end
 
-  assign queue_pop = queue_count != 3'd0 && (!held_valid || (feed_take && feed_last) || boundary_done);
+  assign held_free = !held_valid || (feed_take && feed_last) || boundary_done;
+  assign queue_pop = queue_count != 3'd0 && held_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -496,6 +504,11 @@ module spr_sequencer #(
       held_valid <= 1'b1;
       held_type <= queue_type;
       held_payload <= queue_payload;
+      held_next <= 2'd0;
+    end else if (queue_direct) begin
+      held_valid <= 1'b1;
+      held_type <= item_push_type;
+      held_payload <= item_push_payload;
       held_next <= 2'd0;
     end else if ((feed_take && feed_last) || boundary_done) begin
       held_valid <= 1'b0;

@@ -466,19 +466,36 @@ module spr_staging (
   assign commit_address_cb = {last_chroma_slot, last_chroma_row[4:2], 1'b0, last_chroma_word};
   assign commit_address_cr = {last_chroma_slot, last_chroma_row[4:2], 1'b1, last_chroma_word};
 
+  // An empty queue passes the Cb word straight to its bank and keeps only
+  // the Cr word, so that both land within the latency budget.
+  logic        queue_bypass;
+  logic [41:0] cb_entry;
+  logic [41:0] cr_entry;
+
+  assign queue_bypass = chroma_commit_now && queue_count == 4'd0;
+  assign cb_entry = {last_chroma_row[1:0], commit_address_cb, cb_buffer[last_chroma_row[0]][last_chroma_word]};
+  assign cr_entry = {last_chroma_row[1:0], commit_address_cr, cr_buffer[last_chroma_row[0]][last_chroma_word]};
+
   always_ff @(posedge clk) begin
-    if (chroma_commit_now) begin
-      queue_entry[queue_write] <= {last_chroma_row[1:0], commit_address_cb,
-                                   cb_buffer[last_chroma_row[0]][last_chroma_word]};
-      queue_entry[queue_write + 3'd1] <= {last_chroma_row[1:0], commit_address_cr,
-                                          cr_buffer[last_chroma_row[0]][last_chroma_word]};
+    if (queue_bypass) begin
+      queue_entry[queue_write] <= cr_entry;
+    end else if (chroma_commit_now) begin
+      queue_entry[queue_write] <= cb_entry;
+      queue_entry[queue_write + 3'd1] <= cr_entry;
     end
   end
 
-  assign chroma_commit_valid = queue_count != 4'd0;
-  assign chroma_commit_bank = queue_entry[queue_read][41:40];
-  assign chroma_commit_address = queue_entry[queue_read][39:32];
-  assign chroma_commit_data = queue_entry[queue_read][31:0];
+  logic [41:0] commit_entry;
+
+  assign commit_entry = queue_bypass ? cb_entry : queue_entry[queue_read];
+  assign chroma_commit_valid = queue_count != 4'd0 || queue_bypass;
+  assign chroma_commit_bank = commit_entry[41:40];
+  assign chroma_commit_address = commit_entry[39:32];
+  assign chroma_commit_data = commit_entry[31:0];
+
+  logic queue_pop;
+
+  assign queue_pop = queue_count != 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -486,13 +503,15 @@ module spr_staging (
       queue_read <= 3'd0;
       queue_count <= 4'd0;
     end else begin
-      if (chroma_commit_now) begin
+      if (queue_bypass) begin
+        queue_write <= queue_write + 3'd1;
+      end else if (chroma_commit_now) begin
         queue_write <= queue_write + 3'd2;
       end
-      if (chroma_commit_valid) begin
+      if (queue_pop) begin
         queue_read <= queue_read + 3'd1;
       end
-      queue_count <= queue_count + (chroma_commit_now ? 4'd2 : 4'd0) - {3'd0, chroma_commit_valid};
+      queue_count <= queue_count + (queue_bypass ? 4'd1 : (chroma_commit_now ? 4'd2 : 4'd0)) - {3'd0, queue_pop};
     end
   end
 
