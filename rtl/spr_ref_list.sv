@@ -34,8 +34,27 @@ module spr_ref_list (
 
   logic        compact_valid;
   logic [31:0] compact_reuse;
+  logic [4:0]  compact_shift [32];
 
-  // Rebuild runs a cycle after the header
+  // Reused entries are moved down by the number of dropped entries below
+  // them. The counts come from a prefix network in the header cycle, so that
+  // the rebuild cycle holds only the five shift stages.
+  logic [5:0] drop_prefix [6][32];
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      drop_prefix[0][i] = (i == 0) ? 6'd0 : {5'd0, ~rebuild_reuse[i - 1]};
+    end
+    for (int level = 0; level < 5; level++) begin
+      for (int i = 0; i < 32; i++) begin
+        drop_prefix[level + 1][i] = drop_prefix[level][i];
+        if (i >= (1 << level)) begin
+          drop_prefix[level + 1][i] = drop_prefix[level][i] + drop_prefix[level][i - (1 << level)];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       compact_valid <= 1'b0;
@@ -47,29 +66,22 @@ module spr_ref_list (
   always_ff @(posedge clk) begin
     if (rebuild_valid) begin
       compact_reuse <= rebuild_reuse;
+      for (int i = 0; i < 32; i++) begin
+        compact_shift[i] <= drop_prefix[5][i][4:0];
+      end
     end
   end
 
-  // Reused entries are moved down by the number of dropped entries below
-  // them, one binary stage at a time. Moving the low bits first never makes
-  // two entries meet.
-  logic [4:0]  drop_below [32];
+  // Moving the low bits first never makes two entries meet
   logic [23:0] stage_value [6][32];
   logic        stage_keep [6][32];
   logic [4:0]  stage_shift [6][32];
 
   always_comb begin
-    drop_below[0] = 5'd0;
-    for (int i = 1; i < 32; i++) begin
-      drop_below[i] = drop_below[i - 1] + {4'd0, ~compact_reuse[i - 1]};
-    end
-  end
-
-  always_comb begin
     for (int i = 0; i < 32; i++) begin
       stage_value[0][i] = active_list[i];
       stage_keep[0][i] = compact_reuse[i];
-      stage_shift[0][i] = drop_below[i];
+      stage_shift[0][i] = compact_shift[i];
     end
     for (int s = 0; s < 5; s++) begin
       for (int i = 0; i < 32; i++) begin
