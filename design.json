@@ -69,16 +69,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=traffic +seed=1",
+      "+test=traffic +seed=1 +verilator+rand+reset+2",
       "+test=workload +seed=2",
-      "+test=r1_split +seed=3",
+      "+test=r1_split +seed=3 +verilator+rand+reset+2",
       "+test=latency +seed=4",
-      "+test=fifo +seed=5",
+      "+test=fifo +seed=5 +verilator+rand+reset+2",
       "+test=errors +seed=6",
-      "+test=edge +seed=7",
+      "+test=edge +seed=7 +verilator+rand+reset+2",
       "+test=registers +seed=8",
-      "+test=reset_domains +seed=9",
-      "+test=reset_minimum +seed=10",
+      "+test=reset_domains +seed=9 +verilator+rand+reset+2",
+      "+test=reset_minimum +seed=10 +verilator+rand+reset+2",
       "+test=reset_sweep +seed=11"
     ]
   },

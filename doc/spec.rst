@@ -321,10 +321,9 @@ SRAM write (Cb, Cr one later)    1 (2)
 total                            10 (11)
 ================================ =======
 
-A word that a string leaves incomplete is written as it stands in the cycle
-after the string's last window when no window follows, and written again
-once complete. Every write stays a whole word, and the drain reads only a
-closed CTU, so the interim bytes are never sent.
+A word that a string leaves incomplete is written as it stands (section 7.2)
+and written again once complete. Every write stays a whole word, and the
+drain reads only a closed CTU, so the interim bytes are never sent.
 
 7.2 Staging buffer
 ------------------
@@ -347,10 +346,14 @@ buffer before the CU's first window. A fetch therefore never reads a word
 whose commit is pending. Words above an unclaimed block are not fetched,
 because their pixels take the defined value.
 
-A word is committed in the cycle after its last write, when the next window
-moves to another word or no window follows. The commit copies the word out of
-the staging buffer, so the buffer can be written again at once. Luma commits
-go straight to their bank. Cb and Cr commits share a chroma bank and pass a
+A luma word is committed in the cycle after every write to it, which a luma
+bank can take because the lanes write at most one luma word a cycle. A
+chroma word is committed in the cycle after its last write, when the next
+window writes no chroma or another chroma word. A string that ends inside a
+word is therefore written as it stands, and written again as later strings
+fill the word. The commit copies the word out of the staging buffer, so the
+buffer can be written again at once. Luma commits go straight to their
+bank. Cb and Cr commits share a chroma bank and pass a
 queue of eight entries, and the sequencer stops issuing windows while more
 than two entries wait.
 

@@ -105,6 +105,11 @@ module spr_staging (
   logic [31:0] luma_merge;
   logic [31:0] cb_merge;
   logic [31:0] cr_merge;
+  logic [31:0] luma_mask;
+  logic [31:0] chroma_mask;
+
+  assign luma_mask = {{8{luma_enable[3]}}, {8{luma_enable[2]}}, {8{luma_enable[1]}}, {8{luma_enable[0]}}};
+  assign chroma_mask = {{8{chroma_enable[3]}}, {8{chroma_enable[2]}}, {8{chroma_enable[1]}}, {8{chroma_enable[0]}}};
 
   always_comb begin
     for (int byte_index = 0; byte_index < 4; byte_index++) begin
@@ -284,11 +289,7 @@ module spr_staging (
         if (fetch_write) begin
           word_data <= luma_fetch_data;
         end else if (lane_write) begin
-          for (int byte_index = 0; byte_index < 4; byte_index++) begin
-            if (luma_enable[byte_index]) begin
-              word_data[byte_index * 8 +: 8] <= luma_merge[byte_index * 8 +: 8];
-            end
-          end
+          word_data <= (luma_merge & luma_mask) | (word_data & ~luma_mask);
         end
       end
 
@@ -333,11 +334,7 @@ module spr_staging (
         if (fetch_write && !chroma_return_second[1]) begin
           cb_data <= chroma_fetch_data;
         end else if (lane_write) begin
-          for (int byte_index = 0; byte_index < 4; byte_index++) begin
-            if (chroma_enable[byte_index]) begin
-              cb_data[byte_index * 8 +: 8] <= cb_merge[byte_index * 8 +: 8];
-            end
-          end
+          cb_data <= (cb_merge & chroma_mask) | (cb_data & ~chroma_mask);
         end
       end
 
@@ -345,11 +342,7 @@ module spr_staging (
         if (fetch_write && chroma_return_second[1]) begin
           cr_data <= chroma_fetch_data;
         end else if (lane_write) begin
-          for (int byte_index = 0; byte_index < 4; byte_index++) begin
-            if (chroma_enable[byte_index]) begin
-              cr_data[byte_index * 8 +: 8] <= cr_merge[byte_index * 8 +: 8];
-            end
-          end
+          cr_data <= (cr_merge & chroma_mask) | (cr_data & ~chroma_mask);
         end
       end
 
@@ -375,9 +368,10 @@ module spr_staging (
   // Commits
   // ==========================================================================
 
-  // A word is committed in the cycle after its last write, so a string that
-  // ends inside a word is written as it stands and written again once the
-  // word is complete.
+  // A luma word is committed in the cycle after every write, so a string
+  // that ends inside a word is written as it stands even while an unmatched
+  // run goes on in the same word. A luma bank takes one write a cycle, which
+  // is all the lanes can produce.
   logic       last_luma_valid;
   logic       last_luma_slot;
   logic       last_luma_parity;
@@ -394,8 +388,7 @@ module spr_staging (
     end
   end
 
-  assign luma_commit_valid = last_luma_valid
-                             && !(luma_valid && luma_parity == last_luma_parity && luma_word_index == last_luma_word);
+  assign luma_commit_valid = last_luma_valid;
   assign luma_commit_slot = last_luma_slot;
   assign luma_commit_bank = last_luma_row[1:0];
   assign luma_commit_address = {last_luma_row[5:2], last_luma_word};
@@ -405,7 +398,7 @@ module spr_staging (
     if (!rst_n) begin
       last_luma_valid <= 1'b0;
     end else begin
-      last_luma_valid <= luma_valid || (last_luma_valid && !luma_commit_valid);
+      last_luma_valid <= luma_valid;
     end
   end
 

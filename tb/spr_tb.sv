@@ -1,0 +1,1480 @@
+// ============================================================================
+// spr_tb.sv : self-checking top-level testbench of spr
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module spr_tb;
+
+  // ==========================================================================
+  // Limits and modes
+  // ==========================================================================
+
+  localparam int MAX_DESC       = 65536;
+  localparam int MAX_PIX        = 65536;
+  localparam int MAX_SMP        = 65536;
+  localparam int MAX_LAT        = 16384;
+  localparam int BEATS_PER_CTU  = 768;
+  localparam int PROGRESS_LIMIT = 6000;
+  localparam int LATENCY_LIMIT  = 11;
+  localparam int MAX_ERRORS     = 8;
+
+  localparam logic [7:0] ADDR_ID          = 8'h00;
+  localparam logic [7:0] ADDR_CTRL        = 8'h04;
+  localparam logic [7:0] ADDR_STATUS      = 8'h08;
+  localparam logic [7:0] ADDR_CAUSE       = 8'h0C;
+  localparam logic [7:0] ADDR_ERROR_COUNT = 8'h10;
+  localparam logic [7:0] ADDR_CTU_COUNT   = 8'h14;
+  localparam logic [7:0] ADDR_CTU_CYCLES  = 8'h18;
+
+  typedef enum int {GAP_NONE, GAP_RANDOM, GAP_UNIFORM, GAP_BURST, GAP_ALTERNATE} gap_mode_t;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_TOGGLE, READY_STALL, READY_SHORT,
+                    READY_LOW} ready_mode_t;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         desc_valid = 1'b0;
+  logic         desc_ready;
+  logic [63:0]  desc_data = '0;
+  logic         pix_valid = 1'b0;
+  logic         pix_ready;
+  logic [31:0]  pix_data = '0;
+  logic         smp_valid;
+  logic         smp_ready = 1'b0;
+  logic [63:0]  smp_data;
+  logic [15:0]  smp_tag;
+  logic         reg_clk = 1'b0;
+  logic         reg_rst_n = 1'b0;
+  logic         reg_req = 1'b0;
+  logic         reg_we = 1'b0;
+  logic [7:0]   reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         fab_clk = 1'b0;
+  logic         fab_rst_n = 1'b0;
+  logic         fab_in_valid = 1'b0;
+  logic [31:0]  fab_in_tag = '0;
+  logic [255:0] fab_in_data = '0;
+  logic         fab_out_valid;
+  logic [31:0]  fab_out_tag;
+  logic [255:0] fab_out_data;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  spr dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .desc_valid    (desc_valid),
+    .desc_ready    (desc_ready),
+    .desc_data     (desc_data),
+    .pix_valid     (pix_valid),
+    .pix_ready     (pix_ready),
+    .pix_data      (pix_data),
+    .smp_valid     (smp_valid),
+    .smp_ready     (smp_ready),
+    .smp_data      (smp_data),
+    .smp_tag       (smp_tag),
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_n),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .fab_clk       (fab_clk),
+    .fab_rst_n     (fab_rst_n),
+    .fab_in_valid  (fab_in_valid),
+    .fab_in_tag    (fab_in_tag),
+    .fab_in_data   (fab_in_data),
+    .fab_out_valid (fab_out_valid),
+    .fab_out_tag   (fab_out_tag),
+    .fab_out_data  (fab_out_data),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  string       test_name = "traffic";
+  int unsigned seed = 1;
+  int          error_total = 0;
+  int          lanes = 0;
+
+  longint      cycle_count = 0;
+  longint      last_progress = 0;
+  bit          case_active = 1'b0;
+  bit          watchdog_hold = 1'b0;
+  bit          core_abort = 1'b0;
+  bit          core_checks_on = 1'b0;
+  bit          reg_checks_on = 1'b0;
+  bit          reg_busy = 1'b0;
+
+  gap_mode_t   desc_gap_mode = GAP_RANDOM;
+  gap_mode_t   pix_gap_mode = GAP_RANDOM;
+  ready_mode_t ready_mode = READY_ALWAYS;
+
+  // ==========================================================================
+  // Failure reporting
+  // ==========================================================================
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL [%s] t=%0.3f ns cycle=%0d %s", test_name, $realtime, cycle_count, message);
+    error_total++;
+    if (error_total >= MAX_ERRORS) begin
+      $display("BENCH FAIL [%s] stopped after %0d errors", test_name, error_total);
+      $finish;
+    end
+  endfunction
+
+  function automatic void fail_fatal(string message);
+    $display("BENCH FAIL [%s] t=%0.3f ns cycle=%0d %s", test_name, $realtime, cycle_count, message);
+    error_total++;
+    $finish;
+  endfunction
+
+  // ==========================================================================
+  // Random streams
+  // ==========================================================================
+
+  // Own generator per stream, so one stream's draws never shift another's
+  localparam int RNG_DESC = 0, RNG_PIX = 1, RNG_READY = 2, RNG_FAB = 3, RNG_MISC = 4;
+  logic [63:0] rng_state [5];
+
+  function automatic logic [63:0] splitmix(logic [63:0] value);
+    logic [63:0] z = value + 64'h9E37_79B9_7F4A_7C15;
+    z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return z ^ (z >> 31);
+  endfunction
+
+  function automatic void seed_streams(int unsigned value);
+    for (int s = 0; s < 5; s++) begin
+      rng_state[s] = splitmix({32'(value), 32'(s)});
+      if (rng_state[s] == 0) rng_state[s] = 64'h1;
+    end
+  endfunction
+
+  function automatic logic [31:0] draw(int stream);
+    logic [63:0] x = rng_state[stream];
+    x ^= x >> 12;
+    x ^= x << 25;
+    x ^= x >> 27;
+    rng_state[stream] = x;
+    return 32'((x * 64'h2545_F491_4F6C_DD1D) >> 32);
+  endfunction
+
+  function automatic int draw_range(int stream, int low, int high);
+    return low + int'(draw(stream) % 32'(high - low + 1));
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // Every domain samples the design STROBE before its rising edge and drives
+  // SKEW after it. Verilator may commit a flop of the design before a bench
+  // process resumed by the same edge runs, so nothing is sampled at the edge.
+  localparam realtime STROBE = 0.1;
+  localparam realtime SKEW   = 0.1;
+
+  event    clk_strobe, fab_strobe, reg_strobe;
+  real     period_ns = 1.111;
+  realtime clk_high, clk_low;
+
+  // Split each period into whole picoseconds so the period is not rounded up
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_high = real'(longint'(period_ns * 500.0)) / 1000.0;
+    clk_low  = period_ns - clk_high;
+    #0.137;
+    forever begin
+      clk = 1'b1;
+      cycle_count++;
+      #(clk_high);
+      clk = 1'b0;
+      #(clk_low - STROBE);
+      -> clk_strobe;
+      #(STROBE);
+    end
+  end
+
+  initial begin
+    #0.419;
+    forever begin
+      fab_clk = 1'b1;
+      #0.5;
+      fab_clk = 1'b0;
+      #(0.5 - STROBE);
+      -> fab_strobe;
+      #(STROBE);
+    end
+  end
+
+  initial begin
+    #3.713;
+    forever begin
+      reg_clk = 1'b1;
+      #5.0;
+      reg_clk = 1'b0;
+      #(5.0 - STROBE);
+      -> reg_strobe;
+      #(STROBE);
+    end
+  end
+
+  task automatic clk_next();
+    @(posedge clk);
+    #(SKEW);
+  endtask
+
+  task automatic fab_next();
+    @(posedge fab_clk);
+    #(SKEW);
+  endtask
+
+  task automatic reg_next();
+    @(posedge reg_clk);
+    #(SKEW);
+  endtask
+
+  // ==========================================================================
+  // Case vectors
+  // ==========================================================================
+
+  logic [31:0] counts   [0:7];
+  logic [63:0] desc_mem [0:MAX_DESC-1];
+  logic [31:0] pix_mem  [0:MAX_PIX-1];
+  logic [79:0] smp_mem  [0:MAX_SMP-1];
+  logic [63:0] lat_mem  [0:MAX_LAT-1];
+
+  string  case_name = "";
+  int     desc_total = 0;
+  int     pix_total = 0;
+  int     smp_total = 0;
+  int     lat_total = 0;
+  int     lat_first [0:MAX_DESC-1];
+  int     lat_count [0:MAX_DESC-1];
+  int     run_last_pixel [0:MAX_DESC-1];
+  int     max_ctu_positions = 0;
+
+  function automatic int count_values(string path);
+    int    fd;
+    int    lines = 0;
+    string line;
+    fd = $fopen(path, "r");
+    if (fd == 0) return -1;
+    while ($fgets(line, fd) != 0) begin
+      int position = 0;
+      while (position < line.len() &&
+             (line[position] == " " || line[position] == "\t" ||
+              line[position] == "\n" || line[position] == "\r"))
+        position++;
+      if (position < line.len() && line[position] != "/") lines++;
+    end
+    $fclose(fd);
+    return lines;
+  endfunction
+
+  function automatic bit load_vectors(string path, int expected, string kind);
+    int found = count_values(path);
+    if (found < 0) begin
+      fail($sformatf("case %s: cannot open %s", case_name, path));
+      return 1'b0;
+    end
+    if (found != expected) begin
+      fail($sformatf("case %s: %s holds %0d values, counts.hex gives %0d",
+                     case_name, path, found, expected));
+      return 1'b0;
+    end
+    if (expected == 0) return 1'b1;
+    case (kind)
+      "desc":    $readmemh(path, desc_mem);
+      "pix":     $readmemh(path, pix_mem);
+      "smp":     $readmemh(path, smp_mem);
+      "latency": $readmemh(path, lat_mem);
+      default:   ;
+    endcase
+    return 1'b1;
+  endfunction
+
+  function automatic bit load_case(string name);
+    string directory = {"tests/cases/", name};
+    int    found;
+
+    case_name = name;
+    found = count_values({directory, "/counts.hex"});
+    if (found != 8) begin
+      fail($sformatf("case %s: counts.hex missing or not 8 values (%0d)", name, found));
+      return 1'b0;
+    end
+    $readmemh({directory, "/counts.hex"}, counts);
+
+    desc_total = int'(counts[0]);
+    pix_total  = int'(counts[1]);
+    smp_total  = int'(counts[2]);
+    lat_total  = int'(counts[6]);
+    if (desc_total > MAX_DESC || pix_total > MAX_PIX || smp_total > MAX_SMP ||
+        lat_total > MAX_LAT) begin
+      fail($sformatf("case %s: too large for the bench (%0d/%0d/%0d/%0d)",
+                     name, desc_total, pix_total, smp_total, lat_total));
+      return 1'b0;
+    end
+
+    if (!load_vectors({directory, "/desc.hex"}, desc_total, "desc")) return 1'b0;
+    if (!load_vectors({directory, "/pix.hex"}, pix_total, "pix")) return 1'b0;
+    if (!load_vectors({directory, "/smp.hex"}, smp_total, "smp")) return 1'b0;
+    if (lat_total > 0 && !load_vectors({directory, "/latency.hex"}, lat_total, "latency"))
+      return 1'b0;
+
+    // Latency entries by descriptor
+    for (int i = 0; i < desc_total; i++) begin
+      lat_first[i] = 0;
+      lat_count[i] = 0;
+    end
+    for (int i = 0; i < lat_total; i++) begin
+      int index = int'(lat_mem[i][63:48]);
+      if (index >= desc_total) begin
+        fail($sformatf("case %s: latency entry %0d names descriptor %0d of %0d",
+                       name, i, index, desc_total));
+        return 1'b0;
+      end
+      if (lat_count[index] == 0) lat_first[index] = i;
+      else if (lat_first[index] + lat_count[index] != i) begin
+        fail($sformatf("case %s: latency entries of descriptor %0d not adjacent", name, index));
+        return 1'b0;
+      end
+      lat_count[index]++;
+    end
+
+    // Last pixel beat that each unmatched run takes
+    begin
+      int taken = 0;
+      for (int i = 0; i < desc_total; i++) begin
+        run_last_pixel[i] = -1;
+        if (desc_mem[i][63:60] == 4'd5) begin
+          taken += int'(desc_mem[i][59:48]) + 1;
+          run_last_pixel[i] = taken - 1;
+        end
+      end
+    end
+
+    // Largest CTU extent, in scan positions
+    max_ctu_positions = 0;
+    for (int i = 0; i < desc_total; i++) begin
+      if (desc_mem[i][63:60] == 4'd1) begin
+        int positions = (int'(desc_mem[i][54:52]) + 1) * (int'(desc_mem[i][51:49]) + 1) * 64;
+        if (positions > max_ctu_positions) max_ctu_positions = positions;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // Input stream drivers
+  // ==========================================================================
+
+  int     desc_accepted = 0;
+  int     pix_accepted = 0;
+  bit     desc_driver_busy = 1'b0;
+  bit     pix_driver_busy = 1'b0;
+  realtime desc_accept_time [0:MAX_DESC-1];
+  longint desc_accept_cycle [0:MAX_DESC-1];
+  realtime pix_accept_time [0:MAX_PIX-1];
+  longint pix_accept_cycle [0:MAX_PIX-1];
+  longint first_ctu_accept = 0;
+
+  function automatic int next_gap(int stream, gap_mode_t mode);
+    int pick;
+    case (mode)
+      GAP_NONE:      return 0;
+      GAP_UNIFORM:   return draw_range(stream, 0, 20);
+      GAP_ALTERNATE: return draw_range(stream, 0, 1);
+      GAP_BURST: begin
+        pick = draw_range(stream, 0, 3);
+        return (pick == 0) ? draw_range(stream, 2, 6) : 0;
+      end
+      default: begin
+        pick = draw_range(stream, 0, 15);
+        if (pick < 8) return 0;
+        if (pick < 14) return draw_range(stream, 1, 4);
+        return draw_range(stream, 5, 40);
+      end
+    endcase
+  endfunction
+
+  // Drivers start at a drive point of clk
+  task automatic drive_descriptors();
+    desc_driver_busy = 1'b1;
+    for (int i = 0; i < desc_total && !core_abort; i++) begin
+      int gap = next_gap(RNG_DESC, desc_gap_mode);
+      for (int g = 0; g < gap && !core_abort; g++) begin
+        desc_valid = 1'b0;
+        desc_data  = {draw(RNG_DESC), draw(RNG_DESC)};
+        clk_next();
+      end
+      if (core_abort) break;
+
+      desc_valid = 1'b1;
+      desc_data  = desc_mem[i];
+      @(clk_strobe);
+      while (!desc_ready && !core_abort) @(clk_strobe);
+      if (core_abort) break;
+      clk_next();
+
+      desc_accept_time[i]  = $realtime - SKEW;
+      desc_accept_cycle[i] = cycle_count;
+      desc_accepted++;
+      last_progress = cycle_count;
+      if (desc_mem[i][63:60] == 4'd1 && first_ctu_accept == 0) first_ctu_accept = cycle_count;
+      if (lat_count[i] > 0) begin
+        fork
+          automatic int index = i;
+          automatic int order = latency_issued;
+          check_latency(index, order);
+        join_none
+        latency_issued++;
+      end
+    end
+    desc_valid = 1'b0;
+    desc_driver_busy = 1'b0;
+  endtask
+
+  task automatic drive_pixels();
+    pix_driver_busy = 1'b1;
+    for (int i = 0; i < pix_total && !core_abort; i++) begin
+      int gap = next_gap(RNG_PIX, pix_gap_mode);
+      for (int g = 0; g < gap && !core_abort; g++) begin
+        pix_valid = 1'b0;
+        pix_data  = draw(RNG_PIX);
+        clk_next();
+      end
+      if (core_abort) break;
+
+      pix_valid = 1'b1;
+      pix_data  = pix_mem[i];
+      @(clk_strobe);
+      while (!pix_ready && !core_abort) @(clk_strobe);
+      if (core_abort) break;
+      clk_next();
+
+      pix_accept_time[i]  = $realtime - SKEW;
+      pix_accept_cycle[i] = cycle_count;
+      pix_accepted++;
+      last_progress = cycle_count;
+    end
+    pix_valid = 1'b0;
+    pix_driver_busy = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Sample stream ready
+  // ==========================================================================
+
+  int ready_hold = 0;
+
+  always begin
+    clk_next();
+    case (ready_mode)
+      READY_ALWAYS: smp_ready = 1'b1;
+      READY_LOW:    smp_ready = 1'b0;
+      READY_TOGGLE: smp_ready = !smp_ready;
+      READY_RANDOM: smp_ready = (draw(RNG_READY) % 2) == 1;
+      READY_STALL, READY_SHORT: begin
+        if (ready_hold > 0) begin
+          ready_hold--;
+        end else if (smp_ready) begin
+          smp_ready  = 1'b0;
+          ready_hold = (ready_mode == READY_STALL) ? draw_range(RNG_READY, 150, 500)
+                                                   : draw_range(RNG_READY, 0, 2);
+        end else begin
+          smp_ready  = 1'b1;
+          ready_hold = (ready_mode == READY_STALL) ? draw_range(RNG_READY, 40, 300)
+                                                   : draw_range(RNG_READY, 3, 40);
+        end
+      end
+      default: smp_ready = 1'b1;
+    endcase
+  end
+
+  // ==========================================================================
+  // Sample stream check and core reset outputs
+  // ==========================================================================
+
+  int     beats_received = 0;
+  int     beats_expected = 0;
+  int     beat_run = 0;
+  int     beat_run_max = 0;
+  longint last_beat_cycle = 0;
+  bit     rst_n_previous = 1'b1;
+
+  // Values seen at a strobe are the ones the coming edge takes
+  always @(clk_strobe) begin
+    if (core_checks_on && !rst_n && !rst_n_previous) begin
+      if (desc_ready) fail("desc_ready high during rst_n");
+      if (pix_ready)  fail("pix_ready high during rst_n");
+      if (smp_valid)  fail("smp_valid high during rst_n");
+    end
+    rst_n_previous = rst_n;
+
+    if (core_checks_on && rst_n && smp_valid && smp_ready && !core_abort) begin
+      if (beats_received >= beats_expected) begin
+        fail($sformatf("extra sample beat %0d: tag %h data %h (case %s expects %0d)",
+                       beats_received, smp_tag, smp_data, case_name, beats_expected));
+      end else if ({smp_tag, smp_data} != smp_mem[beats_received]) begin
+        fail($sformatf("case %s beat %0d: expected tag %h data %h, got tag %h data %h",
+                       case_name, beats_received, smp_mem[beats_received][79:64],
+                       smp_mem[beats_received][63:0], smp_tag, smp_data));
+      end
+      beats_received++;
+      last_progress   = cycle_count;
+      last_beat_cycle = cycle_count + 1;
+      beat_run++;
+      if (beat_run > beat_run_max) beat_run_max = beat_run;
+    end else begin
+      beat_run = 0;
+    end
+  end
+
+  // ==========================================================================
+  // Watchdogs
+  // ==========================================================================
+
+  real timeout_us = 400.0;
+
+  initial begin
+    void'($value$plusargs("timeout_us=%f", timeout_us));
+    #(timeout_us * 1000.0);
+    fail_fatal($sformatf("watchdog: run exceeded %0.1f us", timeout_us));
+  end
+
+  always @(clk_strobe) begin
+    if (case_active && !watchdog_hold && cycle_count - last_progress > PROGRESS_LIMIT)
+      fail_fatal($sformatf("watchdog: no progress for %0d cycles in case %s (desc %0d/%0d, pix %0d/%0d, beats %0d/%0d)",
+                           PROGRESS_LIMIT, case_name, desc_accepted, desc_total,
+                           pix_accepted, pix_total, beats_received, beats_expected));
+  end
+
+  // ==========================================================================
+  // Sample buffer latency
+  // ==========================================================================
+
+  string macro_path [12];
+
+  function automatic string macro_suffix(int macro);
+    if (macro < 8) return $sformatf("u_luma_slot%0d_bank%0d.u_macro", macro / 4, macro % 4);
+    return $sformatf("u_chroma_bank%0d.u_macro", macro - 8);
+  endfunction
+
+  // Escaped names of a flattened netlist may keep a backslash or a space
+  function automatic string plain_path(string path);
+    string result = "";
+    for (int i = 0; i < path.len(); i++)
+      if (path[i] != "\\" && path[i] != " ") result = {result, path.substr(i, i)};
+    return result;
+  endfunction
+
+  function automatic bit find_macro(int macro);
+    string key;
+    string plain;
+    string suffix = macro_suffix(macro);
+    if (macro_path[macro] != "") return 1'b1;
+    if (sram_mirror_pkg::mirror.first(key)) begin
+      do begin
+        int start;
+        plain = plain_path(key);
+        start = plain.len() - suffix.len();
+        if (start > 0 && plain.substr(start, plain.len() - 1) == suffix && plain[start - 1] == ".") begin
+          macro_path[macro] = key;
+          return 1'b1;
+        end
+      end while (sram_mirror_pkg::mirror.next(key));
+    end
+    return 1'b0;
+  endfunction
+
+  // An unmatched run waits for its pixels, so its count starts at the later
+  // of the descriptor and the last pixel beat it takes. A run of n pixels
+  // takes n windows, one a cycle, and a descriptor queued behind the windows
+  // of the one before starts after them.
+  longint latency_previous_end = 0;
+  int     latency_issued = 0;
+  int     latency_turn = 0;
+
+  // Deadlines are settled in acceptance order, since a run's deadline is
+  // known only once its last pixel has been taken.
+  task automatic check_latency(int index, int order);
+    realtime accepted = desc_accept_time[index];
+    longint  start = desc_accept_cycle[index];
+    int      pixel = run_last_pixel[index];
+    int      windows = 1;
+    longint  deadline;
+
+    while (latency_turn != order && !core_abort) clk_next();
+    if (pixel >= 0) begin
+      windows = int'(desc_mem[index][59:48]) + 1;
+      while (pix_accepted <= pixel && !core_abort) clk_next();
+    end
+    if (core_abort) return;
+    deadline = start + LATENCY_LIMIT + windows - 1;
+    if (pixel >= 0 && pix_accept_cycle[pixel] + LATENCY_LIMIT > deadline) begin
+      deadline = pix_accept_cycle[pixel] + LATENCY_LIMIT;
+    end
+    if (latency_previous_end + windows > deadline) begin
+      deadline = latency_previous_end + windows;
+    end
+    latency_previous_end = deadline;
+    latency_turn++;
+    while (cycle_count < deadline && !core_abort) clk_next();
+    if (core_abort) return;
+
+    for (int e = lat_first[index]; e < lat_first[index] + lat_count[index]; e++) begin
+      int          macro = int'(lat_mem[e][47:44]);
+      int          address = int'(lat_mem[e][43:36]);
+      logic [3:0]  byte_mask = lat_mem[e][35:32];
+      logic [31:0] expected = lat_mem[e][31:0];
+      logic [31:0] bit_mask = {{8{byte_mask[3]}}, {8{byte_mask[2]}}, {8{byte_mask[1]}}, {8{byte_mask[0]}}};
+      sram_mirror_pkg::word_write_t entry;
+
+      if (macro > 11) begin
+        fail($sformatf("descriptor %0d: latency entry %0d names macro %0d", index, e, macro));
+        continue;
+      end
+      if (!find_macro(macro) || !sram_mirror_pkg::mirror[macro_path[macro]].exists(address)) begin
+        fail($sformatf("descriptor %0d: latency, %s word %h never written",
+                       index, macro_suffix(macro), address));
+        continue;
+      end
+      entry = sram_mirror_pkg::mirror[macro_path[macro]][address];
+      if (entry.written <= accepted || ((entry.data ^ expected) & bit_mask) != 0)
+        fail($sformatf("descriptor %0d: latency, %s word %h not written by cycle %0d, accepted at cycle %0d (holds %h, written %0.3f ns after, expected %h mask %b)",
+                       index, macro_suffix(macro), address, deadline, start,
+                       entry.data, entry.written - accepted, expected, byte_mask));
+    end
+  endtask
+
+  // ==========================================================================
+  // Pass-through
+  // ==========================================================================
+
+  // Reference of the two stages. The data and tag flops load only when the
+  // valid bit at their input is set, so they hold in every other cycle and
+  // are checked in every cycle once loaded.
+  int           fab_density = 50;
+  bit           fab_seen_reset = 1'b0;
+  bit           stage1_valid = 1'b0, stage2_valid = 1'b0;
+  bit           stage1_known = 1'b0, stage2_known = 1'b0;
+  logic [31:0]  stage1_tag = '0, stage2_tag = '0;
+  logic [255:0] stage1_data = '0, stage2_data = '0;
+  longint       fab_beats = 0;
+
+  always begin
+    logic [255:0] data;
+
+    @(fab_strobe);
+    if (fab_seen_reset) begin
+      if (fab_out_valid != stage2_valid)
+        fail($sformatf("fab_out_valid %0b, expected %0b", fab_out_valid, stage2_valid));
+      if (stage2_known && (fab_out_tag != stage2_tag || fab_out_data != stage2_data))
+        fail($sformatf("pass-through %s: expected tag %h data %h, got tag %h data %h",
+                       stage2_valid ? "beat" : "hold", stage2_tag, stage2_data,
+                       fab_out_tag, fab_out_data));
+      if (stage2_valid) fab_beats++;
+    end
+    if (!fab_rst_n) fab_seen_reset = 1'b1;
+
+    // State after the coming edge
+    if (stage1_valid) begin
+      stage2_tag   = stage1_tag;
+      stage2_data  = stage1_data;
+      stage2_known = stage1_known;
+    end
+    stage2_valid = fab_rst_n && stage1_valid;
+    if (fab_in_valid) begin
+      stage1_tag   = fab_in_tag;
+      stage1_data  = fab_in_data;
+      stage1_known = 1'b1;
+    end
+    stage1_valid = fab_rst_n && fab_in_valid;
+
+    fab_next();
+    for (int w = 0; w < 8; w++) data[w*32 +: 32] = draw(RNG_FAB);
+    fab_in_valid = draw_range(RNG_FAB, 0, 99) < fab_density;
+    fab_in_tag   = draw(RNG_FAB);
+    fab_in_data  = data;
+  end
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+
+  bit reg_rst_n_previous = 1'b1;
+
+  always @(reg_strobe) begin
+    if (reg_checks_on && !reg_rst_n && !reg_rst_n_previous && reg_ack)
+      fail("reg_ack high during reg_rst_n");
+    if (reg_checks_on && reg_rst_n && reg_rst_n_previous && !reg_busy && reg_ack)
+      fail("reg_ack high with no access in progress");
+    reg_rst_n_previous = reg_rst_n;
+  end
+
+  // One four-phase access, with the port already held by the caller
+  task automatic reg_handshake(bit write, logic [7:0] address, logic [31:0] wdata,
+                               output logic [31:0] rdata, input bit release_reset = 1'b0);
+    int waited;
+
+    reg_next();
+    if (release_reset) reg_rst_n = 1'b1;
+    reg_req   = 1'b1;
+    reg_we    = write;
+    reg_addr  = address;
+    reg_wdata = wdata;
+
+    // Acknowledge one or two cycles after the register file sees the request
+    waited = 0;
+    do begin
+      @(reg_strobe);
+      waited++;
+      if (waited == 1 && reg_ack)
+        fail($sformatf("register %h: reg_ack high before the request was seen", address));
+    end while (!reg_ack && waited < 3);
+    if (!reg_ack)
+      fail($sformatf("register %h: no reg_ack within two cycles (%s)", address,
+                     write ? "write" : "read"));
+    rdata = reg_rdata;
+
+    reg_next();
+    reg_req   = 1'b0;
+    reg_we    = 1'b0;
+    reg_addr  = draw(RNG_MISC);
+    reg_wdata = draw(RNG_MISC);
+    waited = 0;
+    do begin
+      @(reg_strobe);
+      waited++;
+      if (waited == 1 && !reg_ack)
+        fail($sformatf("register %h: reg_ack fell before the request fell", address));
+    end while (reg_ack && waited < 3);
+    if (reg_ack) fail($sformatf("register %h: reg_ack stays high after the request fell", address));
+  endtask
+
+  task automatic reg_access(bit write, logic [7:0] address, logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    while (reg_busy) @(reg_strobe);
+    reg_busy = 1'b1;
+    reg_handshake(write, address, wdata, rdata);
+    reg_busy = 1'b0;
+  endtask
+
+  task automatic reg_read(logic [7:0] address, output logic [31:0] rdata);
+    reg_access(1'b0, address, draw(RNG_MISC), rdata);
+  endtask
+
+  task automatic reg_write(logic [7:0] address, logic [31:0] wdata);
+    logic [31:0] unused;
+    reg_access(1'b1, address, wdata, unused);
+  endtask
+
+  task automatic reg_expect(logic [7:0] address, logic [31:0] expected, logic [31:0] mask,
+                            string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h (mask %h)",
+                     what, address, value, expected, mask));
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic core_reset(int cycles);
+    clk_next();
+    rst_n = 1'b0;
+    repeat (cycles) clk_next();
+    rst_n = 1'b1;
+  endtask
+
+  task automatic fab_reset(int cycles);
+    fab_next();
+    fab_rst_n = 1'b0;
+    repeat (cycles) fab_next();
+    fab_rst_n = 1'b1;
+  endtask
+
+  // The register port is kept idle around its own reset
+  task automatic reg_reset(int cycles);
+    while (reg_busy) @(reg_strobe);
+    reg_busy = 1'b1;
+    reg_next();
+    reg_rst_n = 1'b0;
+    repeat (cycles) reg_next();
+    reg_rst_n = 1'b1;
+    reg_busy = 1'b0;
+  endtask
+
+  task automatic power_on_reset(int core_cycles, int fab_cycles, int reg_cycles);
+    fork
+      core_reset(core_cycles);
+      fab_reset(fab_cycles);
+      reg_reset(reg_cycles);
+    join
+    core_checks_on = 1'b1;
+    reg_checks_on  = 1'b1;
+  endtask
+
+  task automatic clear_cause();
+    reg_write(ADDR_CAUSE, 32'hFF);
+    reg_expect(ADDR_CAUSE, 32'h0, 32'hFFFF_FFFF, "CAUSE after clear");
+  endtask
+
+  // ==========================================================================
+  // Case sequencing
+  // ==========================================================================
+
+  task automatic start_case(string name, gap_mode_t desc_gaps, gap_mode_t pix_gaps,
+                            ready_mode_t ready);
+    if (!load_case(name)) fail_fatal($sformatf("case %s cannot be loaded", name));
+    desc_gap_mode    = desc_gaps;
+    pix_gap_mode     = pix_gaps;
+    ready_mode       = ready;
+    desc_accepted    = 0;
+    pix_accepted     = 0;
+    beats_received   = 0;
+    beats_expected   = smp_total;
+    first_ctu_accept = 0;
+    beat_run_max     = 0;
+    last_progress    = cycle_count;
+    case_active      = 1'b1;
+    clk_next();
+    fork
+      drive_descriptors();
+      drive_pixels();
+    join_none
+  endtask
+
+  task automatic wait_case_streams();
+    while (desc_driver_busy || pix_driver_busy || beats_received < beats_expected)
+      @(clk_strobe);
+  endtask
+
+  // Causes in tolerated_causes may read either way: they belong to traffic
+  // dropped by a reset, whose last status transfer can land after it
+  task automatic finish_case(logic [7:0] tolerated_causes = 8'h0);
+    wait_case_streams();
+    case_active = 1'b0;
+    repeat (41) @(posedge reg_clk);
+
+    if (desc_accepted != desc_total || pix_accepted != pix_total)
+      fail($sformatf("case %s: accepted %0d of %0d descriptors and %0d of %0d pixels",
+                     case_name, desc_accepted, desc_total, pix_accepted, pix_total));
+    reg_expect(ADDR_CAUSE, counts[3] & 32'hFF, ~32'(tolerated_causes), {"CAUSE after case ", case_name});
+    reg_expect(ADDR_ERROR_COUNT, counts[4], 32'hFFFF_FFFF, {"ERROR_COUNT after case ", case_name});
+    reg_expect(ADDR_CTU_COUNT, counts[5], 32'hFFFF_FFFF, {"CTU_COUNT after case ", case_name});
+    if (counts[5] == counts[7])
+      reg_expect(ADDR_STATUS, 32'h1, 32'h7, {"STATUS after case ", case_name});
+    $display("case %s done: %0d descriptors, %0d pixels, %0d beats", case_name,
+             desc_accepted, pix_accepted, beats_received);
+  endtask
+
+  // Reset between cases, so every case starts from the state after rst_n
+  task automatic reset_between_cases();
+    core_reset(draw_range(RNG_MISC, 40, 60));
+    clear_cause();
+  endtask
+
+  task automatic run_case(string name, gap_mode_t desc_gaps, gap_mode_t pix_gaps,
+                          ready_mode_t ready);
+    reset_between_cases();
+    start_case(name, desc_gaps, pix_gaps, ready);
+    finish_case();
+  endtask
+
+  // Stop the drivers and hold rst_n, dropping the traffic in flight
+  task automatic abort_core(int cycles);
+    core_abort = 1'b1;
+    case_active = 1'b0;
+    core_reset(cycles);
+    while (desc_driver_busy || pix_driver_busy) @(clk_strobe);
+    beats_expected = 0;
+    beats_received = 0;
+    core_abort = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  string case_list [$];
+
+  function automatic void default_cases(string names);
+    string plus;
+    int    start = 0;
+    if ($value$plusargs("cases=%s", plus)) names = plus;
+    case_list.delete();
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        if (i > start) case_list.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  task automatic check_id();
+    logic [31:0] value;
+    reg_read(ADDR_ID, value);
+    lanes = int'(value[7:0]);
+    if (value[31:8] != 24'h5350_01)
+      fail($sformatf("ID reads %h, expected 535001xx", value));
+    if (lanes != 2 && lanes != 4)
+      fail($sformatf("ID gives %0d lanes, the design supports 2 and 4", lanes));
+  endtask
+
+  task automatic run_cases(gap_mode_t desc_gaps, gap_mode_t pix_gaps, ready_mode_t ready);
+    foreach (case_list[i]) run_case(case_list[i], desc_gaps, pix_gaps, ready);
+  endtask
+
+  // Workload and throughput figure
+  task automatic test_workload();
+    logic [31:0] value;
+    int          cycles;
+    longint      span;
+
+    default_cases("workload");
+    foreach (case_list[i]) begin
+      reset_between_cases();
+      start_case(case_list[i], GAP_NONE, GAP_NONE, READY_ALWAYS);
+      finish_case();
+      span = last_beat_cycle - first_ctu_accept;
+
+      reg_read(ADDR_CTU_CYCLES, value);
+      cycles = int'(value[15:0]);
+      $display("FIGURE ctu_cycles %0d", cycles);
+      $display("FIGURE lanes %0d", lanes);
+      if (value[31:16] != 0) fail($sformatf("CTU_CYCLES upper bits set: %h", value));
+      if (counts[5] != 0 && cycles == 0) fail("CTU_CYCLES reads zero after closed CTUs");
+      if (cycles * lanes > 6400)
+        fail($sformatf("throughput: %0d cycles a CTU at %0d lanes exceeds 6400 / LANES",
+                       cycles, lanes));
+      if (counts[3] == 0 && cycles < max_ctu_positions / lanes)
+        fail($sformatf("CTU_CYCLES %0d is below the %0d windows of a CTU", cycles,
+                       max_ctu_positions / lanes));
+      if (cycles > span)
+        fail($sformatf("CTU_CYCLES %0d exceeds the %0d cycles from the first CTU start to the last beat",
+                       cycles, span));
+    end
+  endtask
+
+  // Latency of sample buffer writes
+  task automatic test_latency();
+    int checked = 0;
+    default_cases("latency");
+    foreach (case_list[i]) begin
+      reset_between_cases();
+      start_case(case_list[i], GAP_UNIFORM, GAP_RANDOM, READY_ALWAYS);
+      if (lat_total == 0) fail($sformatf("case %s has no latency entries", case_list[i]));
+      finish_case();
+      checked += lat_total;
+      repeat (LATENCY_LIMIT + 2) clk_next();
+    end
+    $display("latency entries checked: %0d", checked);
+  endtask
+
+  // FIFO occupancy, bypass and throughput
+  task automatic test_fifo();
+    int  low_run;
+    int  held;
+    default_cases("fifo");
+    foreach (case_list[i]) begin
+      run_case(case_list[i], GAP_NONE, GAP_NONE, READY_TOGGLE);
+      run_case(case_list[i], GAP_ALTERNATE, GAP_ALTERNATE, READY_SHORT);
+      run_case(case_list[i], GAP_BURST, GAP_BURST, READY_ALWAYS);
+
+      // Fill both FIFOs under a held sample stream, then release it
+      reset_between_cases();
+      start_case(case_list[i], GAP_NONE, GAP_NONE, READY_LOW);
+      watchdog_hold = 1'b1;
+      low_run = 0;
+      held = 0;
+      while (low_run < 300 || held < 4000) begin
+        @(clk_strobe);
+        low_run = (desc_ready && desc_driver_busy) ? 0 : low_run + 1;
+        held++;
+      end
+      $display("case %s: descriptor input %s after %0d accepted",
+               case_name, desc_driver_busy ? "throttled" : "drained", desc_accepted);
+      watchdog_hold = 1'b0;
+      last_progress = cycle_count;
+      beat_run_max  = 0;
+      ready_mode    = READY_ALWAYS;
+      finish_case();
+      $display("case %s: longest run of back-to-back beats %0d", case_name, beat_run_max);
+      if (smp_total >= 256 && beat_run_max < 256)
+        fail($sformatf("case %s: longest run of back-to-back beats after release is %0d, below 256",
+                       case_name, beat_run_max));
+    end
+  endtask
+
+  // ==========================================================================
+  // Register tests
+  // ==========================================================================
+
+  // Undefined kinds, an empty Strings descriptor, a CTU end with no CTU open,
+  // a string and a run with no CU open, then a CU header with no CTU open
+  task automatic send_orphan_errors(output int errors, output logic [7:0] causes);
+    logic [63:0] orphan [8];
+    orphan[0] = 64'h0123_4567_89AB_CDEF;
+    orphan[1] = 64'h7000_0000_0000_0000;
+    orphan[2] = 64'hF000_0000_0000_0001;
+    orphan[3] = 64'h4000_0000_0000_0000;
+    orphan[4] = 64'h6000_0000_0000_0000;
+    orphan[5] = {4'd4, 2'd1, 1'b1, 12'd3, 5'd0, 40'd0};
+    orphan[6] = {4'd5, 12'd1, 48'd0};
+    orphan[7] = {4'd2, 3'd0, 3'd0, 3'd0, 3'd0, 32'd0, 6'd0, 10'd0};
+
+    for (int i = 0; i < 8; i++) begin
+      desc_mem[i]  = orphan[i];
+      lat_count[i] = 0;
+    end
+    pix_mem[0]     = 32'h0011_2233;
+    pix_mem[1]     = 32'h0044_5566;
+    case_name      = "orphan";
+    desc_total     = 8;
+    pix_total      = 2;
+    smp_total      = 0;
+    lat_total      = 0;
+    desc_gap_mode  = GAP_RANDOM;
+    pix_gap_mode   = GAP_RANDOM;
+    desc_accepted  = 0;
+    pix_accepted   = 0;
+    beats_received = 0;
+    beats_expected = 0;
+    last_progress  = cycle_count;
+    case_active    = 1'b1;
+    clk_next();
+    fork
+      drive_descriptors();
+      drive_pixels();
+    join
+    case_active = 1'b0;
+    errors = 8;
+    causes = 8'h23;
+  endtask
+
+  task automatic test_registers();
+    int          errors;
+    logic [7:0]  causes;
+    int          stop_beats;
+
+    // Reset values
+    repeat (30) @(posedge reg_clk);
+    reg_expect(ADDR_CTRL, 32'h1, 32'h1, "CTRL reset value");
+    reg_expect(ADDR_STATUS, 32'h1, 32'h7, "STATUS after reset");
+    reg_expect(ADDR_CAUSE, 32'h0, 32'hFFFF_FFFF, "CAUSE reset value");
+    reg_expect(ADDR_ERROR_COUNT, 32'h0, 32'hFFFF_FFFF, "ERROR_COUNT reset value");
+    reg_expect(ADDR_CTU_COUNT, 32'h0, 32'hFFFF_FFFF, "CTU_COUNT reset value");
+    reg_expect(ADDR_CTU_CYCLES, 32'h0, 32'hFFFF_FFFF, "CTU_CYCLES reset value");
+
+    // Unmapped addresses and read-only registers ignore writes
+    for (int address = 8'h1C; address < 256; address += 4) begin
+      reg_write(8'(address), 32'hFFFF_FFFF);
+      reg_expect(8'(address), 32'h0, 32'hFFFF_FFFF, "unmapped address");
+    end
+    reg_write(ADDR_ID, 32'h0);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_write(ADDR_ERROR_COUNT, 32'hFFFF_FFFF);
+    reg_write(ADDR_CTU_COUNT, 32'hFFFF_FFFF);
+    reg_write(ADDR_CTU_CYCLES, 32'hFFFF_FFFF);
+    check_id();
+    reg_expect(ADDR_STATUS, 32'h1, 32'h7, "STATUS after write");
+    reg_expect(ADDR_ERROR_COUNT, 32'h0, 32'hFFFF_FFFF, "ERROR_COUNT after write");
+    reg_expect(ADDR_CTU_COUNT, 32'h0, 32'hFFFF_FFFF, "CTU_COUNT after write");
+    reg_expect(ADDR_CTU_CYCLES, 32'h0, 32'hFFFF_FFFF, "CTU_CYCLES after write");
+
+    // Sticky causes, write one to clear
+    send_orphan_errors(errors, causes);
+    repeat (41) @(posedge reg_clk);
+    reg_expect(ADDR_CAUSE, 32'(causes), 32'hFFFF_FFFF, "CAUSE after orphan descriptors");
+    reg_expect(ADDR_ERROR_COUNT, 32'(errors), 32'hFFFF_FFFF, "ERROR_COUNT after orphan descriptors");
+    reg_expect(ADDR_CTU_COUNT, 32'h0, 32'hFFFF_FFFF, "CTU_COUNT after orphan descriptors");
+    reg_write(ADDR_CAUSE, 32'h0);
+    reg_expect(ADDR_CAUSE, 32'(causes), 32'hFFFF_FFFF, "CAUSE after writing zero");
+    reg_write(ADDR_CAUSE, 32'h2);
+    reg_expect(ADDR_CAUSE, 32'(causes & 8'hFD), 32'hFFFF_FFFF, "CAUSE after clearing bit 1");
+    reg_write(ADDR_CAUSE, 32'hFFFF_FFFF);
+    reg_expect(ADDR_CAUSE, 32'h0, 32'hFFFF_FFFF, "CAUSE after clearing all");
+
+    // Enable held low before the first CTU start
+    default_cases("short,fifo");
+    reset_between_cases();
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_expect(ADDR_CTRL, 32'h0, 32'h1, "CTRL after clearing enable");
+    repeat (10) clk_next();
+    start_case(case_list[0], GAP_RANDOM, GAP_RANDOM, READY_ALWAYS);
+    watchdog_hold = 1'b1;
+    repeat (2000) clk_next();
+    if (beats_received != 0)
+      fail($sformatf("case %s: %0d beats sent with enable clear", case_name, beats_received));
+    reg_write(ADDR_CTRL, 32'h1);
+    watchdog_hold = 1'b0;
+    last_progress = cycle_count;
+    finish_case();
+
+    // Enable cleared in mid-stream stops at a CTU boundary
+    reset_between_cases();
+    start_case(case_list[case_list.size() - 1], GAP_NONE, GAP_NONE, READY_ALWAYS);
+    while (beats_received < 100) @(clk_strobe);
+    reg_write(ADDR_CTRL, 32'h0);
+    watchdog_hold = 1'b1;
+    while (cycle_count - last_beat_cycle < 3000 && beats_received < beats_expected)
+      @(clk_strobe);
+    stop_beats = beats_received;
+    $display("case %s: enable cleared, stopped after %0d of %0d beats", case_name,
+             stop_beats, beats_expected);
+    if (stop_beats % BEATS_PER_CTU != 0)
+      fail($sformatf("case %s: enable cleared, output stopped inside a CTU after %0d beats",
+                     case_name, stop_beats));
+    reg_write(ADDR_CTRL, 32'h1);
+    watchdog_hold = 1'b0;
+    last_progress = cycle_count;
+    finish_case();
+  endtask
+
+  // ==========================================================================
+  // Reset tests
+  // ==========================================================================
+
+  task automatic start_mid_traffic(string name);
+    start_case(name, GAP_RANDOM, GAP_RANDOM, READY_RANDOM);
+    repeat (draw_range(RNG_MISC, 200, 1500)) clk_next();
+  endtask
+
+  // Drop the traffic in flight and leave rst_n asserted at a drive point
+  task automatic enter_core_reset(int cycles);
+    core_abort  = 1'b1;
+    case_active = 1'b0;
+    clk_next();
+    rst_n = 1'b0;
+    repeat (cycles) clk_next();
+    while (desc_driver_busy || pix_driver_busy) clk_next();
+    beats_expected = 0;
+    beats_received = 0;
+    core_abort     = 1'b0;
+  endtask
+
+  // Release rst_n with the first descriptor already offered
+  task automatic release_into_case(string name);
+    if (!load_case(name)) fail_fatal($sformatf("case %s cannot be loaded", name));
+    desc_gap_mode    = GAP_NONE;
+    pix_gap_mode     = GAP_RANDOM;
+    ready_mode       = READY_RANDOM;
+    desc_accepted    = 0;
+    pix_accepted     = 0;
+    beats_received   = 0;
+    beats_expected   = smp_total;
+    first_ctu_accept = 0;
+    last_progress    = cycle_count;
+    case_active      = 1'b1;
+    rst_n = 1'b1;
+    fork
+      drive_descriptors();
+      drive_pixels();
+    join_none
+  endtask
+
+  task automatic test_reset_domains();
+    logic [7:0]  dropped_causes;
+    string       first_case;
+    string       long_case;
+
+    default_cases("short,fifo");
+    first_case = case_list[0];
+    long_case  = case_list[case_list.size() - 1];
+
+    // Core reset in mid-traffic, registers read during it
+    reset_between_cases();
+    start_mid_traffic(long_case);
+    fork
+      enter_core_reset(300);
+      begin
+        repeat (12) @(posedge reg_clk);
+        reg_expect(ADDR_STATUS, 32'h3, 32'h7, "STATUS during rst_n");
+        reg_expect(ADDR_ERROR_COUNT, 32'h0, 32'hFFFF_FFFF, "ERROR_COUNT during rst_n");
+        reg_expect(ADDR_CTU_COUNT, 32'h0, 32'hFFFF_FFFF, "CTU_COUNT during rst_n");
+        reg_expect(ADDR_CTU_CYCLES, 32'h0, 32'hFFFF_FFFF, "CTU_CYCLES during rst_n");
+      end
+    join
+    reg_write(ADDR_CAUSE, 32'hFF);
+    reg_expect(ADDR_CAUSE, 32'h0, 32'hFFFF_FFFF, "CAUSE cleared during rst_n");
+    clk_next();
+    release_into_case(first_case);
+    fork
+      begin
+        logic [31:0] early;
+        reg_read(ADDR_ERROR_COUNT, early);
+        if (early > counts[4]) fail($sformatf("ERROR_COUNT right after rst_n reads %h", early));
+        reg_read(ADDR_STATUS, early);
+        if (early[2] || (early[1] && !early[0]))
+          fail($sformatf("STATUS right after rst_n reads %h", early));
+      end
+    join_none
+    finish_case();
+
+    // Core reset at minimum length, CAUSE cleared after it
+    reset_between_cases();
+    start_mid_traffic(long_case);
+    dropped_causes = counts[3][7:0];
+    abort_core(40);
+    clear_cause();
+    start_case(first_case, GAP_RANDOM, GAP_RANDOM, READY_RANDOM);
+    finish_case(dropped_causes & ~counts[3][7:0]);
+
+    // Fabric reset, long enough to read STATUS during it
+    reset_between_cases();
+    start_mid_traffic(long_case);
+    fork
+      fab_reset(200);
+      begin
+        repeat (8) @(posedge reg_clk);
+        reg_expect(ADDR_STATUS, 32'h4, 32'h6, "STATUS during fab_rst_n");
+      end
+    join
+    repeat (8) @(posedge reg_clk);
+    reg_expect(ADDR_STATUS, 32'h0, 32'h6, "STATUS after fab_rst_n");
+    finish_case();
+
+    // Fabric reset at minimum length in mid-traffic
+    reset_between_cases();
+    start_mid_traffic(long_case);
+    fab_reset(40);
+    finish_case();
+
+    // Register reset in mid-traffic restores enable, core traffic carries on
+    reset_between_cases();
+    start_mid_traffic(long_case);
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_reset(4);
+    check_id();
+    reg_expect(ADDR_CTRL, 32'h1, 32'h1, "CTRL after reg_rst_n");
+    reg_expect(ADDR_CAUSE, 32'h0, 32'hFFFF_FFFF, "CAUSE after reg_rst_n");
+    finish_case(counts[3][7:0]);
+
+    // A request held through reg_rst_n is not answered during it
+    reg_write(ADDR_CTRL, 32'h0);
+    while (reg_busy) @(reg_strobe);
+    reg_busy = 1'b1;
+    reg_next();
+    reg_rst_n = 1'b0;
+    reg_next();
+    reg_req  = 1'b1;
+    reg_we   = 1'b0;
+    reg_addr = ADDR_CTRL;
+    repeat (3) begin
+      @(reg_strobe);
+      if (reg_ack) fail("reg_ack during reg_rst_n with a request held");
+      reg_next();
+    end
+    reg_req   = 1'b0;
+    reg_rst_n = 1'b1;
+    reg_busy  = 1'b0;
+    reg_expect(ADDR_CTRL, 32'h1, 32'h1, "CTRL after reg_rst_n with enable cleared");
+    reg_expect(ADDR_CAUSE, 32'h0, 32'hFFFF_FFFF, "CAUSE after reg_rst_n");
+    reset_between_cases();
+    start_case(first_case, GAP_RANDOM, GAP_RANDOM, READY_RANDOM);
+    finish_case();
+  endtask
+
+  task automatic test_reset_minimum();
+    logic [31:0] value;
+    logic [7:0]  dropped_causes;
+    string       first_case;
+    string       long_case;
+
+    default_cases("short,fifo");
+    first_case = case_list[0];
+    long_case  = case_list[case_list.size() - 1];
+
+    // Core reset alone, a descriptor offered in the first cycle after it
+    reset_between_cases();
+    start_mid_traffic(long_case);
+    dropped_causes = counts[3][7:0];
+    enter_core_reset(40);
+    release_into_case(first_case);
+    finish_case(dropped_causes & ~counts[3][7:0]);
+
+    // Fabric reset alone
+    fab_reset(40);
+    repeat (10) fab_next();
+
+    // Register reset alone, a read issued in the first cycle after it
+    while (reg_busy) @(reg_strobe);
+    reg_busy = 1'b1;
+    reg_next();
+    reg_rst_n = 1'b0;
+    repeat (3) reg_next();
+    reg_handshake(1'b0, ADDR_ID, 32'h0, value, 1'b1);
+    reg_busy = 1'b0;
+    if (value[31:8] != 24'h5350_01)
+      fail($sformatf("ID read in the first cycle after reg_rst_n gives %h", value));
+
+    // All three together from a random point of the traffic
+    for (int round = 0; round < 3; round++) begin
+      reset_between_cases();
+      start_mid_traffic(long_case);
+      dropped_causes = counts[3][7:0];
+      core_abort  = 1'b1;
+      case_active = 1'b0;
+      fork
+        core_reset(40);
+        fab_reset(40);
+        reg_reset(4);
+      join
+      while (desc_driver_busy || pix_driver_busy) clk_next();
+      beats_expected = 0;
+      beats_received = 0;
+      core_abort     = 1'b0;
+      check_id();
+      reg_expect(ADDR_CTRL, 32'h1, 32'h1, "CTRL after all resets");
+      reg_expect(ADDR_CAUSE, 32'h0, ~32'(dropped_causes), "CAUSE after all resets");
+      start_case(first_case, GAP_RANDOM, GAP_RANDOM, READY_RANDOM);
+      finish_case(dropped_causes & ~counts[3][7:0]);
+    end
+  endtask
+
+  // rst_n asserted at successive clk offsets from a reg_clk-aligned release
+  task automatic test_reset_sweep();
+    int          offsets = 96;
+    logic [31:0] value;
+    logic [63:0] bad_kind = 64'hF000_0000_0000_0000;
+
+    void'($value$plusargs("offsets=%d", offsets));
+
+    // The orphan descriptors must be counted, or the sweep checks nothing
+    clk_next();
+    for (int c = 0; c < 5; c++) begin
+      desc_valid = 1'b1;
+      desc_data  = bad_kind | 64'(c);
+      @(clk_strobe);
+      while (!desc_ready) @(clk_strobe);
+      clk_next();
+    end
+    desc_valid = 1'b0;
+    repeat (41) @(posedge reg_clk);
+    reg_expect(ADDR_ERROR_COUNT, 32'd5, 32'hFFFF_FFFF, "ERROR_COUNT after five undefined kinds");
+    reg_expect(ADDR_CAUSE, 32'h1, 32'hFFFF_FFFF, "CAUSE after five undefined kinds");
+    reg_write(ADDR_CAUSE, 32'hFF);
+
+    for (int offset = 0; offset < offsets; offset++) begin
+      int sent = 0;
+
+      // Aligned release
+      clk_next();
+      rst_n = 1'b0;
+      repeat (40) clk_next();
+      @(posedge reg_clk);
+      clk_next();
+      rst_n = 1'b1;
+
+      // Orphan descriptors keep the status changing
+      for (int c = 0; c < 120 + offset; c++) begin
+        desc_valid = (c % 6) == 0;
+        desc_data  = bad_kind | 64'(c);
+        @(clk_strobe);
+        if (desc_valid && desc_ready) sent++;
+        clk_next();
+      end
+      desc_valid = 1'b0;
+
+      // Minimum-length reset with reads during it
+      rst_n = 1'b0;
+      fork
+        begin
+          repeat (40) clk_next();
+          rst_n = 1'b1;
+        end
+        begin
+          reg_read(ADDR_STATUS, value);
+          if (value[1] && !value[0])
+            fail($sformatf("offset %0d: STATUS %h shows core reset without the idle reset value",
+                           offset, value));
+          reg_read(ADDR_ERROR_COUNT, value);
+          if (value > 32'(sent))
+            fail($sformatf("offset %0d: ERROR_COUNT %0d during rst_n, only %0d errors sent",
+                           offset, value, sent));
+        end
+      join
+
+      // Values after the reset settle
+      repeat (30) @(posedge reg_clk);
+      reg_expect(ADDR_STATUS, 32'h1, 32'h7, $sformatf("offset %0d: STATUS after rst_n", offset));
+      reg_expect(ADDR_ERROR_COUNT, 32'h0, 32'hFFFF_FFFF,
+                 $sformatf("offset %0d: ERROR_COUNT after rst_n", offset));
+      reg_expect(ADDR_CTU_COUNT, 32'h0, 32'hFFFF_FFFF,
+                 $sformatf("offset %0d: CTU_COUNT after rst_n", offset));
+      reg_read(ADDR_CAUSE, value);
+      if ((value & ~32'h1) != 0)
+        fail($sformatf("offset %0d: CAUSE %h after undefined kinds only", offset, value));
+      reg_write(ADDR_CAUSE, 32'hFF);
+    end
+    $display("reset sweep: %0d offsets", offsets);
+  endtask
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("fab_density=%d", fab_density));
+    seed_streams(seed);
+    $display("spr_tb: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    power_on_reset(48, 48, 6);
+    check_id();
+
+    case (test_name)
+      "traffic": begin
+        default_cases("traffic");
+        run_cases(GAP_RANDOM, GAP_RANDOM, READY_RANDOM);
+        run_cases(GAP_RANDOM, GAP_RANDOM, READY_STALL);
+      end
+      "workload":     test_workload();
+      "r1_split": begin
+        default_cases("r1_split");
+        run_cases(GAP_RANDOM, GAP_RANDOM, READY_SHORT);
+      end
+      "latency":      test_latency();
+      "fifo":         test_fifo();
+      "errors": begin
+        default_cases("errors");
+        run_cases(GAP_RANDOM, GAP_RANDOM, READY_TOGGLE);
+      end
+      "edge": begin
+        default_cases("edge");
+        run_cases(GAP_RANDOM, GAP_RANDOM, READY_STALL);
+      end
+      "registers":    test_registers();
+      "reset_domains": test_reset_domains();
+      "reset_minimum": test_reset_minimum();
+      "reset_sweep":  test_reset_sweep();
+      default: fail_fatal($sformatf("unknown test %s", test_name));
+    endcase
+
+    repeat (20) @(posedge clk);
+    $display("fabric beats checked: %0d", fab_beats);
+    if (fab_beats == 0) fail("pass-through carried no beats");
+    if (error_total != 0) $display("BENCH FAIL [%s] %0d errors", test_name, error_total);
+    else                  $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
