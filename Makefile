@@ -22,7 +22,7 @@ DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 RTL_FILES := $(or $(SPR_RTL),$(DESIGN_FILES),$(sort $(wildcard rtl/*.sv)))
 SYNTH_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/synth.inputs $(RTL_FILES) design.json \
                   flow/config.mk flow/dont_use.py constraints/spr_func.sdc)
-FLOORPLAN_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/floorplan.inputs flow/outline.py \
+FLOORPLAN_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/floorplan.inputs flow/outline.py flow/plan.tcl \
                   flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl)
 PLACE_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/place.inputs flow/config.mk \
                   flow/fence_hold.tcl flow/fence_release.tcl)

@@ -1,0 +1,85 @@
+# ==============================================================================
+# config.mk : ORFS design configuration of spr
+# ==============================================================================
+
+SPR_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+
+export DESIGN_NAME     = spr
+export DESIGN_NICKNAME = spr
+export PLATFORM        = asap7
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+# The file order of design.json is kept, because packages must come first.
+SPR_DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SPR_ROOT)/design.json"))["files"] or []))' 2>/dev/null)
+SPR_RTL ?= $(if $(strip $(SPR_DESIGN_FILES)),$(addprefix $(SPR_ROOT)/,$(SPR_DESIGN_FILES)),$(sort $(wildcard $(SPR_ROOT)/rtl/*.sv)))
+
+export VERILOG_FILES   = $(SPR_RTL)
+export SDC_FILE        = $(SPR_ROOT)/constraints/spr_func.sdc
+export SPR_SDC_FILE    = $(SDC_FILE)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+# LVT comes first, so flops and clock buffers are LVT and SLVT serves logic only.
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# DONT_USE_CELLS comes from flow/dont_use.py on make's command line, because
+# the platform file overwrites any value set here.
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+# The stock adder map (FAx1, HAxp5) and the internal ABC pass of synth cost
+# about 160 ps at this size, so both are dropped.
+export ADDER_MAP_FILE  =
+export SYNTH_ARGS      = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# DIE_AREA and CORE_AREA are written by flow/outline.py after synthesis.
+-include $(WORK_HOME)/outline.mk
+
+export FOOTPRINT_TCL        = $(SPR_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL   = $(SPR_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(SPR_ROOT)/flow/macros.tcl
+export PDN_TCL              = $(SPR_ROOT)/flow/pdn.tcl
+
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL   = $(SPR_ROOT)/flow/fence_hold.tcl
+export POST_GLOBAL_PLACE_TCL  = $(SPR_ROOT)/flow/fence_release.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+# Port budgets follow the built tree, so the SDC is read again after CTS and
+# timing is repaired there instead of inside the CTS step.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(SPR_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 30
+export SETUP_SLACK_MARGIN     = 0
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL   = $(SPR_ROOT)/flow/layer_rc.tcl
