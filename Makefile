@@ -108,3 +108,9 @@ unit-regs:
 	  rtl/spr_regs.sv tests/unit/spr_regs_tb.sv >build/unit-regs.log 2>&1 || { cat build/unit-regs.log; exit 1; }
 	build/unit/regs/bench | tee build/unit-regs.run | tail -3
 	grep -q '^PASS' build/unit-regs.run
+
+# ------------------------------------------------------------------------------
+# Sign-off checks run in CI
+# ------------------------------------------------------------------------------
+test-signoff:
+	signoff run signoff/spr.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci

@@ -121,16 +121,18 @@ module spr_lanes #(
     next_luma_enable = 4'd0;
     next_luma_above = 4'd0;
     next_luma_value = {4{DEFINED_VALUE}};
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_a[lane]) begin
-        next_luma_enable[lane_byte[lane]] = 1'b1;
-        next_luma_above[lane_byte[lane]] = a_copy;
-        next_luma_value[lane_byte[lane] * 8 +: 8] = segment_value(window_a_kind, window_a_value, window_pixel, 16);
-      end
-      if (lane_b[lane]) begin
-        next_luma_enable[lane_byte[lane]] = 1'b1;
-        next_luma_above[lane_byte[lane]] = b_copy;
-        next_luma_value[lane_byte[lane] * 8 +: 8] = segment_value(window_b_kind, window_b_value, window_pixel, 16);
+    for (int byte_index = 0; byte_index < 4; byte_index++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_byte[lane] == 2'(byte_index) && lane_a[lane]) begin
+          next_luma_enable[byte_index] = 1'b1;
+          next_luma_above[byte_index] = a_copy;
+          next_luma_value[byte_index * 8 +: 8] = segment_value(window_a_kind, window_a_value, window_pixel, 16);
+        end
+        if (lane_byte[lane] == 2'(byte_index) && lane_b[lane]) begin
+          next_luma_enable[byte_index] = 1'b1;
+          next_luma_above[byte_index] = b_copy;
+          next_luma_value[byte_index * 8 +: 8] = segment_value(window_b_kind, window_b_value, window_pixel, 16);
+        end
       end
     end
   end
@@ -149,17 +151,21 @@ module spr_lanes #(
     next_cr_value = {4{DEFINED_VALUE}};
     for (int lane = 0; lane < LANES; lane++) begin
       chroma_byte[lane] = 2'((word_x[2:0] + 3'(lane)) >> 1);
-      if (!odd_row && lane % 2 == 0 && lane_a[lane]) begin
-        next_chroma_enable[chroma_byte[lane]] = 1'b1;
-        next_chroma_above[chroma_byte[lane]] = a_copy;
-        next_cb_value[chroma_byte[lane] * 8 +: 8] = segment_value(window_a_kind, window_a_value, window_pixel, 8);
-        next_cr_value[chroma_byte[lane] * 8 +: 8] = segment_value(window_a_kind, window_a_value, window_pixel, 0);
-      end
-      if (!odd_row && lane % 2 == 0 && lane_b[lane]) begin
-        next_chroma_enable[chroma_byte[lane]] = 1'b1;
-        next_chroma_above[chroma_byte[lane]] = b_copy;
-        next_cb_value[chroma_byte[lane] * 8 +: 8] = segment_value(window_b_kind, window_b_value, window_pixel, 8);
-        next_cr_value[chroma_byte[lane] * 8 +: 8] = segment_value(window_b_kind, window_b_value, window_pixel, 0);
+    end
+    for (int byte_index = 0; byte_index < 4; byte_index++) begin
+      for (int lane = 0; lane < LANES; lane += 2) begin
+        if (!odd_row && chroma_byte[lane] == 2'(byte_index) && lane_a[lane]) begin
+          next_chroma_enable[byte_index] = 1'b1;
+          next_chroma_above[byte_index] = a_copy;
+          next_cb_value[byte_index * 8 +: 8] = segment_value(window_a_kind, window_a_value, window_pixel, 8);
+          next_cr_value[byte_index * 8 +: 8] = segment_value(window_a_kind, window_a_value, window_pixel, 0);
+        end
+        if (!odd_row && chroma_byte[lane] == 2'(byte_index) && lane_b[lane]) begin
+          next_chroma_enable[byte_index] = 1'b1;
+          next_chroma_above[byte_index] = b_copy;
+          next_cb_value[byte_index * 8 +: 8] = segment_value(window_b_kind, window_b_value, window_pixel, 8);
+          next_cr_value[byte_index * 8 +: 8] = segment_value(window_b_kind, window_b_value, window_pixel, 0);
+        end
       end
     end
   end
