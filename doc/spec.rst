@@ -30,7 +30,29 @@ coding unit, and the narrowest coding unit is 8 pixels wide, so ``LANES`` must
 divide 8. A window of 8 pixels would need two word writes a cycle into one
 luma bank, which a single-port 32-bit macro cannot take, so the values that
 the design supports are 2 and 4. The default and signed-off value is 4. The
-cell count at each value is recorded in section 11.
+cell count at each value is recorded in section 1.2.
+
+1.2 Cell count and sizing
+-------------------------
+
+The customer plans about 48,000 placed instances. The first full-size
+syntheses give the counts in the following table. Most of the logic is the
+staging buffer, the two reference lists and the pass-through, whose size does
+not depend on ``LANES``, so the lane count moves the total by less than 1%.
+``LANES`` is set to 4, the planned value, which also carries the throughput
+bound at the customer's own string length. Nothing is padded or cut to reach
+the planned count.
+
+=========================================== ========= ==============
+Synthesis                                   ``LANES`` Cells
+=========================================== ========= ==============
+Yosys generic gates, before mapping         2         34,835
+Yosys generic gates, before mapping         4         34,944
+ORFS synthesis on ASAP7 with scan flops     4         50,339
+=========================================== ========= ==============
+
+The placed count, with the buffers that placement adds, is recorded with
+each run in the project's run table.
 
 2. Clocks, resets and modes
 ===========================
@@ -270,13 +292,19 @@ derived in the following table for four lanes.
 Item                                                  Cycles
 ===================================================== ===========
 windows, 64 positions / 4 lanes x 64 CUs              1,024
-list switch, one a CU                                 64
-CTU start and pipeline fill                           12
-first-row fetch, up to 4 a CU where the row above is  256
-not held in the staging buffer
-total                                                 1,356
+CU boundary: list switch and first string load, 2 a   128
+CU
+lane writes in flight that must land before a CU      168
+below another CU starts, 3 a CU for 56 CUs
+CTU start, pipeline fill and close                    about 20
+total                                                 about 1,340
 bound                                                 1,600
 ===================================================== ===========
+
+A CU whose row above is not held in the staging buffer also waits for the
+commits in flight and its fetch, up to w / 4 + 6 cycles. In z-order the row
+above is almost always held, because only a later CU at the same columns and
+row parity overwrites it.
 
 Headers and list descriptors are decoded into a second list while the
 current CU's windows run, so they add no cycles while the descriptor stream
@@ -288,9 +316,12 @@ stream is not the limit. A CU with 32 new entries needs 23 beats, which gives
 is 3,200 and the windows take 2,048 cycles.
 
 The bench's workload run prints ``FIGURE ctu_cycles N``, the largest number of
-cycles between the sequencer taking a CTU start descriptor and the last
+cycles between the sequencer's issue stage taking a CTU start and the last
 sample of that CTU being written into the sample buffer, over CTUs sent back
-to back with the sample stream always ready, and ``FIGURE lanes N``.
+to back with the sample stream always ready, and ``FIGURE lanes N``. The
+issue stage takes the CTU start when the previous CTU has closed, so the time
+that the descriptor waits behind the previous CTU is not counted. The
+register CTU_CYCLES holds this figure.
 
 7. Pipeline and memories
 ========================
