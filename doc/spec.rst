@@ -379,8 +379,10 @@ because their pixels take the defined value.
 
 A luma word is committed in the cycle after every write to it, which a luma
 bank can take because the lanes write at most one luma word a cycle. A
-chroma word is committed in the cycle after its last write, when the next
-window writes no chroma or another chroma word. A string that ends inside a
+chroma word is committed in the cycle after a write to it when the chroma
+queue is empty, and otherwise when the next window writes no chroma or
+another chroma word, so that the queue never holds more than one pending
+word at the full window rate. A string that ends inside a
 word is therefore written as it stands, and written again as later strings
 fill the word. The commit copies the word out of the staging buffer, so the
 buffer can be written again at once. Luma commits go straight to their

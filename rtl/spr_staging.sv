@@ -418,6 +418,7 @@ module spr_staging (
   logic [4:0] last_chroma_row;
   logic [2:0] chroma_word_index;
   logic       chroma_commit_now;
+  logic [3:0] queue_count;
 
   always_comb begin
     chroma_word_index = 3'd0;
@@ -429,7 +430,8 @@ module spr_staging (
   end
 
   assign chroma_commit_now = last_chroma_valid
-                             && !(chroma_valid && chroma_row == last_chroma_row && chroma_word_index == last_chroma_word);
+                             && (queue_count == 4'd0
+                                 || !(chroma_valid && chroma_row == last_chroma_row && chroma_word_index == last_chroma_word));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -452,7 +454,6 @@ module spr_staging (
   logic [41:0] queue_entry [QUEUE_DEPTH];
   logic [2:0]  queue_write;
   logic [2:0]  queue_read;
-  logic [3:0]  queue_count;
   logic [7:0]  commit_address_cb;
   logic [7:0]  commit_address_cr;
 

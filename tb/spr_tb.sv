@@ -870,8 +870,18 @@ module spr_tb;
   // Causes in tolerated_causes may read either way: they belong to traffic
   // dropped by a reset, whose last status transfer can land after it
   task automatic finish_case(logic [7:0] tolerated_causes = 8'h0);
+    logic [31:0] status;
+    bit          busy_seen = 1'b0;
+
+    // STATUS must leave idle while the case is in flight
+    while (desc_driver_busy || pix_driver_busy || beats_received < beats_expected) begin
+      reg_read(ADDR_STATUS, status);
+      if (!status[0]) busy_seen = 1'b1;
+    end
     wait_case_streams();
     case_active = 1'b0;
+    if (counts[7] != 0 && !busy_seen)
+      fail($sformatf("case %s: STATUS read idle throughout the case", case_name));
     repeat (41) @(posedge reg_clk);
 
     if (desc_accepted != desc_total || pix_accepted != pix_total)

@@ -300,6 +300,11 @@ def build_r1_split():
     stream.legal_ctu(1, cus=horizontal, opening=1.0)
     stream.legal_ctu(2, cus=z_order(2), opening=1.0)
     stream.legal_ctu(3, cus=second_review, opening=1.0)
+
+    # Rows 16 to 23 come before rows 8 to 15, so row 23 has replaced row 7 in
+    # the staging buffer and the CU at row 8 must fetch its whole row above.
+    evicted = [(0, 0, 8, 1), (0, 2, 8, 1), (0, 1, 8, 1), (0, 3, 8, 5)]
+    stream.legal_ctu(4, cus=evicted, opening=1.0)
     return stream
 
 
