@@ -1,0 +1,65 @@
+.. ============================================================================
+.. function-07e8472.rst : bench, coverage and mutants
+.. ============================================================================
+
+=======================================
+Run record: bench, coverage and mutants
+=======================================
+
+1. Runs
+=======
+
+The testbench was run by ``signoff run signoff/spr.toml --only
+lock,design,bench,mutants`` in the CI dry run of commit 07e8472, and with
+coverage in a run of the RTL of commit f4bd0c7 (the same RTL apart from the
+chroma commit rule and the fetch case). The following table gives the results.
+
+============ ======== ======================================================
+Check        Verdict  Detail
+============ ======== ======================================================
+design       PASS     14 of 14 items
+bench        PASS     11 runs, BENCH PASS each; ctu_cycles 1,340 at 4 lanes
+coverage     PASS     3 of 3 items; three branches not reached (below)
+mutants      PASS     2 of 2 items; 5 survivors
+============ ======== ======================================================
+
+2. Coverage misses
+==================
+
+The uncovered report lists these branches. Each is the hold arm of a
+register behind a clock gate, which the gate's enable makes unreachable.
+
+.. code-block:: text
+
+   rtl/spr_ref_list.sv:134  spr_ref_list  else  if (next_write[i]) begin
+   rtl/spr_ref_list.sv:159  spr_ref_list  else  if (switch_valid) begin
+   rtl/spr_staging.sv:291   spr_staging   else  end else if (lane_write) begin
+
+3. Mutation survivors
+=====================
+
+One earlier survivor, the fetch write of odd rows in the staging buffer, was
+answered by a new CTU in case r1_split whose CU at row 8 must fetch its whole
+row above. Five survivors remain. Each was read against the RTL, and the
+reasons are given in the following table. None has a test yet.
+
+====== =================================================== =================================================
+Number Mutant                                              Reason it survives
+====== =================================================== =================================================
+0      bit 1 of the CU size loaded at a CU boundary        the size is a multiple of 64, so bit 1 is
+       stuck at 0                                          always 0: no input changes an output
+19     the valid bit ignored in the staging probe          a word above a claimed block is always written
+                                                           in the same CTU before a CU below starts, so a
+                                                           stale tag never matches; no input reaches it
+23     the sequencer's idle term stuck at 1                the term differs only for a few cycles while
+                                                           items move with no CTU open, which the status
+                                                           crossing cannot show; the bench polls STATUS
+                                                           during each case but cannot see so short a
+                                                           window
+90     the luma fetch request not held off in the          the pending mask is empty in that cycle, so no
+       scan cycle                                          request follows; no input reaches it
+109    the CTU tag queue of the output FIFO: push and pop  a CTU's drain must start in the cycle that the
+       in one cycle                                        previous CTU's last beat leaves; no run of the
+                                                           bench aligns them, and a directed test needs
+                                                           a stall pattern tuned to the drain timing
+====== =================================================== =================================================

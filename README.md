@@ -20,7 +20,31 @@ open item).
 The following table gives each target against the latest measured figure,
 with the run that made it (runs/README.rst holds the run table).
 
-RESULTS_TABLE
+| target (SS, 0.63 V, 100 C; hold also at FF) | specification | measured | run |
+|---|---|---|---|
+| core clock `clk` setup | 900 MHz, slack >= 0 after routing | +21.7 ps after global placement (ideal clocks), not routed | P3, 07e8472 |
+| fabric clock `fab_clk` setup | 1.0 GHz | +82.7 ps after global placement | P3, 07e8472 |
+| register clock `reg_clk` setup | 100 MHz | +5,196 ps after global placement | P3, 07e8472 |
+| hold at FF | slack >= 0 | not judged: no clock tree yet (SRAM pins -15.0 ps before CTS) | P3, 07e8472 |
+| throughput | ctu_cycles x lanes <= 6,400 | 1,340 x 4 = 5,360 (bench workload run) | CI dry run, 07e8472 |
+| latency | first window within 11 cycles | bench latency run passes | CI dry run, 07e8472 |
+| placed instances | about 48,000 | 57,065 standard cells (taps, fill and the 16 macros apart) | P3, 07e8472 |
+| approved cell list | no cell off the list | don't-use list of 230 cells applied in synthesis; routed-netlist report not yet made | P3, 07e8472 |
+| SLVT share | <= 28% of instances | 4.7% after global placement | P3, 07e8472 |
+| outline | 1.2:1 at 54% starting utilization | 170.91 x 143.37 um (1.192), 55.3% after placement | P3, 07e8472 |
+| pins and floorplan | fab west/east, desc/pix/reg north, smp south | floorplan check passes (29 items) | P3, 07e8472 |
+| routing layers | signals M1 to M7, power M8/M9 | MAX_ROUTING_LAYER M7 set; not routed yet | P3, 07e8472 |
+| scan | full scan, chains <= 500 flops | 7,622 flops swapped to scan flops; chains not stitched yet | P3, 07e8472 |
+| static IR drop | <= 3% per rail | not measured yet | none |
+| bench, mutants | BENCH PASS, mutant bars | 11 runs pass; mutants pass with 5 survivors | CI dry run, 07e8472 |
+| coverage | 90% lines and branches | pass (3 branches unreached) | signoff coverage on f4bd0c7 |
+| DRC, LVS | clean | not run: no GDS yet | none |
+
+Runs P1 to P3 are described in runs/README.rst. The sign-off command has
+not been run on a routed database, so no figure above is a sign-off figure.
+LANES is 4. The lane count moves the cell count by less than 1%, so no
+value from 2 to 8 comes near 48,000, and the design supports only 2 and 4
+(doc/spec.rst, section 1).
 
 ## Building and testing
 
