@@ -450,7 +450,8 @@ follows these rules:
 The register port uses a four-phase handshake on ``reg_clk``. The register
 file answers every access from its own domain, reading shadow copies of core
 status, so an access never waits for the core and completes while the core is
-in reset. doc/interface.rst gives the map.
+in reset. The register map is given in the Myrtlet-SPR interface description,
+section 5.
 
 Core status crosses to ``reg_clk`` by a four-phase request and acknowledge
 with a held-data register, which carries the error count, the CTU count, the

@@ -44,7 +44,7 @@ Runs P1 to P3 are described in runs/README.rst. The sign-off command has
 not been run on a routed database, so no figure above is a sign-off figure.
 LANES is 4. The lane count moves the cell count by less than 1%, so no
 value from 2 to 8 comes near 48,000, and the design supports only 2 and 4
-(doc/spec.rst, section 1).
+(Myrtlet-SPR specification, section 1.1).
 
 ## Building and testing
 
