@@ -439,8 +439,9 @@ follows these rules:
   appears at the output in the next cycle.
 * The head is refilled from the macros ahead of use.
 * A push whose macro is being read in that cycle waits in the hold register
-  and is written in the next cycle, when the pointers' parities differ.
-* A pop can take the entry in the hold register directly.
+  and is written in the next cycle, when the pointers' parities differ. The
+  held entry is always in its macro before a read reaches its address, so
+  a pop never needs to take it from the hold register.
 * With these a push and a pop proceed in every cycle at every occupancy, so
   that a stream passes at one beat a cycle.
 
