@@ -157,7 +157,9 @@ module spr_ref_list (
 
   always_ff @(posedge active_clk) begin
     if (switch_valid) begin
-      active_list <= next_list;
+      for (int i = 0; i < 32; i++) begin
+        active_list[i] <= next_list[i];
+      end
     end
   end
 

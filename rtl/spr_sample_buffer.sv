@@ -123,22 +123,28 @@ module spr_sample_buffer (
         chroma_ce[bank] <= 1'b0;
       end
     end else begin
-      luma_ce <= next_luma_ce;
-      chroma_ce <= next_chroma_ce;
+      for (int slot = 0; slot < 2; slot++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          luma_ce[slot][bank] <= next_luma_ce[slot][bank];
+        end
+      end
+      for (int bank = 0; bank < 4; bank++) begin
+        chroma_ce[bank] <= next_chroma_ce[bank];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    luma_we <= next_luma_we;
-    luma_address <= next_luma_address;
-    chroma_we <= next_chroma_we;
-    chroma_address <= next_chroma_address;
     for (int slot = 0; slot < 2; slot++) begin
       for (int bank = 0; bank < 4; bank++) begin
+        luma_we[slot][bank] <= next_luma_we[slot][bank];
+        luma_address[slot][bank] <= next_luma_address[slot][bank];
         luma_wdata[slot][bank] <= luma_commit_data;
       end
     end
     for (int bank = 0; bank < 4; bank++) begin
+      chroma_we[bank] <= next_chroma_we[bank];
+      chroma_address[bank] <= next_chroma_address[bank];
       chroma_wdata[bank] <= chroma_commit_data;
     end
   end
