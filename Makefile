@@ -113,4 +113,4 @@ unit-regs:
 # Sign-off checks run in CI
 # ------------------------------------------------------------------------------
 test-signoff:
-	signoff run signoff/spr.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci
+	signoff run signoff/spr.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci

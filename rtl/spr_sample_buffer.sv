@@ -154,52 +154,100 @@ module spr_sample_buffer (
   // ==========================================================================
 
   spr_sram_256x32 u_luma_slot0_bank0 (
-    .clk(clk), .ce(luma_ce[0][0]), .we(luma_we[0][0]), .addr(luma_address[0][0]),
-    .wdata(luma_wdata[0][0]), .rdata(luma_rdata[0][0])
+    .clk  (clk),
+    .ce   (luma_ce[0][0]),
+    .we   (luma_we[0][0]),
+    .addr (luma_address[0][0]),
+    .wdata(luma_wdata[0][0]),
+    .rdata(luma_rdata[0][0])
   );
   spr_sram_256x32 u_luma_slot0_bank1 (
-    .clk(clk), .ce(luma_ce[0][1]), .we(luma_we[0][1]), .addr(luma_address[0][1]),
-    .wdata(luma_wdata[0][1]), .rdata(luma_rdata[0][1])
+    .clk  (clk),
+    .ce   (luma_ce[0][1]),
+    .we   (luma_we[0][1]),
+    .addr (luma_address[0][1]),
+    .wdata(luma_wdata[0][1]),
+    .rdata(luma_rdata[0][1])
   );
   spr_sram_256x32 u_luma_slot0_bank2 (
-    .clk(clk), .ce(luma_ce[0][2]), .we(luma_we[0][2]), .addr(luma_address[0][2]),
-    .wdata(luma_wdata[0][2]), .rdata(luma_rdata[0][2])
+    .clk  (clk),
+    .ce   (luma_ce[0][2]),
+    .we   (luma_we[0][2]),
+    .addr (luma_address[0][2]),
+    .wdata(luma_wdata[0][2]),
+    .rdata(luma_rdata[0][2])
   );
   spr_sram_256x32 u_luma_slot0_bank3 (
-    .clk(clk), .ce(luma_ce[0][3]), .we(luma_we[0][3]), .addr(luma_address[0][3]),
-    .wdata(luma_wdata[0][3]), .rdata(luma_rdata[0][3])
+    .clk  (clk),
+    .ce   (luma_ce[0][3]),
+    .we   (luma_we[0][3]),
+    .addr (luma_address[0][3]),
+    .wdata(luma_wdata[0][3]),
+    .rdata(luma_rdata[0][3])
   );
   spr_sram_256x32 u_luma_slot1_bank0 (
-    .clk(clk), .ce(luma_ce[1][0]), .we(luma_we[1][0]), .addr(luma_address[1][0]),
-    .wdata(luma_wdata[1][0]), .rdata(luma_rdata[1][0])
+    .clk  (clk),
+    .ce   (luma_ce[1][0]),
+    .we   (luma_we[1][0]),
+    .addr (luma_address[1][0]),
+    .wdata(luma_wdata[1][0]),
+    .rdata(luma_rdata[1][0])
   );
   spr_sram_256x32 u_luma_slot1_bank1 (
-    .clk(clk), .ce(luma_ce[1][1]), .we(luma_we[1][1]), .addr(luma_address[1][1]),
-    .wdata(luma_wdata[1][1]), .rdata(luma_rdata[1][1])
+    .clk  (clk),
+    .ce   (luma_ce[1][1]),
+    .we   (luma_we[1][1]),
+    .addr (luma_address[1][1]),
+    .wdata(luma_wdata[1][1]),
+    .rdata(luma_rdata[1][1])
   );
   spr_sram_256x32 u_luma_slot1_bank2 (
-    .clk(clk), .ce(luma_ce[1][2]), .we(luma_we[1][2]), .addr(luma_address[1][2]),
-    .wdata(luma_wdata[1][2]), .rdata(luma_rdata[1][2])
+    .clk  (clk),
+    .ce   (luma_ce[1][2]),
+    .we   (luma_we[1][2]),
+    .addr (luma_address[1][2]),
+    .wdata(luma_wdata[1][2]),
+    .rdata(luma_rdata[1][2])
   );
   spr_sram_256x32 u_luma_slot1_bank3 (
-    .clk(clk), .ce(luma_ce[1][3]), .we(luma_we[1][3]), .addr(luma_address[1][3]),
-    .wdata(luma_wdata[1][3]), .rdata(luma_rdata[1][3])
+    .clk  (clk),
+    .ce   (luma_ce[1][3]),
+    .we   (luma_we[1][3]),
+    .addr (luma_address[1][3]),
+    .wdata(luma_wdata[1][3]),
+    .rdata(luma_rdata[1][3])
   );
   spr_sram_256x32 u_chroma_bank0 (
-    .clk(clk), .ce(chroma_ce[0]), .we(chroma_we[0]), .addr(chroma_address[0]),
-    .wdata(chroma_wdata[0]), .rdata(chroma_rdata[0])
+    .clk  (clk),
+    .ce   (chroma_ce[0]),
+    .we   (chroma_we[0]),
+    .addr (chroma_address[0]),
+    .wdata(chroma_wdata[0]),
+    .rdata(chroma_rdata[0])
   );
   spr_sram_256x32 u_chroma_bank1 (
-    .clk(clk), .ce(chroma_ce[1]), .we(chroma_we[1]), .addr(chroma_address[1]),
-    .wdata(chroma_wdata[1]), .rdata(chroma_rdata[1])
+    .clk  (clk),
+    .ce   (chroma_ce[1]),
+    .we   (chroma_we[1]),
+    .addr (chroma_address[1]),
+    .wdata(chroma_wdata[1]),
+    .rdata(chroma_rdata[1])
   );
   spr_sram_256x32 u_chroma_bank2 (
-    .clk(clk), .ce(chroma_ce[2]), .we(chroma_we[2]), .addr(chroma_address[2]),
-    .wdata(chroma_wdata[2]), .rdata(chroma_rdata[2])
+    .clk  (clk),
+    .ce   (chroma_ce[2]),
+    .we   (chroma_we[2]),
+    .addr (chroma_address[2]),
+    .wdata(chroma_wdata[2]),
+    .rdata(chroma_rdata[2])
   );
   spr_sram_256x32 u_chroma_bank3 (
-    .clk(clk), .ce(chroma_ce[3]), .we(chroma_we[3]), .addr(chroma_address[3]),
-    .wdata(chroma_wdata[3]), .rdata(chroma_rdata[3])
+    .clk  (clk),
+    .ce   (chroma_ce[3]),
+    .we   (chroma_we[3]),
+    .addr (chroma_address[3]),
+    .wdata(chroma_wdata[3]),
+    .rdata(chroma_rdata[3])
   );
 
   // ==========================================================================

@@ -49,8 +49,9 @@ value from 2 to 8 comes near 48,000, and the design supports only 2 and 4
 ## Building and testing
 
 The test command is `bash .ci/run`. It checks the case vectors against the
-reference model, runs the model's own tests and the unit testbenches, runs
-`signoff run signoff/spr.toml --only lock,design,bench,mutants`, and takes
+reference model, runs the model's own tests, the unit testbenches and the
+four-state reset simulation (with its planted fault), runs
+`signoff run signoff/spr.toml --only lock,design,bench,coverage,mutants`, and takes
 the flow through global placement with the floorplan check and
 `signoff run --early` on the placed database.
 
