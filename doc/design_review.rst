@@ -64,10 +64,12 @@ listed in the following table.
        next string arrives, so the latency exceeds 11 cycles when the input
        has gaps.
      - medium
-     - A word is committed in the cycle after its last write and written
-       again once it is complete.
+     - A luma word is committed after every write, and a chroma word after
+       its last write or at once while the chroma queue is empty, so a word
+       is written as it stands and written again once it is complete.
      - Bench run test=latency (tests/cases/latency, each word checked in its
-       macro 11 cycles after acceptance, descriptor gaps of 0 to 20 cycles).
+       macro 11 cycles after acceptance, one more for each further window of
+       a run, descriptor gaps of 0 to 20 cycles).
    * - R5
      - A push and a pop in the same cycle collide on the single-port
        interleaved FIFO macros, so a stream cannot pass at one beat a cycle.

@@ -454,9 +454,9 @@ A fetch of the row above a CU starts only after the staging buffer has
 written every commit of the earlier CUs, and no window is issued while the
 fetch runs. Commits and fetches therefore do not meet in practice, and the
 priority of commits is kept as the rule for the case. The wait is needed
-because a commit can trail the write of its word by several cycles. A word
-is committed in the cycle after its last write, and chroma commits pass a
-queue of eight entries because Cb and Cr share a bank. A fetch issued while
+because a commit can trail the write of its word. A luma word is committed
+in the cycle after each write, and chroma commits pass a queue of eight
+entries because Cb and Cr share a bank. A fetch issued while
 a commit of the same word was pending would read the old word. When the
 staging buffer already holds every word of the row above with a matching row
 tag, no fetch is made, and the CU starts once the lane writes in flight have
