@@ -79,7 +79,8 @@
       "+test=registers +seed=8",
       "+test=reset_domains +seed=9 +verilator+rand+reset+2",
       "+test=reset_minimum +seed=10 +verilator+rand+reset+2",
-      "+test=reset_sweep +seed=11"
+      "+test=reset_sweep +seed=11",
+      "+test=tags +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

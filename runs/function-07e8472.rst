@@ -40,8 +40,9 @@ register behind a clock gate, which the gate's enable makes unreachable.
 
 One earlier survivor, the fetch write of odd rows in the staging buffer, was
 answered by a new CTU in case r1_split whose CU at row 8 must fetch its whole
-row above. Five survivors remain. Each was read against the RTL, and the
-reasons are given in the following table. None has a test yet.
+row above. Five survivors remained in this run. Each was read against the RTL, and the
+reasons are given in the following table. Four of them change no output
+that any input can reach, as the table explains, and have no test.
 
 ====== =================================================== =================================================
 Number Mutant                                              Reason it survives
@@ -58,8 +59,9 @@ Number Mutant                                              Reason it survives
                                                            window
 90     the luma fetch request not held off in the          the pending mask is empty in that cycle, so no
        scan cycle                                          request follows; no input reaches it
-109    the CTU tag queue of the output FIFO: push and pop  a CTU's drain must start in the cycle that the
-       in one cycle                                        previous CTU's last beat leaves; no run of the
-                                                           bench aligns them, and a directed test needs
-                                                           a stall pattern tuned to the drain timing
+109    the CTU tag queue of the output FIFO: push and pop  answered after this run by bench run test=tags,
+       in one cycle                                        which sweeps the hold of each CTU's last beat
+                                                           until it leaves in the cycle that the next
+                                                           CTU's tag is pushed; a copy of the RTL with
+                                                           this mutant planted by hand fails that run
 ====== =================================================== =================================================

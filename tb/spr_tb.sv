@@ -29,7 +29,7 @@ module spr_tb;
 
   typedef enum int {GAP_NONE, GAP_RANDOM, GAP_UNIFORM, GAP_BURST, GAP_ALTERNATE} gap_mode_t;
   typedef enum int {READY_ALWAYS, READY_RANDOM, READY_TOGGLE, READY_STALL, READY_SHORT,
-                    READY_LOW} ready_mode_t;
+                    READY_LOW, READY_TAGS} ready_mode_t;
 
   // ==========================================================================
   // Design under test
@@ -482,6 +482,23 @@ module spr_tb;
 
   int ready_hold = 0;
 
+  // Tag sweep: even CTUs release their last beat at once and measure the gap
+  // to the next CTU's first beat; odd CTUs hold their last beat for that gap
+  // less a swept offset, so that one of them leaves in the cycle that the
+  // next CTU's tag enters the output FIFO's tag queue.
+  localparam logic [10:0] LAST_BEAT_TAG = {2'd2, 6'd31, 3'd3};
+  int     tag_ctu = 0;
+  bit     tag_hold_done = 1'b0;
+  longint tag_last_pop = 0;
+  int     tag_gap = 0;
+
+  function automatic int tag_hold_length();
+    int offset = 1 + tag_ctu / 2;
+    if (tag_ctu % 2 == 0 || tag_gap <= offset) return 0;
+    return tag_gap - offset;
+  endfunction
+
+
   always begin
     clk_next();
     case (ready_mode)
@@ -502,8 +519,33 @@ module spr_tb;
                                                    : draw_range(RNG_READY, 3, 40);
         end
       end
+      READY_TAGS: begin
+        if (ready_hold > 0) begin
+          smp_ready = 1'b0;
+          ready_hold--;
+        end else if (smp_valid && smp_tag[10:0] == LAST_BEAT_TAG && !tag_hold_done) begin
+          tag_hold_done = 1'b1;
+          ready_hold = tag_hold_length();
+          smp_ready = ready_hold == 0;
+          if (ready_hold > 0) ready_hold--;
+        end else begin
+          smp_ready = 1'b1;
+        end
+      end
       default: smp_ready = 1'b1;
     endcase
+  end
+
+  always @(clk_strobe) begin
+    if (ready_mode == READY_TAGS && smp_valid && smp_ready) begin
+      if (smp_tag[10:0] == LAST_BEAT_TAG) begin
+        tag_last_pop = cycle_count;
+        tag_ctu++;
+        tag_hold_done = 1'b0;
+      end else if (smp_tag[10:0] == 11'd0 && tag_ctu % 2 == 1) begin
+        tag_gap = int'(cycle_count - tag_last_pop);
+      end
+    end
   end
 
   // ==========================================================================
@@ -1476,6 +1518,10 @@ module spr_tb;
       "reset_domains": test_reset_domains();
       "reset_minimum": test_reset_minimum();
       "reset_sweep":  test_reset_sweep();
+      "tags": begin
+        default_cases("tags");
+        run_cases(GAP_NONE, GAP_NONE, READY_TAGS);
+      end
       default: fail_fatal($sformatf("unknown test %s", test_name));
     endcase
 

@@ -370,6 +370,21 @@ def build_short():
     return stream
 
 
+def build_tags():
+    # Identical CTUs of one 64x64 CU, so that the writer takes the same time
+    # for each and the bench can place the pop of a CTU's last beat on the
+    # cycle that the next CTU's tag enters the output FIFO.
+    stream = Stream(0x5A08)
+    for number in range(28):
+        stream.ctu_start(number % 32)
+        entries = [stream.entry() for _ in range(2)]
+        stream.header(0, 0, 8, 8, 0, entries)
+        strings = [equal_value(256, index % 2) for index in range(16)]
+        for first in range(0, 16, 3):
+            stream.strings(strings[first:first + 3])
+    return stream
+
+
 # ============================================================================
 # Error case
 # ============================================================================
@@ -539,6 +554,7 @@ CASES = {
     "latency":  (build_latency,  True,  False),
     "fifo":     (build_fifo,     False, False),
     "short":    (build_short,    False, False),
+    "tags":     (build_tags,     False, False),
 }
 
 
