@@ -41,8 +41,9 @@ register behind a clock gate, which the gate's enable makes unreachable.
 One earlier survivor, the fetch write of odd rows in the staging buffer, was
 answered by a new CTU in case r1_split whose CU at row 8 must fetch its whole
 row above. Five survivors remained in this run. Each was read against the RTL, and the
-reasons are given in the following table. Four of them change no output
-that any input can reach, as the table explains, and have no test.
+reasons are given in the following table. Two were answered by new bench
+checks after this run. The other three change no output that any input can
+reach, as the table explains, and have no test.
 
 ====== =================================================== =================================================
 Number Mutant                                              Reason it survives
@@ -52,11 +53,11 @@ Number Mutant                                              Reason it survives
 19     the valid bit ignored in the staging probe          a word above a claimed block is always written
                                                            in the same CTU before a CU below starts, so a
                                                            stale tag never matches; no input reaches it
-23     the sequencer's idle term stuck at 1                the term differs only for a few cycles while
-                                                           items move with no CTU open, which the status
-                                                           crossing cannot show; the bench polls STATUS
-                                                           during each case but cannot see so short a
-                                                           window
+23     the sequencer's idle term stuck at 1                answered after this run: an unmatched run with
+                                                           no CU open waits for its pixels with no CTU
+                                                           active, and bench run test=registers now
+                                                           reads STATUS then; a copy of the RTL with this
+                                                           mutant planted by hand fails that run
 90     the luma fetch request not held off in the          the pending mask is empty in that cycle, so no
        scan cycle                                          request follows; no input reaches it
 109    the CTU tag queue of the output FIFO: push and pop  answered after this run by bench run test=tags,

@@ -1199,6 +1199,31 @@ module spr_tb;
     watchdog_hold = 1'b0;
     last_progress = cycle_count;
     finish_case();
+
+    // An unmatched run with no CU open still waits for its pixels, so the
+    // unit is not idle while they are missing
+    reset_between_cases();
+    clk_next();
+    desc_valid = 1'b1;
+    desc_data  = {4'd5, 12'd1, 48'd0};
+    @(clk_strobe);
+    while (!desc_ready) @(clk_strobe);
+    clk_next();
+    desc_valid = 1'b0;
+    repeat (40) @(posedge reg_clk);
+    reg_expect(ADDR_STATUS, 32'h0, 32'h1, "STATUS while a run waits for its pixels");
+    clk_next();
+    for (int beat = 0; beat < 2; beat++) begin
+      pix_valid = 1'b1;
+      pix_data  = 32'h0011_2233;
+      @(clk_strobe);
+      while (!pix_ready) @(clk_strobe);
+      clk_next();
+    end
+    pix_valid = 1'b0;
+    repeat (40) @(posedge reg_clk);
+    reg_expect(ADDR_STATUS, 32'h1, 32'h1, "STATUS after the run took its pixels");
+    clear_cause();
   endtask
 
   // ==========================================================================

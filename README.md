@@ -36,7 +36,7 @@ with the run that made it (runs/README.rst holds the run table).
 | routing layers | signals M1 to M7, power M8/M9 | MAX_ROUTING_LAYER M7 set; not routed yet | P3, 07e8472 |
 | scan | full scan, chains <= 500 flops | 7,622 flops swapped to scan flops; chains not stitched yet | P3, 07e8472 |
 | static IR drop | <= 3% per rail | not measured yet | none |
-| bench, mutants | BENCH PASS, mutant bars | 11 runs pass; mutants pass with 5 survivors, one since answered by a twelfth run (tags) | CI dry run, 07e8472 |
+| bench, mutants | BENCH PASS, mutant bars | 11 runs pass; mutants pass with 5 survivors, two since answered by new bench checks | CI dry run, 07e8472 |
 | coverage | 90% lines and branches | pass (3 branches unreached) | signoff coverage on f4bd0c7 |
 | DRC, LVS | clean | not run: no GDS yet | none |
 
