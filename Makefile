@@ -1,11 +1,12 @@
 # ==============================================================================
-# Makefile : spr flow from synthesis to global placement
+# Makefile : spr flow from synthesis to GDS and sign-off
 # ==============================================================================
 
 ROOT      := $(abspath .)
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
-WORK      := $(ROOT)/build/flow
+# FLOW_WORK moves a long run away from the CI work area (build/flow).
+WORK      := $(abspath $(or $(FLOW_WORK),$(ROOT)/build/flow))
 RESULTS   := $(WORK)/results/asap7/spr/base
 STAMPS    := $(WORK)/stamps
 DONT_USE  := $(WORK)/dont_use.txt
@@ -25,9 +26,9 @@ SYNTH_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/synth.inputs $(RTL_FILES
 FLOORPLAN_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/floorplan.inputs flow/outline.py flow/plan.tcl \
                   flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl)
 PLACE_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/place.inputs flow/config.mk \
-                  flow/fence_hold.tcl flow/fence_release.tcl)
+                  flow/fence_hold.tcl flow/fence_release.tcl flow/place_post.tcl flow/scan_stitch.tcl)
 
-.PHONY: synth floorplan place report-place early check-floorplan ci-flow clean
+.PHONY: synth floorplan place report-place early check-floorplan ci-flow clean cts grt route final signoff scan-sim
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -81,6 +82,57 @@ early: place
 	signoff run signoff/spr.toml --early build/flow/results/asap7/spr/base/3_3_place_gp.odb --out build/signoff/early
 
 ci-flow: synth floorplan place check-floorplan early
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ------------------------------------------------------------------------------
+# These run the ORFS steps directly from the placed results, because the
+# stock targets would redo synthesis whenever config.mk is newer than its
+# netlist. A copied work area (FLOW_WORK=build/flow_full) so goes on from its
+# own placement. Detailed routing starts only when global routing left no
+# overflow.
+cts:
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
+	echo 'source $(ROOT)/flow/stage_timing.tcl' | SPR_STAGE=4_cts $(ORFS) GUI_TIMING=1 open_4_cts.odb
+
+grt: cts
+	$(ORFS) do-5_1_grt
+	python3 flow/grt_overflow.py $(WORK)/logs/asap7/spr/base/5_1_grt.log
+
+route: grt
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final: route
+	$(ORFS) do-finish do-gds
+	echo 'source $(ROOT)/flow/stage_timing.tcl' | SPR_STAGE=6_final SPR_SPEF=$(RESULTS)/6_final.spef \
+	  $(ORFS) GUI_TIMING=1 open_6_final.odb
+	echo 'source $(ROOT)/flow/final_picture.tcl' | QT_QPA_PLATFORM=offscreen \
+	  $(ORFS) GUI_TIMING=0 open_6_final.odb
+
+# ------------------------------------------------------------------------------
+# Scan shift simulation
+# ------------------------------------------------------------------------------
+# The newest netlist of the work area is shifted: routed if it exists, else
+# the newest database written out as Verilog. SCAN_BREAK=1 reconnects one SI
+# first, and the run must then fail.
+scan-sim:
+	python3 tests/scan/scan_sim.py --work $(WORK) --out $(WORK)/scan_sim $(if $(SCAN_BREAK),--break-chain)
+
+# ------------------------------------------------------------------------------
+# Sign-off from a clean checkout
+# ------------------------------------------------------------------------------
+# The floorplan checks run after the GDS, so that one failed check still
+# leaves a full layout for sign-off to judge. Any failure fails the target.
+signoff:
+	$(MAKE) clean
+	$(MAKE) place
+	$(MAKE) final
+	$(MAKE) scan-sim
+	$(MAKE) unit
+	status=0; \
+	$(MAKE) check-floorplan || status=1; \
+	signoff run signoff/spr.toml -j $(NUM_CORES) --out build/signoff/spr || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(WORK)/stamps \

@@ -61,10 +61,16 @@ set_output_delay {*}$core_ref -max 450 [get_ports {smp_valid smp_data[*] smp_tag
 set_output_delay {*}$core_ref -min 0   [get_ports {smp_valid smp_data[*] smp_tag[*]}]
 
 # Reset and test ports
-set_input_delay  {*}$core_ref -max 420 [get_ports {rst_n scan_en scan_in[*]}]
-set_input_delay  {*}$core_ref -min 0   [get_ports {rst_n scan_en scan_in[*]}]
-set_output_delay {*}$core_ref -max 450 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_ref -min 0   [get_ports {scan_out[*]}]
+# Scan chains 0 to 13 run on clk, 14 on fab_clk and 15 on reg_clk
+set core_scan_in  {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+                   scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}
+set core_scan_out {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+                   scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}
+
+set_input_delay  {*}$core_ref -max 420 [get_ports [concat {rst_n scan_en} $core_scan_in]]
+set_input_delay  {*}$core_ref -min 0   [get_ports [concat {rst_n scan_en} $core_scan_in]]
+set_output_delay {*}$core_ref -max 450 [get_ports $core_scan_out]
+set_output_delay {*}$core_ref -min 0   [get_ports $core_scan_out]
 
 # ------------------------------------------------------------------------------
 # fab_clk interfaces
@@ -76,6 +82,11 @@ set_input_delay  {*}$fabric_ref -min 0   [get_ports {fab_in_valid fab_in_tag[*] 
 set_output_delay {*}$fabric_ref -max 500 [get_ports {fab_out_valid fab_out_tag[*] fab_out_data[*]}]
 set_output_delay {*}$fabric_ref -min 0   [get_ports {fab_out_valid fab_out_tag[*] fab_out_data[*]}]
 
+set_input_delay  {*}$fabric_ref -max 420 [get_ports {scan_in[14] scan_in[15]}]
+set_input_delay  {*}$fabric_ref -min 0   [get_ports {scan_in[14] scan_in[15]}]
+set_output_delay {*}$fabric_ref -max 450 [get_ports {scan_out[14] scan_out[15]}]
+set_output_delay {*}$fabric_ref -min 0   [get_ports {scan_out[14] scan_out[15]}]
+
 # ------------------------------------------------------------------------------
 # reg_clk interfaces
 # ------------------------------------------------------------------------------
@@ -85,6 +96,11 @@ set_input_delay  {*}$register_ref -max 4000 [get_ports {reg_rst_n reg_req reg_we
 set_input_delay  {*}$register_ref -min 0    [get_ports {reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_output_delay {*}$register_ref -max 4000 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$register_ref -min 0    [get_ports {reg_ack reg_rdata[*]}]
+
+set_input_delay  {*}$register_ref -max 420  [get_ports {scan_in[16]}]
+set_input_delay  {*}$register_ref -min 0    [get_ports {scan_in[16]}]
+set_output_delay {*}$register_ref -max 450  [get_ports {scan_out[16]}]
+set_output_delay {*}$register_ref -min 0    [get_ports {scan_out[16]}]
 
 # ------------------------------------------------------------------------------
 # Clock crossings

@@ -45,8 +45,14 @@ source /opt/signoff/sdc.tcl
 # ------------------------------------------------------------------------------
 set core_ref [at_mean_arrival clk]
 
-set core_inputs  [get_ports {rst_n desc_valid desc_data[*] pix_valid pix_data[*] smp_ready scan_en scan_in[*]}]
-set core_outputs [get_ports {desc_ready pix_ready smp_valid smp_data[*] smp_tag[*] scan_out[*]}]
+# Chains 0 to 13 are clocked by clk, as flow/scan_stitch.tcl stitches them
+set core_scan_in  {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+                   scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}
+set core_scan_out {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+                   scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}
+
+set core_inputs  [get_ports [concat {rst_n desc_valid desc_data[*] pix_valid pix_data[*] smp_ready scan_en} $core_scan_in]]
+set core_outputs [get_ports [concat {desc_ready pix_ready smp_valid smp_data[*] smp_tag[*]} $core_scan_out]]
 
 set_input_delay  {*}$core_ref -max 2000 $core_inputs
 set_input_delay  {*}$core_ref -min 0    $core_inputs
@@ -58,8 +64,9 @@ set_output_delay {*}$core_ref -min 0    $core_outputs
 # ------------------------------------------------------------------------------
 set fabric_ref [at_mean_arrival fab_clk]
 
-set fabric_inputs  [get_ports {fab_rst_n fab_in_valid fab_in_tag[*] fab_in_data[*]}]
-set fabric_outputs [get_ports {fab_out_valid fab_out_tag[*] fab_out_data[*]}]
+# Chain 14 is clocked by fab_clk
+set fabric_inputs  [get_ports {fab_rst_n fab_in_valid fab_in_tag[*] fab_in_data[*] scan_in[14] scan_in[15]}]
+set fabric_outputs [get_ports {fab_out_valid fab_out_tag[*] fab_out_data[*] scan_out[14] scan_out[15]}]
 
 set_input_delay  {*}$fabric_ref -max 2000 $fabric_inputs
 set_input_delay  {*}$fabric_ref -min 0    $fabric_inputs
@@ -71,8 +78,9 @@ set_output_delay {*}$fabric_ref -min 0    $fabric_outputs
 # ------------------------------------------------------------------------------
 set register_ref [at_mean_arrival reg_clk]
 
-set register_inputs  [get_ports {reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+# Chain 15 is clocked by reg_clk
+set register_inputs  [get_ports {reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[16]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[16]}]
 
 set_input_delay  {*}$register_ref -max 2000 $register_inputs
 set_input_delay  {*}$register_ref -min 0    $register_inputs

@@ -214,13 +214,13 @@ first edge of that reset, or the treatment of an input during that reset.
      - 0 in func mode, 1 in shift mode.
    * - ``scan_in``
      - in
-     - 16
+     - 17
      - chain clock
      -
      - Scan chain inputs. Not connected before the chains are stitched.
    * - ``scan_out``
      - out
-     - 16
+     - 17
      - chain clock
      -
      - Scan chain outputs. Tied to 0 before the chains are stitched.

@@ -3,6 +3,7 @@
 # ==============================================================================
 # Run as: openroad -python -exit flow/check_floorplan.py DB CONFIG_MK
 
+import os
 import re
 import sys
 
@@ -34,6 +35,10 @@ PIN_SIDES = [
     (r"^smp_", "south"),
 ]
 FENCES = {1: ("passthru_stage1", "west"), 2: ("passthru_stage2", "east")}
+SCAN_PORTS = 17
+CHAIN_LIMIT = 500
+SHIFT_SDC = "constraints/spr_shift.sdc"
+SDC_GROUPS = {"core": "clk", "fabric": "fab_clk", "register": "reg_clk"}
 
 
 class Report:
@@ -202,6 +207,119 @@ def check_scan(report, block):
                  + (f": {', '.join(i.getName() + ' ' + i.getMaster().getName() for i in plain[:3])}" if plain else ""))
 
 
+def single_input(inst):
+    inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None]
+    return inputs[0] if len(inputs) == 1 else None
+
+
+def root_clock(net):
+    for _ in range(64):
+        if net is None:
+            return None
+        bterms = net.getBTerms()
+        if bterms:
+            return bterms[0].getName()
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers:
+            return None
+        inst = drivers[0].getInst()
+        if inst.getMaster().getName().startswith("ICG"):
+            net = inst.findITerm("CLK").getNet()
+            continue
+        source = single_input(inst)
+        net = source.getNet() if source else None
+    return None
+
+
+def sdc_scan_clocks(path):
+    # Each scan port's clock, from the chain lists of the shift SDC
+    clocks = {}
+    text = open(path).read()
+    for group, clock in SDC_GROUPS.items():
+        lists = re.findall(rf"^set {group}_(?:scan_in|scan_out|inputs|outputs)\s+(.*?)(?=^\S|\Z)",
+                           text, re.M | re.S)
+        for body in lists:
+            for direction, index in re.findall(r"scan_(in|out)\[(\d+)\]", body):
+                clocks[(direction, int(index))] = clock
+    return clocks
+
+
+def scan_successor(net, depth=0):
+    """The next SI pin or scan_out port behind a net, through buffers only."""
+    for bterm in net.getBTerms():
+        if bterm.getName().startswith("scan_out"):
+            return bterm
+    for iterm in net.getITerms():
+        if iterm.getMTerm().getName() == "SI" and iterm.getInst().getMaster().getName().startswith("SDFH"):
+            return iterm
+    if depth >= 16:
+        return None
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if iterm.isInputSignal() and re.match(r"^(BUF|HB)", inst.getMaster().getName()):
+            outputs = [o for o in inst.getITerms() if o.isOutputSignal() and o.getNet() is not None]
+            found = scan_successor(outputs[0].getNet(), depth + 1) if outputs else None
+            if found is not None:
+                return found
+    return None
+
+
+def follow_chain(block, start_net):
+    """Flops from a scan_in net to the scan_out port, through buffers."""
+    flops, net, seen = [], start_net, set()
+    while net is not None and net.getId() not in seen:
+        seen.add(net.getId())
+        found = scan_successor(net)
+        if found is None:
+            return flops, None
+        if isinstance(found, odb.dbBTerm):
+            return flops, found.getName()
+        inst = found.getInst()
+        flops.append(inst)
+        net = inst.findITerm("QN").getNet()
+    return flops, None
+
+
+def check_chains(report, block, sdc_path):
+    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+    try:
+        port_clocks = sdc_scan_clocks(sdc_path)
+    except OSError as error:
+        report.check("scan SDC", False, f"cannot read {sdc_path}: {error}")
+        return
+
+    chained = {}
+    for index in range(SCAN_PORTS):
+        name = f"scan_in[{index}]"
+        bterm = block.findBTerm(name)
+        members, end = follow_chain(block, bterm.getNet() if bterm else None)
+        for inst in members:
+            chained[inst.getName()] = chained.get(inst.getName(), 0) + 1
+        roots = sorted({root_clock(inst.findITerm("CLK").getNet()) or "?" for inst in members})
+        problems = []
+        if end != f"scan_out[{index}]":
+            problems.append(f"ends on {end or 'no port'}")
+        if len(members) > CHAIN_LIMIT:
+            problems.append(f"{len(members)} flops, above {CHAIN_LIMIT}")
+        if len(roots) != 1:
+            problems.append(f"clocks {', '.join(roots)}")
+        if members and re.search(r"_sync\.stage1", members[-1].getName()):
+            problems.append(f"ends on synchronizer stage {members[-1].getName()}")
+        expected = {port_clocks.get(("in", index)), port_clocks.get(("out", index))}
+        if roots and expected != {roots[0]}:
+            problems.append(f"SDC puts the ports on {', '.join(sorted(str(c) for c in expected))}")
+        report.check(f"scan chain {index}", members and not problems,
+                     f"{len(members)} flops on {roots[0] if len(roots) == 1 else '?'}"
+                     + (f"; {'; '.join(problems)}" if problems else ""))
+
+    missing = [inst.getName() for inst in flops if inst.getName() not in chained]
+    repeated = [name for name, count in chained.items() if count > 1]
+    report.check("scan coverage", flops and not missing and not repeated,
+                 f"{len(flops) - len(missing)} of {len(flops)} flops chained"
+                 + (f", missing {', '.join(missing[:3])}" if missing else "")
+                 + (f", repeated {', '.join(repeated[:3])}" if repeated else ""))
+
+
 def check_fences(report, block, core, row_bottom, row_top):
     spans = {}
     for stage, (name, side) in FENCES.items():
@@ -258,6 +376,7 @@ def main():
     spans = check_fences(report, block, core, row_bottom, row_top)
     check_pins(report, block, die, db.getTech(), spans)
     check_scan(report, block)
+    check_chains(report, block, os.path.join(os.path.dirname(os.path.abspath(config_path)), "..", SHIFT_SDC))
 
     print(f"{report.passed} passed, {report.failed} failed")
     sys.exit(1 if report.failed else 0)

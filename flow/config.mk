@@ -67,7 +67,7 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL   = $(SPR_ROOT)/flow/fence_hold.tcl
-export POST_GLOBAL_PLACE_TCL  = $(SPR_ROOT)/flow/fence_release.tcl
+export POST_GLOBAL_PLACE_TCL  = $(SPR_ROOT)/flow/place_post.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree and repair
@@ -75,9 +75,17 @@ export POST_GLOBAL_PLACE_TCL  = $(SPR_ROOT)/flow/fence_release.tcl
 # Port budgets follow the built tree, so the SDC is read again after CTS and
 # timing is repaired there instead of inside the CTS step.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(SPR_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(SPR_ROOT)/flow/post_cts.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 30
 export SETUP_SLACK_MARGIN     = 0
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL   = $(SPR_ROOT)/flow/grt_pre.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # ------------------------------------------------------------------------------
 # Reports

@@ -1,12 +1,114 @@
 # ==============================================================================
-# post_cts.tcl : port budgets re-read on the built clock tree
+# post_cts.tcl : SRAM clocks rejoined, port budgets re-read on the tree
 # ==============================================================================
 # The port delays are taken at the mean register arrival, which exists only
 # once the tree is built. The flow unsets SDC_FILE by this step, so the path
 # comes from SPR_SDC_FILE.
 
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins onto the register tree
+# ------------------------------------------------------------------------------
+# Each SRAM takes the output of the nearest tree buffer that clocks flops of
+# the same root net, so the macro and its registers share one latency.
+proc spr_leaf_nets {block} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![string match BUF* [$master getName]] || ![string match clkbuf* [$inst getName]] } {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if { [string match SDFH* [[[$iterm getInst] getMaster] getName]] } {
+        incr flops
+      }
+    }
+    if { $flops > 0 } {
+      set box [$inst getBBox]
+      lappend leaves [list $net [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    }
+  }
+  return $leaves
+}
+
+# Root port of a tree net, through buffers only. A net behind a clock gate
+# gives no root, so an SRAM is never hung on a gated branch.
+proc spr_tree_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set inst [$iterm getInst]
+        if { ![string match BUF* [[$inst getMaster] getName]] } {
+          return ""
+        }
+        set next [[$inst findITerm A] getNet]
+      }
+    }
+    if { $next == "" || $next == "NULL" } {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+if { [info exists ::spr_sram_clocks] } {
+  set leaves {}
+  foreach leaf [spr_leaf_nets $block] {
+    lassign $leaf net x y
+    lappend leaves [list [spr_tree_root $net] $net $x $y]
+  }
+
+  foreach entry $::spr_sram_clocks {
+    lassign $entry name root
+    set inst [$block findInst $name]
+    set pin_box [[$inst findITerm clk] getBBox]
+    set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+    set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign $leaf leaf_root net x y
+      if { $leaf_root != $root } {
+        continue
+      }
+      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+      if { $best == "" || $distance < $best_distance } {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if { $best == "" } {
+      utl::error FLW 952 "post_cts: no $root leaf for $name"
+    }
+    [$inst findITerm clk] connect $best
+    utl::info FLW 953 "post_cts: $name on [$best getName], [expr { $best_distance / 1000.0 }] um away"
+  }
+  estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------------------------
+# Constraints on the built tree
+# ------------------------------------------------------------------------------
 set ::clock_tree_built 1
 read_sdc $::env(SPR_SDC_FILE)
+
+# scan_en is left free in the flow, so that shift paths (QN to SI) get hold
+# repair. The enable itself is a static test signal and is not timed here.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 
 repair_timing_helper
 detailed_placement

@@ -46,12 +46,12 @@ module spr #(
 
   // scan
   input  logic         scan_en,
-  input  logic [15:0]  scan_in,
-  output logic [15:0]  scan_out
+  input  logic [16:0]  scan_in,
+  output logic [16:0]  scan_out
 );
 
   // Chains are stitched after placement
-  assign scan_out = 16'd0;
+  assign scan_out = 17'd0;
 
   // ==========================================================================
   // Input side

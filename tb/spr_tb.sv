@@ -64,8 +64,8 @@ module spr_tb;
   logic [31:0]  fab_out_tag;
   logic [255:0] fab_out_data;
   logic         scan_en = 1'b0;
-  logic [15:0]  scan_in = '0;
-  logic [15:0]  scan_out;
+  logic [16:0]  scan_in = '0;
+  logic [16:0]  scan_out;
 
   spr dut (
     .clk           (clk),
@@ -526,6 +526,7 @@ module spr_tb;
         end else if (smp_valid && smp_tag[10:0] == LAST_BEAT_TAG && !tag_hold_done) begin
           tag_hold_done = 1'b1;
           ready_hold = tag_hold_length();
+          $display("tag sweep: CTU %0d, measured gap %0d, last beat held %0d cycles", tag_ctu, tag_gap, ready_hold);
           smp_ready = ready_hold == 0;
           if (ready_hold > 0) ready_hold--;
         end else begin

@@ -34,7 +34,7 @@ module spr_reset_tb;
   logic         fab_out_valid;
   logic [31:0]  fab_out_tag;
   logic [255:0] fab_out_data;
-  logic [15:0]  scan_out;
+  logic [16:0]  scan_out;
 
   always #0.5555 clk = !clk;
   always #0.5 fab_clk = !fab_clk;
@@ -50,7 +50,7 @@ module spr_reset_tb;
     .fab_clk(fab_clk), .fab_rst_n(fab_rst_n), .fab_in_valid(fab_in_valid),
     .fab_in_tag(fab_in_tag), .fab_in_data(fab_in_data),
     .fab_out_valid(fab_out_valid), .fab_out_tag(fab_out_tag), .fab_out_data(fab_out_data),
-    .scan_en(1'b0), .scan_in(16'd0), .scan_out(scan_out)
+    .scan_en(1'b0), .scan_in(17'd0), .scan_out(scan_out)
   );
 
   int passed = 0;
@@ -58,7 +58,7 @@ module spr_reset_tb;
 
   task automatic expect_known(string label, int core_cycles);
     bit ok;
-    logic [20:0] probe;
+    logic [21:0] probe;
     ok = 1'b1;
     for (int cycle = 0; cycle < core_cycles; cycle++) begin
       @(negedge clk);

@@ -1,0 +1,5 @@
+# ==============================================================================
+# final_picture.tcl : picture of the routed block
+# ==============================================================================
+
+save_image -resolution 0.1 $::env(REPORTS_DIR)/final_routed.png
