@@ -60,9 +60,24 @@ Number Mutant                                              Reason it survives
                                                            mutant planted by hand fails that run
 90     the luma fetch request not held off in the          the pending mask is empty in that cycle, so no
        scan cycle                                          request follows; no input reaches it
-109    the CTU tag queue of the output FIFO: push and pop  answered after this run by bench run test=tags,
-       in one cycle                                        which sweeps the hold of each CTU's last beat
-                                                           until it leaves in the cycle that the next
-                                                           CTU's tag is pushed; a copy of the RTL with
-                                                           this mutant planted by hand fails that run
+109    the CTU tag queue of the output FIFO: push and pop  bench run test=tags was added after this run:
+       in one cycle                                        it sweeps the hold of each CTU's last beat so
+                                                           that one leaves in the cycle that the next
+                                                           CTU's tag is pushed. From a start of zeros a
+                                                           copy of the RTL with the mutant planted by hand
+                                                           fails it, but the mutation check starts from
+                                                           all ones, where the same run passes, and still
+                                                           lists the mutant as a survivor. The cause was
+                                                           not found.
 ====== =================================================== =================================================
+
+4. Later run
+============
+
+The mutation check in the CI dry run of the commit that raised the scan
+ports to 17 passed again, with survivors 0, 19 and 90 as above, the tag
+queue survivor (now numbered 108), and a new draw, survivor 113: the chip
+enable of u_chroma_bank1 stuck at 1. That mutant only adds reads that no
+requester takes, because the read data goes only where a request was
+registered, and the write enable stays low, so no output changes; the
+check's own analysis did not decide it within its time.

@@ -11,9 +11,11 @@ crosses the block on its own clock. The block is one flat ASAP7 layout with
 
 ![Placed layout](runs/placed.png)
 
-The block is **not signed off**. It has been taken through global placement;
-clock trees, routing and GDS are the next work (signoff/pending lists every
-open item).
+The block is **not signed off**. The CI flow takes it through global
+placement with stitched scan chains. A first pass went on through the clock
+tree and global routing and was stopped in detailed routing, so no routed
+database, GDS or sign-off run exists yet (signoff/pending lists every open
+item).
 
 ## Targets and measured results
 
@@ -22,21 +24,21 @@ with the run that made it (runs/README.rst holds the run table).
 
 | target (SS, 0.63 V, 100 C; hold also at FF) | specification | measured | run |
 |---|---|---|---|
-| core clock `clk` setup | 900 MHz, slack >= 0 after routing | +21.7 ps after global placement (ideal clocks), not routed | P3, 07e8472 |
-| fabric clock `fab_clk` setup | 1.0 GHz | +82.7 ps after global placement | P3, 07e8472 |
-| register clock `reg_clk` setup | 100 MHz | +5,196 ps after global placement | P3, 07e8472 |
-| hold at FF | slack >= 0 | not judged: no clock tree yet (SRAM pins -15.0 ps before CTS) | P3, 07e8472 |
-| throughput | ctu_cycles x lanes <= 6,400 | 1,340 x 4 = 5,360 (bench workload run) | CI dry run, 07e8472 |
-| latency | first window within 11 cycles | bench latency run passes | CI dry run, 07e8472 |
-| placed instances | about 48,000 | 57,065 standard cells (taps, fill and the 16 macros apart) | P3, 07e8472 |
+| core clock `clk` setup | 900 MHz, slack >= 0 after routing | -93.9 ps after global placement with scan chains (ideal clocks); +21.7 ps before the chains were stitched (P3, 07e8472); -145.7 ps at global route (P4) | P5, 82d2d2e |
+| fabric clock `fab_clk` setup | 1.0 GHz | +121.6 ps after global placement | P5, 82d2d2e |
+| register clock `reg_clk` setup | 100 MHz | +5,256 ps after global placement | P5, 82d2d2e |
+| hold at FF | slack >= 0 | -9.6 ps after the clock tree and its repair, -31.8 ps at global route | P4, 82d2d2e |
+| throughput | ctu_cycles x lanes <= 6,400 | 1,340 x 4 = 5,360 (bench workload run) | CI dry run, 82d2d2e |
+| latency | first window within 11 cycles | bench latency run passes | CI dry run, 82d2d2e |
+| placed instances | about 48,000 | 49,491 standard cells after global placement, 68,675 after the clock tree and hold repair (taps, fill and the 16 macros apart) | P5, P4 |
 | approved cell list | no cell off the list | don't-use list of 230 cells applied in synthesis; routed-netlist report not yet made | P3, 07e8472 |
-| SLVT share | <= 28% of instances | 4.7% after global placement | P3, 07e8472 |
-| outline | 1.2:1 at 54% starting utilization | 170.91 x 143.37 um (1.192), 55.3% after placement | P3, 07e8472 |
-| pins and floorplan | fab west/east, desc/pix/reg north, smp south | floorplan check passes (29 items) | P3, 07e8472 |
-| routing layers | signals M1 to M7, power M8/M9 | MAX_ROUTING_LAYER M7 set; not routed yet | P3, 07e8472 |
-| scan | full scan, chains <= 500 flops | 7,622 flops swapped to scan flops; chains not stitched yet | P3, 07e8472 |
+| SLVT share | <= 28% of instances | 5.0% after global placement | P5, 82d2d2e |
+| outline | 1.2:1 at 54% starting utilization | 170.91 x 143.37 um (1.192), 53.8% after placement | P5, 82d2d2e |
+| pins and floorplan | fab west/east, desc/pix/reg north, smp south | floorplan check passes (47 items) | P5, 82d2d2e |
+| routing | signals M1 to M7, power M8/M9, clean | global route with no overflow; detailed routing stopped at 13,100 router violations after its second pass | P4, 82d2d2e |
+| scan | full scan, chains <= 500 flops | 17 chains by placement (at most 494 flops, one clock each), all 7,622 flops chained; the scan shift simulation passed on the first pass's 16-chain netlists and has not run on 17 chains | P5, P4 |
 | static IR drop | <= 3% per rail | not measured yet | none |
-| bench, mutants | BENCH PASS, mutant bars | 11 runs pass; mutants pass with 5 survivors, two since answered by new bench checks | CI dry run, 07e8472 |
+| bench, mutants | BENCH PASS, mutant bars | 12 runs pass; mutants pass; 5 survivors, of which 4 change no output and 1 (tag queue) is open | CI dry run, 82d2d2e |
 | coverage | 90% lines and branches | pass (3 branches unreached) | signoff coverage on f4bd0c7 |
 | DRC, LVS | clean | not run: no GDS yet | none |
 
