@@ -593,32 +593,35 @@ module spr_sequencer #(
 
   assign stall = closing || fetching || fetch_wait || commit_backlog;
 
-  // Counts within the window
+  // Counts within the window. A CU ends on a window boundary, because its
+  // size and every row are multiples of the window, so the CU is in its
+  // last window exactly when the positions left equal the window's space.
+  // Deciding this from small compares keeps the 13-bit counts off the path.
+  logic cu_last_window;
+  logic current_small;
+
+  assign cu_last_window = cu_left[12:3] == 10'd0 && cu_left[2:0] == window_space;
+  assign current_small = current_left[12:3] == 10'd0;
+
   always_comb begin
-    count_a = 3'd0;
     count_b = 3'd0;
-    a_done = 1'b0;
-    a_cut = 1'b0;
     b_used = 1'b0;
     b_cut = 1'b0;
-    left_after_a = cu_left;
     if (current_kind == STRING_RUN) begin
       count_a = 3'd1;
-    end else if (current_left <= 13'(window_space) && current_left <= cu_left) begin
+    end else if (current_small && current_left[2:0] <= window_space) begin
       count_a = current_left[2:0];
-    end else if (cu_left < 13'(window_space)) begin
-      count_a = cu_left[2:0];
     end else begin
       count_a = window_space;
     end
-    a_done = 13'(count_a) == current_left;
-    a_cut = !a_done && 13'(count_a) == cu_left;
+    a_done = current_small && current_left[2:0] == count_a;
+    a_cut = !a_done && cu_last_window && count_a == window_space;
     left_after_a = cu_left - 13'(count_a);
-    if (a_done && current_kind != STRING_RUN && count_a < window_space && left_after_a != 13'd0
+    if (a_done && current_kind != STRING_RUN && count_a < window_space
         && next_valid && next_kind != STRING_RUN && next_length > 13'(window_space - count_a)) begin
       b_used = 1'b1;
       count_b = window_space - count_a;
-      b_cut = left_after_a == 13'(count_b);
+      b_cut = cu_last_window;
     end
   end
 
@@ -777,7 +780,7 @@ module spr_sequencer #(
   logic cu_completes;
   logic close_request;
 
-  assign cu_completes = issue && left_after_a - 13'(count_b) == 13'd0;
+  assign cu_completes = issue && cu_last_window && count_a + count_b == window_space;
   assign close_request = (cu_completes && cu_last) || (boundary_go && held_type == ITEM_CLOSE && issue_ctu_active);
 
   always_ff @(posedge clk) begin
