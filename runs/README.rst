@@ -1,4 +1,4 @@
-.. === ======= ========= ============== ======= ========= ======== ====== ====== ======================
+.. === === ======= ========= ============== ======= ========= ======== ====== ====== ======================
 Run Commit  Stage     WNS clk/fab ps TNS ps  Hold      Overflow DRC    Cells  Record
 === ======= ========= ============== ======= ========= ======== ====== ====== ======================
 P1  48e262b placement -124.6 / +83   -820    not built none     n/a    --     place-list-rebuild.rst
@@ -6,6 +6,7 @@ P2  621abb7 placement -12.5 / +83    -12.5   not built none     n/a    --     pl
 P3  07e8472 placement +21.7 / +82.7  0       not built none     n/a    57,065 place-ci-07e8472.rst
 P4  82d2d2e route     -145.7 (worst) -15,890 -31.8 FF  0        13,100 68,675 route-first-pass.rst
 P5  82d2d2e placement -93.9 / +121.6 -1,886  not built none     n/a    49,491 place-ci-82d2d2e.rst
+P6  5eeb63d placement +57.2 / +118.6 0       not built none     n/a    49,198 place-ci-82d2d2e.rst
 === ======= ========= ============== ======= ========= ======== ====== ====== ======================
 
 Stage placement is global placement. P4 reached detailed routing, and its timing figures are from global routing; its DRC figure is the router's count after its second pass, when the run was stopped. Cells are the placed standard cells without taps, fill and decap, with the

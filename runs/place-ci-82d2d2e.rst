@@ -37,12 +37,30 @@ window arithmetic to the CU state (u_sequencer.cu_left[2] to
 u_sequencer.cu_state[1]). Its first stage drives six loads with a slew of
 110 ps, one of them the scan input of the next flop of its chain.
 
-3. Open
-=======
+3. Fix and result
+=================
 
-The miss of 93.9 ps is beyond the 55 ps allowed at placement. The run kept
-fewer of the placer's timing repairs than P3 (7,574 fewer cells), and the
-cause of that difference was not found. The CU completion test can be taken
-from a registered flag of the last window, which would shorten the path, and
-the run should be repeated once that is done. The hold at the SRAM inputs is
-left to the repair after the clock tree.
+Commit 5eeb63d takes the CU completion, the window counts and the cut of a
+string at the CU end from a flag of the CU's last window and 3-bit
+compares, since a CU always ends on a window boundary. Its CI dry run (P6,
+22 minutes 26 seconds, every step passed) gave the figures in the
+following table.
+
+=============================== ================
+Figure                          P6 (5eeb63d)
+=============================== ================
+WNS / TNS setup, clk (ps)       +57.2 / 0
+WNS setup, fab_clk (ps)         +118.6
+WNS setup, reg_clk (ps)         +5,200.3
+clk minimum period (ps)         1,053.8
+placed standard cells           49,198
+SLVT share                      5.2%
+utilization after placement     53.9%
+=============================== ================
+
+The worst clk path now starts at the smp_ready input. The run kept fewer
+placer repairs than P3 (7,867 fewer cells), and the cause of that
+difference was not found. The hold at the SRAM inputs is left to the
+repair after the clock tree. The mutation check of this run passed with a
+new survivor (u_ref_list.compact_reuse[27] stuck at 1), which needs a case
+that drops entry 27 of a full list and then reads the entries above it.

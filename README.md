@@ -24,21 +24,21 @@ with the run that made it (runs/README.rst holds the run table).
 
 | target (SS, 0.63 V, 100 C; hold also at FF) | specification | measured | run |
 |---|---|---|---|
-| core clock `clk` setup | 900 MHz, slack >= 0 after routing | -93.9 ps after global placement with scan chains (ideal clocks); +21.7 ps before the chains were stitched (P3, 07e8472); -145.7 ps at global route (P4) | P5, 82d2d2e |
-| fabric clock `fab_clk` setup | 1.0 GHz | +121.6 ps after global placement | P5, 82d2d2e |
-| register clock `reg_clk` setup | 100 MHz | +5,256 ps after global placement | P5, 82d2d2e |
+| core clock `clk` setup | 900 MHz, slack >= 0 after routing | +57.2 ps after global placement with scan chains (ideal clocks, minimum period 1,053.8 ps); -145.7 ps at global route of the first pass (P4, older RTL) | P6, 5eeb63d |
+| fabric clock `fab_clk` setup | 1.0 GHz | +118.6 ps after global placement | P6, 5eeb63d |
+| register clock `reg_clk` setup | 100 MHz | +5,200 ps after global placement | P6, 5eeb63d |
 | hold at FF | slack >= 0 | -9.6 ps after the clock tree and its repair, -31.8 ps at global route | P4, 82d2d2e |
-| throughput | ctu_cycles x lanes <= 6,400 | 1,340 x 4 = 5,360 (bench workload run) | CI dry run, 82d2d2e |
-| latency | first window within 11 cycles | bench latency run passes | CI dry run, 82d2d2e |
-| placed instances | about 48,000 | 49,491 standard cells after global placement, 68,675 after the clock tree and hold repair (taps, fill and the 16 macros apart) | P5, P4 |
+| throughput | ctu_cycles x lanes <= 6,400 | 1,340 x 4 = 5,360 (bench workload run) | CI dry run, 5eeb63d |
+| latency | first window within 11 cycles | bench latency run passes | CI dry run, 5eeb63d |
+| placed instances | about 48,000 | 49,198 standard cells after global placement, 68,675 after the clock tree and hold repair of the first pass (taps, fill and the 16 macros apart) | P6, P4 |
 | approved cell list | no cell off the list | don't-use list of 230 cells applied in synthesis; routed-netlist report not yet made | P3, 07e8472 |
-| SLVT share | <= 28% of instances | 5.0% after global placement | P5, 82d2d2e |
-| outline | 1.2:1 at 54% starting utilization | 170.91 x 143.37 um (1.192), 53.8% after placement | P5, 82d2d2e |
-| pins and floorplan | fab west/east, desc/pix/reg north, smp south | floorplan check passes (47 items) | P5, 82d2d2e |
+| SLVT share | <= 28% of instances | 5.2% after global placement | P6, 5eeb63d |
+| outline | 1.2:1 at 54% starting utilization | 170.91 x 143.37 um (1.192), 53.9% after placement | P6, 5eeb63d |
+| pins and floorplan | fab west/east, desc/pix/reg north, smp south | floorplan check passes (47 items) | P6, 5eeb63d |
 | routing | signals M1 to M7, power M8/M9, clean | global route with no overflow; detailed routing stopped at 13,100 router violations after its second pass | P4, 82d2d2e |
-| scan | full scan, chains <= 500 flops | 17 chains by placement (at most 494 flops, one clock each), all 7,622 flops chained; the scan shift simulation passed on the first pass's 16-chain netlists and has not run on 17 chains | P5, P4 |
+| scan | full scan, chains <= 500 flops | 17 chains by placement (at most 494 flops, one clock each), all 7,622 flops chained; the scan shift simulation passed on the first pass's 16-chain netlists and has not run on 17 chains | P6, P4 |
 | static IR drop | <= 3% per rail | not measured yet | none |
-| bench, mutants | BENCH PASS, mutant bars | 12 runs pass; mutants pass; 5 survivors, of which 4 change no output and 1 (tag queue) is open | CI dry run, 82d2d2e |
+| bench, mutants | BENCH PASS, mutant bars | 12 runs pass; mutants pass; 5 survivors: 3 change no output, 2 are open (tag queue, list rebuild flag) | CI dry run, 5eeb63d |
 | coverage | 90% lines and branches | pass (3 branches unreached) | signoff coverage on f4bd0c7 |
 | DRC, LVS | clean | not run: no GDS yet | none |
 
