@@ -1,4 +1,18 @@
-.. === === ======= ========= ============== ======= ========= ======== ====== ====== ======================
+.. ============================================================================
+.. README.rst : run table of the spr block
+.. ============================================================================
+
+==========
+Run table
+==========
+
+Each run that decided something is listed below with the stage it reached
+and its figures at the slow corner (SS, 0.63 V, 100 C). Slack after global
+placement is taken with ideal clocks and estimated wires. Hold before the
+clock tree is not meaningful and is not listed. Each run has a record in
+this folder, and the layout picture placed.png is that of run P6.
+
+=== ======= ========= ============== ======= ========= ======== ====== ====== ======================
 Run Commit  Stage     WNS clk/fab ps TNS ps  Hold      Overflow DRC    Cells  Record
 === ======= ========= ============== ======= ========= ======== ====== ====== ======================
 P1  48e262b placement -124.6 / +83   -820    not built none     n/a    --     place-list-rebuild.rst
@@ -9,6 +23,8 @@ P5  82d2d2e placement -93.9 / +121.6 -1,886  not built none     n/a    49,491 pl
 P6  5eeb63d placement +57.2 / +118.6 0       not built none     n/a    49,198 place-ci-82d2d2e.rst
 === ======= ========= ============== ======= ========= ======== ====== ====== ======================
 
-Stage placement is global placement. P4 reached detailed routing, and its timing figures are from global routing; its DRC figure is the router's count after its second pass, when the run was stopped. Cells are the placed standard cells without taps, fill and decap, with the
-16 macros apart. The functional runs of the same commits are recorded in
-function-07e8472.rst.
+Stage placement is global placement. P4 reached detailed routing, and its
+timing figures are from global routing; its DRC figure is the router's count
+after its second pass, when the run was stopped. Cells are the placed
+standard cells without taps, fill and decap, with the 16 macros apart. The
+functional runs are recorded in function-07e8472.rst.
