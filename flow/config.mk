@@ -78,14 +78,20 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(SPR_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(SPR_ROOT)/flow/post_cts.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
-export HOLD_SLACK_MARGIN      = 30
+# Sign-off requires hold slack of at least zero with the SDC's 8 ps hold
+# uncertainty. A 30 ps margin in the first pass cost 6,946 hold buffers
+# (9.6% of area), mostly on scan shift paths; 15 ps keeps room for the
+# difference between the flow's and sign-off's extraction.
+export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL   = $(SPR_ROOT)/flow/grt_pre.tcl
-export SKIP_INCREMENTAL_REPAIR = 1
+# scan_en is buffered before global routing (grt_pre.tcl), so the
+# incremental repair on global-route parasitics runs.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # ------------------------------------------------------------------------------
 # Reports

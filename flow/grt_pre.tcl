@@ -5,8 +5,8 @@
 # scan_en is a constant in the functional SDC until post_cts.tcl frees it,
 # so placement never buffered its 7,700 loads. After global routing, the
 # incremental repair of that net stopped the router (GRT-0228, an edge usage
-# of 65535). The net is therefore repaired here on placement parasitics, and
-# the incremental repair after routing is skipped (config.mk).
+# of 65535) while that net was still unbuffered. The net is therefore
+# repaired here on placement parasitics, ahead of the router.
 estimate_parasitics -placement
 repair_design
 detailed_placement
