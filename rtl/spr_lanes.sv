@@ -59,6 +59,9 @@ module spr_lanes #(
   localparam logic [7:0] DEFINED_VALUE = 8'h80;
   localparam int LANE_BITS = $clog2(LANES);
 
+  // Plain truncation, because Yosys's Verilog reader read ~6'(LANES - 1) as 3
+  localparam logic [5:0] LANE_MASK = LANES - 1;
+
   // Window geometry
   logic [6:0] cu_left_x;
   logic [6:0] cu_width;
@@ -71,7 +74,7 @@ module spr_lanes #(
   assign odd_row = window_row[0];
   assign cu_left_x = {1'b0, window_x0, 3'd0};
   assign cu_width = 7'(({4'd0, window_width} + 7'd1) << 3);
-  assign column_aligned = window_column & ~6'(LANES - 1);
+  assign column_aligned = window_column & ~LANE_MASK;
   assign word_x = odd_row ? cu_left_x + cu_width - 7'd1 - 7'(column_aligned) : cu_left_x + 7'(column_aligned);
   assign block_column = 3'((7'(column_aligned) >> 3));
   assign reference_missing = window_first_row && (window_top_row || !window_above_ok[block_column]);
