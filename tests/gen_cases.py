@@ -413,6 +413,13 @@ def new_list(stream, count):
     return [stream.entry() for _ in range(count)]
 
 
+def show_list(stream, size, positions=64):
+    """Equal-value strings that read every list index once, in order."""
+    lengths = [positions // size] * size
+    lengths[-1] += positions - sum(lengths)
+    stream.emit([("s", equal_value(length, index)) for index, length in enumerate(lengths)])
+
+
 def build_errors():
     stream = Stream(0x5A08)
     good = dict(leaf_bias=0.5, min_size=16)
@@ -538,6 +545,23 @@ def build_errors():
     stream.ctu_start(18)
     stream.legal_cu((0, 0, 8, 4))
     stream.legal_ctu(19, **good)
+
+    # list cut with its new entry missing
+    # Each cut keeps the entries below one index and leaves its one new entry
+    # missing, so that index must read the defined value. A dropped entry kept
+    # by mistake lands on that index, where any delivered entry would hide it.
+    stream.ctu_start(20)
+    cus = iter(z_order(1))
+    stream.header(*next(cus), 0, new_list(stream, LIST_LIMIT))
+    show_list(stream, LIST_LIMIT)
+    previous = None
+    for cut in [27] + [bit for bit in range(LIST_LIMIT - 1, -1, -1) if bit != 27]:
+        if previous is not None:
+            stream.header(*next(cus), (1 << previous) - 1, new_list(stream, LIST_LIMIT - previous))
+            show_list(stream, LIST_LIMIT)
+        stream.header(*next(cus), (1 << cut) - 1, new_list(stream, 1), list_descriptors=0)
+        show_list(stream, cut + 1)
+        previous = cut
     return stream
 
 

@@ -204,6 +204,25 @@ def test_missing_list_entries_hold_defined_value():
     assert result.error_count == 1
 
 
+def test_missing_entry_after_dropped_tail():
+    entries = [(index + 1,) * 3 for index in range(32)]
+    descriptors = [encode_ctu_start(11, 2, 1), encode_cu_header(0, 0, 1, 1, 0, 32)]
+    descriptors += [encode_list(entries[index], entries[index + 1]) for index in range(0, 32, 2)]
+    descriptors += [
+        encode_strings([equal_value(32, 27), equal_value(32, 31)]),
+        encode_cu_header(1, 0, 1, 1, (1 << 27) - 1, 1),
+        encode_strings([equal_value(32, 26), equal_value(32, 27)]),
+    ]
+    result = run_model(descriptors, [])
+
+    assert beat_at(result, 11, 0, 0, 0) == 0x1C1C1C1C1C1C1C1C
+    assert beat_at(result, 11, 0, 4, 0) == 0x2020202020202020
+    assert beat_at(result, 11, 0, 0, 1) == 0x1B1B1B1B1B1B1B1B
+    assert beat_at(result, 11, 0, 4, 1) == FILLER
+    assert result.cause == 1 << 3
+    assert result.error_count == 1
+
+
 def test_each_string_counts_once():
     descriptors = [
         encode_ctu_end(),
