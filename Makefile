@@ -28,7 +28,8 @@ FLOORPLAN_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/floorplan.inputs flo
 PLACE_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/place.inputs flow/config.mk \
                   flow/fence_hold.tcl flow/fence_release.tcl flow/place_post.tcl flow/scan_stitch.tcl)
 
-.PHONY: synth floorplan place report-place early check-floorplan ci-flow clean cts grt route final signoff scan-sim
+.PHONY: synth floorplan place report-place early check-floorplan ci-flow clean cts grt route final reports \
+        signoff scan-sim reset-sim
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -79,7 +80,7 @@ check-floorplan: place
 	openroad -python -exit -no_init flow/check_floorplan.py $(RESULTS)/3_3_place_gp.odb flow/config.mk
 
 early: place
-	signoff run signoff/spr.toml --early build/flow/results/asap7/spr/base/3_3_place_gp.odb --out build/signoff/early
+	signoff run signoff/spr.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
 ci-flow: synth floorplan place check-floorplan early
 
@@ -104,8 +105,16 @@ route: grt
 
 final: route
 	$(ORFS) do-finish do-gds
+	$(MAKE) reports
+
+# Slack at both corners, clock arrivals, the approved-cell report and a picture
+reports:
 	echo 'source $(ROOT)/flow/stage_timing.tcl' | SPR_STAGE=6_final SPR_SPEF=$(RESULTS)/6_final.spef \
 	  $(ORFS) GUI_TIMING=1 open_6_final.odb
+	echo 'source $(ROOT)/flow/clock_report.tcl' | SPR_STAGE=6_final SPR_SPEF=$(RESULTS)/6_final.spef \
+	  $(ORFS) GUI_TIMING=1 open_6_final.odb
+	openroad -python -exit -no_init flow/cell_report.py --db $(RESULTS)/6_final.odb --dont-use $(DONT_USE) \
+	  --out $(WORK)/reports/asap7/spr/base/6_final_cells.txt $(if $(CELL_BAR),--bar $(CELL_BAR))
 	echo 'source $(ROOT)/flow/final_picture.tcl' | QT_QPA_PLATFORM=offscreen \
 	  $(ORFS) GUI_TIMING=0 open_6_final.odb
 
@@ -127,12 +136,17 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) place
 	$(MAKE) final
-	$(MAKE) scan-sim
-	$(MAKE) unit
 	status=0; \
+	$(MAKE) scan-sim || status=1; \
+	$(MAKE) reset-sim || status=1; \
+	$(MAKE) unit || status=1; \
 	$(MAKE) check-floorplan || status=1; \
-	signoff run signoff/spr.toml -j $(NUM_CORES) --out build/signoff/spr || status=1; \
+	signoff run signoff/spr.toml -D work=$(WORK) -j $(NUM_CORES) --out build/signoff/spr || status=1; \
 	exit $$status
+
+# Four-state reset simulation of the RTL
+reset-sim:
+	bash tests/reset/run.sh
 
 clean:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(WORK)/stamps \

@@ -8,10 +8,14 @@ design  = "design.json"
 # ------------------------------------------------------------------------------
 # Built files
 # ------------------------------------------------------------------------------
+# make passes the flow's work area (FLOW_WORK) as work.
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/spr/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/spr/base/6_final.odb"
-gds   = "build/flow/results/asap7/spr/base/6_final.gds"
+synth = "$work/results/asap7/spr/base/1_2_yosys.v"
+odb   = "$work/results/asap7/spr/base/6_final.odb"
+gds   = "$work/results/asap7/spr/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -174,9 +174,9 @@ def testbench(ports, lengths, cycles, out_path):
             lines.append(f"  wire {width} {name};")
         connections.append(f".{name}({name})")
     lines.append(f"  spr dut ({', '.join(connections)});")
-    lines.append(f"  reg [{cycles - 1}:0] pattern [0:15];")
-    lines.append("  integer length [0:15];")
-    lines.append("  integer errors [0:15];")
+    lines.append(f"  reg [{cycles - 1}:0] pattern [0:{CHAINS - 1}];")
+    lines.append(f"  integer length [0:{CHAINS - 1}];")
+    lines.append(f"  integer errors [0:{CHAINS - 1}];")
     lines.append("  integer cycle, chain, expected;")
     lines.append("  initial begin")
     for chain in range(CHAINS):
