@@ -107,7 +107,8 @@ final: route
 	$(ORFS) do-finish do-gds
 	$(MAKE) reports
 
-# Slack at both corners, clock arrivals, the approved-cell report and a picture
+# Slack at both corners, clock arrivals, the approved-cell report, the bump
+# feed points against the grid, and a picture
 reports:
 	echo 'source $(ROOT)/flow/stage_timing.tcl' | SPR_STAGE=6_final SPR_SPEF=$(RESULTS)/6_final.spef \
 	  $(ORFS) GUI_TIMING=1 open_6_final.odb
@@ -115,6 +116,7 @@ reports:
 	  $(ORFS) GUI_TIMING=1 open_6_final.odb
 	openroad -python -exit -no_init flow/cell_report.py --db $(RESULTS)/6_final.odb --dont-use $(DONT_USE) \
 	  --out $(WORK)/reports/asap7/spr/base/6_final_cells.txt $(if $(CELL_BAR),--bar $(CELL_BAR))
+	openroad -python -exit -no_init flow/bumps.py --db $(RESULTS)/6_final.odb --out signoff/spr.bumps.toml --check
 	echo 'source $(ROOT)/flow/final_picture.tcl' | QT_QPA_PLATFORM=offscreen \
 	  $(ORFS) GUI_TIMING=0 open_6_final.odb
 

@@ -489,8 +489,24 @@ enabled by the valid bit of their input.
 Twelve 256x32 macros (8.36 x 42 um) make 4,214 um2 and four 128x64 macros
 (16.72 x 21.6 um) make 1,445 um2. The standard-cell area is taken from the
 first synthesis. At a starting utilization of 54% and an aspect ratio of
-1.2:1 the outline is set from these figures. The outline is frozen at RTL
-freeze.
+1.2:1 the outline is set from these figures, with a 2.16 um margin between
+the core and the die edge.
+
+The RTL is frozen. The synthesis of the frozen RTL gave 50,564 standard
+cells (6,845.1 um2 with scan flops) and the outline in the following table.
+
+=============== ====================
+Item            Value
+=============== ====================
+die width       171.018 um
+die height      143.370 um
+die_area_um2    24,518.85
+core            166.698 x 139.050 um
+core area       23,179.36 um2
+=============== ====================
+
+After the freeze, an RTL change needs a reason from a report, a review or
+a failing test.
 
 10.2 Floorplan
 --------------
@@ -515,6 +531,12 @@ Rails run on M1 and M2, straps on M5 and M6 reach the macros' M4 supply pins,
 and an M8 and M9 mesh carries the supply to pins on M9. Signals use M1 to M7.
 The static drop stays within 3% on each rail with 1.5 mW for every active
 SRAM.
+
+The grid is fed at the chip's bumps over the block. The bumps of each rail
+lie on a 50 um square grid, VDD's starting 10 um and VSS's 35 um from the
+lower-left corner of the die in both axes. A bump's 16 um pad lands on the
+nearest M9 strap of its rail, which is fed at points 4 um apart along the
+pad.
 
 10.4 Approved cells
 -------------------
