@@ -120,5 +120,15 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # Fabric reset state reaches a reg_clk synchronizer
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks reg_clk]
+
 # No hold relation exists between fab_clk and reg_clk edges
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks reg_clk]
+
+# The core and fabric reset states are single bits into the STATUS
+# synchronizers, with no companion bit to stay coherent with, so one reg_clk
+# period bounds them. rst_n keeps its core input budget, which left no room
+# for the route across the die inside the core period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] \
+  -to [get_pins {u_regs.u_core_reset_sync.stage1*/D}]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports fab_rst_n] \
+  -to [get_pins {u_regs.u_fabric_reset_sync.stage1*/D}]
