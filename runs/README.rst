@@ -21,10 +21,15 @@ P3  07e8472 placement +21.7 / +82.7  0       not built none     n/a    57,065 pl
 P4  82d2d2e route     -145.7 (worst) -15,890 -31.8 FF  0        13,100 68,675 route-first-pass.rst
 P5  82d2d2e placement -93.9 / +121.6 -1,886  not built none     n/a    49,491 place-ci-82d2d2e.rst
 P6  5eeb63d placement +57.2 / +118.6 0       not built none     n/a    49,198 place-ci-82d2d2e.rst
+P7  2e2dd28 route     +0.9 (worst)   0       +13.3 FF  0        32,980 60,495 route-p7.rst
 === ======= ========= ============== ======= ========= ======== ====== ====== ======================
 
 Stage placement is global placement. P4 reached detailed routing, and its
 timing figures are from global routing; its DRC figure is the router's count
-after its second pass, when the run was stopped. Cells are the placed
+after its second pass, when the run was stopped. P7 reached detailed
+routing too; its setup figure is from global routing, its hold figure from
+after the tree, and its DRC figure the router's count after the first pass,
+when it was stopped because its netlist had the lane mask fault
+(gatesim-lane-mask.rst). Cells are the placed
 standard cells without taps, fill and decap, with the 16 macros apart. The
 functional runs are recorded in function-07e8472.rst.
