@@ -2,4 +2,4 @@
 # final_picture.tcl : picture of the routed block
 # ==============================================================================
 
-save_image -resolution 0.1 $::env(REPORTS_DIR)/final_routed.png
+save_image -resolution 0.2 $::env(REPORTS_DIR)/final_routed.png
