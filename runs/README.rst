@@ -10,7 +10,8 @@ Each run that decided something is listed below with the stage it reached
 and its figures at the slow corner (SS, 0.63 V, 100 C). Slack after global
 placement is taken with ideal clocks and estimated wires. Hold before the
 clock tree is not meaningful and is not listed. Each run has a record in
-this folder, and the layout picture placed.png is that of run P6.
+this folder. The layout picture placed.png is that of run P6 and routed.png
+that of run P8.
 
 === ======= ========= ============== ======= ========= ======== ====== ====== ======================
 Run Commit  Stage     WNS clk/fab ps TNS ps  Hold      Overflow DRC    Cells  Record
@@ -22,6 +23,7 @@ P4  82d2d2e route     -145.7 (worst) -15,890 -31.8 FF  0        13,100 68,675 ro
 P5  82d2d2e placement -93.9 / +121.6 -1,886  not built none     n/a    49,491 place-ci-82d2d2e.rst
 P6  5eeb63d placement +57.2 / +118.6 0       not built none     n/a    49,198 place-ci-82d2d2e.rst
 P7  2e2dd28 route     +0.9 (worst)   0       +13.3 FF  0        32,980 60,495 route-p7.rst
+P8  413b683 sign-off  -38.0 / -5.7   -619    -3.9 FF   0        0      60,549 signoff-p8.rst
 === ======= ========= ============== ======= ========= ======== ====== ====== ======================
 
 Stage placement is global placement. P4 reached detailed routing, and its
@@ -30,6 +32,8 @@ after its second pass, when the run was stopped. P7 reached detailed
 routing too; its setup figure is from global routing, its hold figure from
 after the tree, and its DRC figure the router's count after the first pass,
 when it was stopped because its netlist had the lane mask fault
-(gatesim-lane-mask.rst). Cells are the placed
+(gatesim-lane-mask.rst). P8's figures are those of the sign-off command on
+the routed database, with its own extraction; its DRC figure is the
+router's final count, and the kit's deck found no judged marker. Cells are the placed
 standard cells without taps, fill and decap, with the 16 macros apart. The
 functional runs are recorded in function-07e8472.rst.

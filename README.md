@@ -9,44 +9,53 @@ crosses the block on its own clock. The block is one flat ASAP7 layout with
 16 SRAM macros, built with OpenROAD-flow-scripts at 900 MHz (SS, 0.63 V,
 100 C) on the approved cell list, with four pixel lanes.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The block is **not signed off**. The CI flow takes it through global
-placement with stitched scan chains. A first pass went on through the clock
-tree and global routing and was stopped in detailed routing, so no routed
-database, GDS or sign-off run exists yet (signoff/pending lists every open
-item).
+The block is **not signed off**. Run P8 took the frozen RTL from a clean
+work area to a routed database and GDS with no router violation, and the
+sign-off command passed every check but four: setup misses by 38.0 ps at
+SS on 58 endpoints, hold by 3.9 ps at FF on two, data slew on 97 pins and
+clock slew on two, and the static drop reads 3.85% against 3%. These stand
+in signoff/pending with their figures, and runs/signoff-p8.rst gives the
+cause of each. No repair has yet been run on the routed parasitics.
 
 ## Targets and measured results
 
 The following table gives each target against the latest measured figure,
-with the run that made it (runs/README.rst holds the run table).
+with the run that made it (runs/README.rst holds the run table). Figures of
+P8 are the sign-off command's on the routed database, unless a project
+script is named.
 
 | target (SS, 0.63 V, 100 C; hold also at FF) | specification | measured | run |
 |---|---|---|---|
-| core clock `clk` setup | 900 MHz, slack >= 0 after routing | +57.2 ps after global placement with scan chains (ideal clocks, minimum period 1,053.8 ps); -145.7 ps at global route of the first pass (P4, older RTL) | P6, 5eeb63d |
-| fabric clock `fab_clk` setup | 1.0 GHz | +118.6 ps after global placement | P6, 5eeb63d |
-| register clock `reg_clk` setup | 100 MHz | +5,200 ps after global placement | P6, 5eeb63d |
-| hold at FF | slack >= 0 | -9.6 ps after the clock tree and its repair, -31.8 ps at global route | P4, 82d2d2e |
-| throughput | ctu_cycles x lanes <= 6,400 | 1,340 x 4 = 5,360 (bench workload run) | CI dry run, 5eeb63d |
-| latency | first window within 11 cycles | bench latency run passes | CI dry run, 5eeb63d |
-| placed instances | about 48,000 | 49,198 standard cells after global placement, 68,675 after the clock tree and hold repair of the first pass (taps, fill and the 16 macros apart) | P6, P4 |
-| approved cell list | no cell off the list | don't-use list of 230 cells applied in synthesis; routed-netlist report not yet made | P3, 07e8472 |
-| SLVT share | <= 28% of instances | 5.2% after global placement | P6, 5eeb63d |
-| outline | 1.2:1 at 54% starting utilization | 170.91 x 143.37 um (1.192), 53.9% after placement | P6, 5eeb63d |
-| pins and floorplan | fab west/east, desc/pix/reg north, smp south | floorplan check passes (47 items) | P6, 5eeb63d |
-| routing | signals M1 to M7, power M8/M9, clean | global route with no overflow; detailed routing stopped at 13,100 router violations after its second pass | P4, 82d2d2e |
-| scan | full scan, chains <= 500 flops | 17 chains by placement (at most 494 flops, one clock each), all 7,622 flops chained; the scan shift simulation passed on the first pass's 16-chain netlists and has not run on 17 chains | P6, P4 |
-| static IR drop | <= 3% per rail | not measured yet | none |
-| bench, mutants | BENCH PASS, mutant bars | 12 runs pass; mutants pass; 5 survivors: 3 change no output, 2 are open (tag queue, list rebuild flag) | CI dry run, 5eeb63d |
-| coverage | 90% lines and branches | pass (3 branches unreached) | signoff coverage on f4bd0c7 |
-| DRC, LVS | clean | not run: no GDS yet | none |
+| core clock `clk` setup | 900 MHz, slack >= 0 after routing | -38.0 ps, 58 endpoints, TNS -619 ps (list rebuild into the next list) | P8 |
+| fabric clock `fab_clk` setup | 1.0 GHz | -5.7 ps at fab_in_data[255] | P8 |
+| register clock `reg_clk` setup | 100 MHz | met (+5,089 ps in the flow's report) | P8 |
+| hold at FF | slack >= 0 | -3.9 ps on 2 endpoints (chroma SRAM write data); +33.8 ps at SS | P8 |
+| shift mode | 100 MHz, both corners | setup +7,090 ps at SS; hold as in func (-3.9 ps at FF) | P8 |
+| throughput | ctu_cycles x lanes <= 6,400 | 1,340 x 4 = 5,360 (bench workload run) | P8 |
+| latency | first window within 11 cycles | bench latency run passes | P8 |
+| placed instances | about 48,000 | 50,564 cells synthesized; 60,549 placed standard cells after tree and repair (taps, fill and the 16 macros apart) | P8 |
+| approved cell list | no cell off the list | no instance off the list (flow/cell_report.py on 6_final.odb) | P8 |
+| SLVT share | <= 28% of instances | 4.95% (2,999 of 60,549) | P8 |
+| outline | 1.2:1 at 54% starting utilization | 171.018 x 143.370 um, 58.9% utilization when routed | P8 |
+| pins and floorplan | fab west/east, desc/pix/reg north, smp south | floorplan check passes (47 items) | P8 |
+| routing | signals M1 to M7, power M8/M9, clean | no router violation, open or short; no signal wire on M8 or M9 | P8 |
+| DRC, LVS | clean | drc passes (no judged marker in 54 of 270 windows); lvs passes (pins traced, no LVS deck in the kit) | P8 |
+| scan | full scan, chains <= 500 flops | 17 chains, at most 496 flops, all 7,640 flops; scan shift simulation passes on the routed netlist | P8 |
+| clock tree | slew <= 60 ps at TT | 62.9 ps on 2 of 7,640 pins; skew 93.6 ps, port skew 47.5 ps | P8 |
+| static IR drop | <= 3% per rail | 3.85% VDD, 3.72% VSS (bumps at 50 um, 1.5 mW a SRAM) | P8 |
+| power | reported | 80.3 mW on the workload at TT, 65.0 mW of it SRAM (estimate) | P8 |
+| gate-level and equivalence | pass | gatesim, equiv, rtl, structure and crossings pass | P8 |
+| bench, coverage, mutants | BENCH PASS, 90%, mutant bars | 12 runs pass; 100% lines, 99.4% branches; 29 of 30 and 17 of 20 mutants caught | P8 |
 
-Runs P1 to P3 are described in runs/README.rst. The sign-off command has
-not been run on a routed database, so no figure above is a sign-off figure.
-LANES is 4. The lane count moves the cell count by less than 1%, so no
-value from 2 to 8 comes near 48,000, and the design supports only 2 and 4
-(Myrtlet-SPR specification, section 1.1).
+Four mutants survive. Two change no output that the bench can reach
+(staging probe valid, fetch request in the scan cycle), one adds reads
+only (chroma bank 1 enable stuck at 1), and the tag queue's slot 1
+push-and-pop fault needs three CTU tags queued at once, which the output
+FIFO's depth never allows. LANES is 4. The lane count moves the cell count
+by less than 1%, so no value from 2 to 8 comes near 48,000, and the design
+supports only 2 and 4 (Myrtlet-SPR specification, section 1.1).
 
 ## Building and testing
 
@@ -65,11 +74,37 @@ the flow through global placement with the floorplan check and
 | `make ci-flow` | all of the above |
 | `make unit` | unit testbenches of the macro FIFO and the register file |
 | `make test-signoff` | the sign-off groups that CI runs |
+| `make cts grt route final` | clock tree, global route (fails on overflow), detailed route, fill, final database and GDS, from the placed database |
+| `make reports` | slack at SS and FF, clock insertion delay and skew, the approved-cell and SLVT report, the bump feed points against the grid, the layout picture |
+| `make scan-sim` | scan shift simulation through all 17 chains of the newest netlist (`SCAN_BREAK=1` breaks one chain and must fail) |
+| `make reset-sim` | four-state Icarus simulation of the resets (design review R6) |
+| `make signoff` | everything above from a clean work area, then `signoff run signoff/spr.toml` in both modes at SS and FF |
+
+`FLOW_WORK` moves the flow's work area, and `NUM_CORES` (default 8) sets its
+threads. `make reports CELL_BAR=<cell>` bars one more cell in the
+approved-cell report, which must then fail.
 
 The project needs these tools on the machine: the `signoff` sign-off
 command, OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`),
-OpenROAD, Yosys with read_slang, Verilator, KLayout, Python 3 with pytest.
+OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3
+with pytest.
 Only SIGNOFF PASS from `signoff run signoff/spr.toml` is sign-off.
+
+## RTL freeze
+
+The RTL is frozen at commit 142f2da. Its synthesis gives 50,564 standard
+cells and the outline of the following table (Myrtlet-SPR specification,
+section 10.1), which can now join the limits.
+
+| item | value |
+|---|---|
+| die width | 171.018 um |
+| die height | 143.370 um |
+| die_area_um2 | 24,518.85 |
+| core | 166.698 x 139.050 um |
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, written in its commit.
 
 ## Repository
 
