@@ -48,8 +48,15 @@ under them. The four checks with real misses were these:
          fail drop/VDD: 3.8524 % (at most 3), 27 mV at u_sample_buffer.u_luma_slot1_bank2.u_macro (79.78, 71.952)
          fail drop/VSS: 3.7176 % (at most 3), 26 mV at u_sample_buffer.u_luma_slot0_bank2.u_macro (65.416, 71.568)
 
-The pending list now holds these four rows alone, and a second run of the
-command on the same database was started to confirm it.
+The pending list now holds these four rows alone. A second run of the
+command on the same database and configuration (commit 2851883), without
+--record, ended as follows:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN spr (not signed off): 25 passed; open: ir, slack, clocks, electrical;
+     not applicable: frozen, antenna, rebuilt, levels, faults
 
 Every other check passed: lock, design, bench (12 runs), coverage (100%
 of lines, 99.4% of branches), mutants (29 of 30, control 17 of 20),

@@ -16,8 +16,8 @@ work area to a routed database and GDS with no router violation, and the
 sign-off command passed every check but four: setup misses by 38.0 ps at
 SS on 58 endpoints, hold by 3.9 ps at FF on two, data slew on 97 pins and
 clock slew on two, and the static drop reads 3.85% against 3%. These stand
-in signoff/pending with their figures, and runs/signoff-p8.rst gives the
-cause of each. No repair has yet been run on the routed parasitics.
+in signoff/pending with their figures, so the command ends with SIGNOFF
+OPEN, and runs/signoff-p8.rst gives the cause of each. No repair has yet been run on the routed parasitics.
 
 ## Targets and measured results
 
