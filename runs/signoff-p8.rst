@@ -62,10 +62,11 @@ Every other check passed: lock, design, bench (12 runs), coverage (100%
 of lines, 99.4% of branches), mutants (29 of 30, control 17 of 20),
 gatesim (synthesized and final netlists, four starts each), size, equiv,
 rtl, structure, crossings, placement, macros, grid, routing (no marker,
-open or short), antenna (the kit has no rules), power, drc (no judged
+open or short), power, drc (no judged
 marker in 54 of 270 windows; 30,035 markers in 15 rules that stock blocks
 also break), lvs (metal traced to pins, since the kit has no LVS deck),
-corners, parasitics, sdc, constrained, exceptions and goals.
+corners, parasitics, sdc, constrained, exceptions and goals. Antenna has
+nothing to judge, since the kit has no antenna rules.
 
 3. Diagnosis
 ============
