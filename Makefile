@@ -25,10 +25,11 @@ SYNTH_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/synth.inputs $(RTL_FILES
                   flow/config.mk flow/dont_use.py constraints/spr_func.sdc)
 FLOORPLAN_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/floorplan.inputs flow/outline.py flow/plan.tcl \
                   flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl)
-PLACE_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/place.inputs flow/config.mk \
-                  flow/fence_hold.tcl flow/fence_release.tcl flow/place_post.tcl flow/scan_stitch.tcl)
+PLACE_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/place.inputs flow/config.mk flow/set_rc.tcl \
+                  flow/fence_hold.tcl flow/fence_release.tcl flow/place_post.tcl flow/gate_place.tcl \
+                  flow/scan_stitch.tcl)
 
-.PHONY: synth floorplan place report-place early check-floorplan ci-flow clean cts grt route final reports \
+.PHONY: synth floorplan place report-place early check-floorplan ci-flow clean cts grt route eco final reports \
         signoff scan-sim reset-sim
 
 synth: $(STAMPS)/synth.done
@@ -89,23 +90,44 @@ ci-flow: synth floorplan place check-floorplan early
 # ------------------------------------------------------------------------------
 # These run the ORFS steps directly from the placed results, because the
 # stock targets would redo synthesis whenever config.mk is newer than its
-# netlist. A copied work area (FLOW_WORK=build/flow_full) so goes on from its
-# own placement. Detailed routing starts only when global routing left no
-# overflow.
-cts:
+# netlist. Each stage keeps its database and is redone only when its own
+# inputs or an earlier stage change. Detailed routing starts only when global
+# routing left no overflow. Its database is kept as 5_2_route_drt.odb, and
+# the repair on routed parasitics (flow/eco.tcl) writes 5_2_route.odb from it.
+CTS_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/cts.inputs flow/cts_pre.tcl flow/post_cts.tcl)
+GRT_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/grt.inputs flow/grt_pre.tcl flow/grt_overflow.py)
+ECO_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/eco.inputs flow/eco.tcl)
+FINAL_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/final.inputs flow/layer_rc.tcl)
+
+cts: $(STAMPS)/cts.done
+grt: $(STAMPS)/grt.done
+route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
+final: $(STAMPS)/final.done
+
+$(STAMPS)/cts.done: $(STAMPS)/place.done $(CTS_INPUTS)
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
 	echo 'source $(ROOT)/flow/stage_timing.tcl' | SPR_STAGE=4_cts $(ORFS) GUI_TIMING=1 open_4_cts.odb
+	touch $@
 
-grt: cts
+$(STAMPS)/grt.done: $(STAMPS)/cts.done $(GRT_INPUTS)
 	$(ORFS) do-5_1_grt
 	python3 flow/grt_overflow.py $(WORK)/logs/asap7/spr/base/5_1_grt.log
+	touch $@
 
-route: grt
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(STAMPS)/route.done: $(STAMPS)/grt.done
+	$(ORFS) do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
+	touch $@
 
-final: route
-	$(ORFS) do-finish do-gds
+$(STAMPS)/eco.done: $(STAMPS)/route.done $(ECO_INPUTS)
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/eco.done $(FINAL_INPUTS)
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	$(MAKE) reports
+	touch $@
 
 # Slack at both corners, clock arrivals, the approved-cell report, the bump
 # feed points against the grid, and a picture

@@ -61,7 +61,7 @@ set_output_delay {*}$core_ref -max 450 [get_ports {smp_valid smp_data[*] smp_tag
 set_output_delay {*}$core_ref -min 0   [get_ports {smp_valid smp_data[*] smp_tag[*]}]
 
 # Reset and test ports
-# Scan chains 0 to 13 run on clk, 14 on fab_clk and 15 on reg_clk
+# Scan chains 0 to 13 run on clk, 14 and 15 on fab_clk, and 16 on reg_clk
 set core_scan_in  {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
                    scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}
 set core_scan_out {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]

@@ -64,7 +64,7 @@ set_output_delay {*}$core_ref -min 0    $core_outputs
 # ------------------------------------------------------------------------------
 set fabric_ref [at_mean_arrival fab_clk]
 
-# Chain 14 is clocked by fab_clk
+# Chains 14 and 15 are clocked by fab_clk
 set fabric_inputs  [get_ports {fab_rst_n fab_in_valid fab_in_tag[*] fab_in_data[*] scan_in[14] scan_in[15]}]
 set fabric_outputs [get_ports {fab_out_valid fab_out_tag[*] fab_out_data[*] scan_out[14] scan_out[15]}]
 
@@ -78,7 +78,7 @@ set_output_delay {*}$fabric_ref -min 0    $fabric_outputs
 # ------------------------------------------------------------------------------
 set register_ref [at_mean_arrival reg_clk]
 
-# Chain 15 is clocked by reg_clk
+# Chain 16 is clocked by reg_clk
 set register_inputs  [get_ports {reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[16]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[16]}]
 

@@ -37,6 +37,9 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # DONT_USE_CELLS comes from flow/dont_use.py on make's command line, because
 # the platform file overwrites any value set here.
 
+# Wire RC of every stage's estimates
+export LAYER_PARASITICS_FILE = $(SPR_ROOT)/flow/set_rc.tcl
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
@@ -79,16 +82,23 @@ export PRE_CTS_TCL            = $(SPR_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(SPR_ROOT)/flow/post_cts.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
 # Sign-off requires hold slack of at least zero with the SDC's 8 ps hold
-# uncertainty. A 30 ps margin in the first pass cost 6,946 hold buffers
-# (9.6% of area), mostly on scan shift paths; 15 ps keeps room for the
-# difference between the flow's and sign-off's extraction.
-export HOLD_SLACK_MARGIN      = 15
+# uncertainty. At 15 ps (run P8) the flow placed 8,840 hold buffers, and
+# 2,244 shift links carried one only for the margin. The repair on routed
+# parasitics (flow/eco.tcl) mends what the routing moves, so 6 ps is kept.
+export HOLD_SLACK_MARGIN      = 6
 export SETUP_SLACK_MARGIN     = 0
+
+# Long wires read 5 to 9% more capacitance routed than estimated, and run P8
+# routed 97 pins over the 320 ps slew limit. Repair aims 20% under the limits.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 10
 
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL   = $(SPR_ROOT)/flow/grt_pre.tcl
+# Critical nets are assigned to the upper, less resistive layers.
+export ENABLE_RESISTANCE_AWARE = 1
 # scan_en is buffered before global routing (grt_pre.tcl), so the
 # incremental repair on global-route parasitics runs.
 export SKIP_INCREMENTAL_REPAIR = 0

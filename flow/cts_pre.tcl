@@ -23,3 +23,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   $clock_pin disconnect
 }
 utl::info FLW 951 "cts_pre: [llength $::spr_sram_clocks] SRAM clock pins held off the tree"
+
+# A gate drives its branch of the tree. ICGx1, as synthesis maps the gates,
+# left two leaves above the clock slew limit at TT, so every gate is ICGx2.
+set upsized 0
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] == "ICGx1_ASAP7_75t_L" } {
+    $inst swapMaster $gate_master
+    incr upsized
+  }
+}
+utl::info FLW 955 "cts_pre: $upsized clock gates upsized to ICGx2"

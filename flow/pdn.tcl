@@ -23,9 +23,9 @@ add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} 
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M5} -width {0.12}  -spacing {0.072} -pitch {5.4}  -offset {0.300}
 add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4}  -offset {0.513}
-add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {0.544} -pitch {21.6} -offset {5.4}
-add_pdn_stripe -grid {top} -layer {M8} -width {1.6}   -spacing {1.6}   -pitch {21.6} -offset {5.4}
-add_pdn_stripe -grid {top} -layer {M9} -width {1.6}   -spacing {1.6}   -pitch {21.6} -offset {5.4}
+add_pdn_stripe -grid {top} -layer {M7} -width {0.8}   -spacing {4.6}   -pitch {10.8} -offset {5.4}
+add_pdn_stripe -grid {top} -layer {M8} -width {2.0}   -spacing {0.7}   -pitch {5.4}  -offset {5.4}
+add_pdn_stripe -grid {top} -layer {M9} -width {2.0}   -spacing {0.7}   -pitch {5.4}  -offset {5.4}
 
 add_pdn_connect -grid {top} -layers {M1 M2}
 add_pdn_connect -grid {top} -layers {M2 M5}
@@ -41,7 +41,11 @@ add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch {0.114 0.114}
 # ------------------------------------------------------------------------------
 # SRAM grids
 # ------------------------------------------------------------------------------
-# The M5 straps cross the supply bars of each macro on M4.
+# Own M5 straps cross the supply bars of each macro on M4. With the core's
+# 5.4 um pitch alone, a macro got one or two straps a rail, and 55 vias on one
+# macro's edge could not be placed.
 define_pdn_grid -name {sram} -voltage_domains {CORE} -macro -default \
   -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid {sram} -layer {M5} -width {0.12} -spacing {0.96} -pitch {2.16} -offset {0.3}
 add_pdn_connect -grid {sram} -layers {M4 M5}
+add_pdn_connect -grid {sram} -layers {M5 M6}

@@ -100,6 +100,23 @@ if { [info exists ::spr_sram_clocks] } {
 }
 
 # ------------------------------------------------------------------------------
+# Pass-through stage 2 clocked late
+# ------------------------------------------------------------------------------
+# The tree balances both strips, so stage 1 sat 5 ps after the mean arrival
+# that the input budget counts from, and the inputs with their minimum delay
+# of 0 took 838 hold buffers in one run. Two buffers ahead of the stage 2
+# clock gate delay that strip by 22 ps at FF and 41 ps at SS (placement
+# parasitics of run P8). Stage 1 then sits before the new mean, the middle
+# leg gains the same time, and both strips stay within the port skew limit.
+set gate_clock [get_pins u_passthru.u_stage2_gate.u_cell/CLK]
+set box [[$block findInst u_passthru.u_stage2_gate.u_cell] getBBox]
+set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+foreach index {0 1} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $gate_clock -location $location \
+    -buffer_name "clkbuf_stage2_delay_$index" -net_name "clknet_stage2_delay_$index"
+}
+
+# ------------------------------------------------------------------------------
 # Constraints on the built tree
 # ------------------------------------------------------------------------------
 set ::clock_tree_built 1

@@ -101,6 +101,64 @@ proc spr_serpentine {flops band} {
   return $ordered
 }
 
+# Clock gate that a flop sits behind, or none
+proc spr_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net != "NULL"} {incr depth} {
+    set driver [spr_driver $net]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set driver_inst [$driver getInst]
+    if { [string match ICG* [[$driver_inst getMaster] getName]] } {
+      return [$driver_inst getName]
+    }
+    set input [$driver_inst findITerm A]
+    if { $input == "NULL" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Free flops first, then each gate's flops together, with the gates taken in
+# serpentine order of their centroids. A shift link between two gated
+# branches, or between a gated and a free one, carries the skew of the tree
+# between them; in one stitching by location alone 2,923 of 7,623 links did,
+# and they took most of the hold buffers on shift paths.
+proc spr_branch_order {flops band} {
+  set free {}
+  set gated [dict create]
+  foreach inst $flops {
+    set gate [spr_gate $inst]
+    if { $gate == "" } {
+      lappend free $inst
+    } else {
+      dict lappend gated $gate $inst
+    }
+  }
+  set ordered [spr_serpentine $free $band]
+
+  set keyed {}
+  dict for {gate members} $gated {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      set box [$inst getBBox]
+      incr sum_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      incr sum_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    }
+    set x [expr { $sum_x / [llength $members] }]
+    set row [expr { ($sum_y / [llength $members]) / $band }]
+    lappend keyed [list $row [expr { $row % 2 ? -$x : $x }] $members]
+  }
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered {*}[spr_serpentine [lindex $item 2] $band]
+  }
+  return $ordered
+}
+
 proc spr_is_first_stage {inst} {
   return [string match *_sync.stage1* [$inst getName]]
 }
@@ -123,7 +181,7 @@ dict for {clock ports} $chain_ports {
 
   set pitch [expr { sqrt($core_area / $count) }]
   set band [expr { max(1, round(2 * $pitch / $row_height)) * $row_height }]
-  set ordered [spr_serpentine $flops $band]
+  set ordered [spr_branch_order $flops $band]
 
   for {set index 0} {$index < $chain_count} {incr index} {
     set members [lrange $ordered [expr { $index * $length }] [expr { ($index + 1) * $length - 1 }]]

@@ -117,3 +117,8 @@ load_ff   = 4
 figure = "ctu_lane_cycles"
 value  = "bench_ctu_cycles * bench_lanes"
 max    = 6400
+
+# Outline at RTL freeze: 171.018 x 143.370 um, 1.2:1 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 24519
