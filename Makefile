@@ -121,7 +121,10 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 	touch $@
 
 $(STAMPS)/eco.done: $(STAMPS)/route.done $(ECO_INPUTS)
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	for step in extract repair check; do \
+	  SPR_ECO_STEP=$$step $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_$$step || exit 1; \
+	done
+	cat $(WORK)/reports/asap7/spr/base/5_2_eco.rpt
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/eco.done $(FINAL_INPUTS)
@@ -154,13 +157,13 @@ scan-sim:
 # ------------------------------------------------------------------------------
 # Sign-off from a clean checkout
 # ------------------------------------------------------------------------------
-# The floorplan checks run after the GDS, so that one failed check still
-# leaves a full layout for sign-off to judge. Any failure fails the target.
-signoff:
-	$(MAKE) clean
-	$(MAKE) place
-	$(MAKE) final
+# Every stage is redone that its inputs call for, so an empty work area
+# builds the whole block. The floorplan checks run after the GDS, so that one
+# failed check still leaves a full layout for sign-off to judge. Any failure
+# fails the target.
+signoff: final
 	status=0; \
+	$(MAKE) -j3 views || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) unit || status=1; \
@@ -204,3 +207,95 @@ unit-regs:
 # ------------------------------------------------------------------------------
 test-signoff:
 	signoff run signoff/spr.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# Each OpenROAD session runs on VIEW_THREADS threads, so make -j3 with the
+# default uses three. VIEWS_FAULT=rename or edge plants a fault in the LEF as
+# checked, and the target must then fail.
+VIEWS        := $(WORK)/views
+VIEWS_WORK   := $(WORK)/views_work
+VIEW_THREADS ?= 1
+VIEW_ODB     := $(RESULTS)/6_final.odb
+VIEW_OPENROAD = openroad -no_splash -no_init -threads $(VIEW_THREADS) -exit
+
+# ASAP7 ships one set of extraction rules, so sign-off's SS, TT and FF
+# parasitics equal the flow's 6_final.spef (on P8 they differed only in the
+# date line). Every corner reads 6_final.spef, which keeps the views off
+# sign-off's folder, emptied by each sign-off run. VIEW_SPEF_SS and the others
+# can name sign-off's copies instead.
+VIEW_SPEF_SS ?= $(RESULTS)/6_final.spef
+VIEW_SPEF_TT ?= $(RESULTS)/6_final.spef
+VIEW_SPEF_FF ?= $(RESULTS)/6_final.spef
+
+# Standard cells of one corner in the flow's threshold voltages, and the SRAMs.
+# The names are the platform's. A wildcard on the date also matched the file
+# that SIMPLE_RVT_FF_nldm_211120 links to, and read that library twice.
+VIEW_VTS := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/config.mk)
+VIEW_CELL_LIBS := AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz
+view_seq = $(foreach vt,$(VIEW_VTS),$(VIEWS_WORK)/lib/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+view_libs = $(foreach name,$(VIEW_CELL_LIBS),$(foreach vt,$(VIEW_VTS), \
+              $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt)_$(1)_nldm,$(name)))) \
+            $(call view_seq,$(1)) \
+            $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# The kit's ICG arcs carry a when condition under which OpenSTA passes no
+# clock edge once SE is held at 1, so shift mode lost every gated register
+# from the mean arrival. The sessions read copies without it. Functional
+# views came out the same with either.
+$(VIEWS_WORK)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< >$@
+	! grep -q 'when : "(ENA)' $@
+
+VIEW_CORNER_ss := SS
+VIEW_CORNER_tt := TT
+VIEW_CORNER_ff := FF
+
+VIEW_FILES := $(VIEWS)/spr.gds $(VIEWS)/spr.lef $(VIEWS)/spr.v $(VIEWS)/spr_pg.v \
+              $(VIEWS)/spr_func.sdc $(VIEWS)/spr_shift.sdc \
+              $(foreach corner,ss tt ff,$(VIEWS)/spr_$(corner).lib $(VIEWS)/spr_$(corner).spef)
+
+.PHONY: views
+views: $(VIEW_FILES)
+	python3 flow/check_views.py --views $(VIEWS) --rtl rtl/spr.sv --synth $(RESULTS)/1_2_yosys.v \
+	  --gds-source $(RESULTS)/6_final.gds $(if $(VIEWS_FAULT),--fault $(VIEWS_FAULT))
+
+$(VIEWS)/spr.gds: $(RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+.SECONDEXPANSION:
+.PRECIOUS: $(VIEWS_WORK)/arrival_%.tsv $(VIEWS_WORK)/lib/%.lib
+$(VIEWS)/spr_%.spef: $$(VIEW_SPEF_$$(VIEW_CORNER_$$*))
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/spr.lef $(VIEWS)/spr.v $(VIEWS)/spr_pg.v &: $(VIEW_ODB) flow/views_layout.tcl
+	mkdir -p $(VIEWS) $(VIEWS_WORK)
+	SPR_VIEWS_ODB=$(VIEW_ODB) SPR_VIEWS_DIR=$(VIEWS) \
+	  $(VIEW_OPENROAD) flow/views_layout.tcl >$(VIEWS_WORK)/layout.log 2>&1 || { tail $(VIEWS_WORK)/layout.log; rm -f $(VIEWS)/spr.lef $(VIEWS)/spr.v $(VIEWS)/spr_pg.v; exit 1; }
+
+# The port budgets' reference registers, found with all three corners loaded
+$(VIEWS_WORK)/arrival_%.tsv: constraints/spr_%.sdc flow/views_arrival.tcl $(VIEW_ODB) $(VIEW_SPEF_SS) $(VIEW_SPEF_TT) \
+                             $(VIEW_SPEF_FF) $(call view_seq,SS) $(call view_seq,TT) $(call view_seq,FF)
+	mkdir -p $(VIEWS_WORK)
+	SPR_VIEWS_ODB=$(VIEW_ODB) SPR_VIEWS_SDC=$< SPR_VIEWS_OUT=$@ SPR_VIEWS_CORNERS="SS TT FF" \
+	  SPR_VIEWS_LIBS_SS="$(call view_libs,SS)" SPR_VIEWS_LIBS_TT="$(call view_libs,TT)" \
+	  SPR_VIEWS_LIBS_FF="$(call view_libs,FF)" SPR_VIEWS_SPEF_SS=$(VIEW_SPEF_SS) \
+	  SPR_VIEWS_SPEF_TT=$(VIEW_SPEF_TT) SPR_VIEWS_SPEF_FF=$(VIEW_SPEF_FF) \
+	  $(VIEW_OPENROAD) flow/views_arrival.tcl >$(VIEWS_WORK)/arrival_$*.log 2>&1 || { tail $(VIEWS_WORK)/arrival_$*.log; rm -f $@; exit 1; }
+
+$(VIEWS)/spr_%.sdc: constraints/spr_%.sdc $(VIEWS_WORK)/arrival_%.tsv flow/views_sdc.py
+	mkdir -p $(VIEWS)
+	python3 flow/views_sdc.py --sdc $< --arrivals $(VIEWS_WORK)/arrival_$*.tsv --out $@
+
+# One session a corner, from the functional SDC
+$(VIEWS)/spr_%.lib: $(VIEWS)/spr_func.sdc flow/views_liberty.tcl $(VIEW_ODB) $$(VIEW_SPEF_$$(VIEW_CORNER_$$*)) \
+                    $$(call view_seq,$$(VIEW_CORNER_$$*))
+	mkdir -p $(VIEWS) $(VIEWS_WORK)
+	SPR_VIEWS_ODB=$(VIEW_ODB) SPR_VIEWS_CORNER=$(VIEW_CORNER_$*) SPR_VIEWS_LIBS="$(call view_libs,$(VIEW_CORNER_$*))" \
+	  SPR_VIEWS_SPEF=$(VIEW_SPEF_$(VIEW_CORNER_$*)) SPR_VIEWS_SDC=$(VIEWS)/spr_func.sdc \
+	  SPR_VIEWS_MODEL_SDC=$(VIEWS_WORK)/spr_func_$*_model.sdc SPR_VIEWS_OUT=$@ \
+	  $(VIEW_OPENROAD) flow/views_liberty.tcl >$(VIEWS_WORK)/liberty_$*.log 2>&1 || { tail $(VIEWS_WORK)/liberty_$*.log; rm -f $@; exit 1; }

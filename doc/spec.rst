@@ -527,10 +527,38 @@ placement blockages.
 10.3 Power grid
 ---------------
 
-Rails run on M1 and M2, straps on M5 and M6 reach the macros' M4 supply pins,
-and an M8 and M9 mesh carries the supply to pins on M9. Signals use M1 to M7.
-The static drop stays within 3% on each rail with 1.5 mW for every active
-SRAM.
+Rails run on M1 and M2. Straps on M5 and M6 cross the core, and each macro
+gets M5 straps of its own over its M4 supply bars. M7, M8 and M9 form the
+mesh that carries the supply to pins on M9. Signals use M1 to M7. The static
+drop must stay within 3% on each rail with 1.5 mW added for every active
+SRAM. The straps are given in the following table.
+
+====== ========= ======== ====== ==========================================
+Layer  Width     Pitch    Dir.   Purpose
+====== ========= ======== ====== ==========================================
+M1, M2 0.018 um  0.54 um  E-W    cell rails
+M5     0.12 um   5.4 um   N-S    core straps to the rails
+M5     0.12 um   2.16 um  N-S    over each macro, to its M4 bars
+M6     0.288 um  5.4 um   E-W    core straps
+M7     0.8 um    10.8 um  N-S    joins M6 to M8
+M8     2.0 um    5.4 um   E-W    mesh
+M9     2.0 um    5.4 um   N-S    mesh and supply pins
+====== ========= ======== ====== ==========================================
+
+The pitch is that of one rail, and the two rails alternate. The mesh is
+sized from the current that the block draws. On the workload the block draws
+80.3 mW, or 115 mA at 0.7 V, and the twelve sample macros in the middle row
+draw 4.05 mW each (their Liberty power and the 1.5 mW allowance), 70 mA
+together (run P8). A rail's straps of width w at pitch p on a layer of
+0.401 ohm per square give that rail a sheet resistance of 0.401 p / w. The
+first grid had 1.6 um straps at 21.6 um on M8 and M9, or 5.4 ohm per square,
+and its drop was 3.85% on VDD and 3.72% on VSS. Nearly all of it lay across
+the mesh between the feed points, because each macro's node sat within
+2 mV of the cells beside it. At 2.0 um and 5.4 um the mesh is 1.08 ohm per
+square, five times lower. With this grid built on the routed database of run
+P8 and the same bumps and power, the drop was 1.11% on VDD and 1.42% on VSS.
+The macros' own M5 straps also land a via on every M4 bar, which the core
+straps alone missed on 55 bars of one macro.
 
 The grid is fed at the chip's bumps over the block. The bumps of each rail
 lie on a 50 um square grid, VDD's starting 10 um and VSS's 35 um from the

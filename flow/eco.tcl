@@ -1,0 +1,177 @@
+# ==============================================================================
+# eco.tcl : repair on routed parasitics and incremental routing
+# ==============================================================================
+# Run in three sessions, by SPR_ECO_STEP: "extract" extracts the detailed-
+# routed database (5_2_route_drt.odb) and reports it, "repair" repairs it on
+# that extraction and writes 5_2_route.odb, and "check" extracts and reports
+# the result. Only new and resized cells move, and only their nets are
+# routed again. The extractor reorders the wires that it reads, and the
+# router then found pins unvisited and thousands of violations on an
+# untouched block, so no session both extracts and routes.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set step $::env(SPR_ECO_STEP)
+load_design [expr { $step == "check" ? "5_2_route.odb" : "5_2_route_drt.odb" }] 5_1_grt.sdc
+
+set block [ord::get_db_block]
+set report_path $::env(REPORTS_DIR)/5_2_eco.rpt
+set report [open $report_path [expr { $step == "extract" ? "w" : "a" }]]
+
+# ------------------------------------------------------------------------------
+# Constraints and parasitics
+# ------------------------------------------------------------------------------
+# As after the tree, scan_en is left free, so that shift paths keep their
+# hold repair.
+set ::clock_tree_built 1
+read_sdc $::env(SPR_SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# The extraction is read into each corner on its own. Read once, it served
+# only the first corner, and hold at the fast corner read a few ps off.
+proc spr_read_spef {path} {
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $path
+  }
+}
+
+proc spr_figures {label} {
+  set line [format "%-8s" $label]
+  foreach corner [sta::scenes] {
+    set scene [sta::find_scene $corner]
+    append line [format "  %s setup %7.1f ps tns %8.1f ps hold %6.1f ps" $corner \
+      [expr { [sta::worst_slack_scene $scene max] * 1e12 }] \
+      [expr { [sta::total_negative_slack_scene_cmd $scene max] * 1e12 }] \
+      [expr { [sta::worst_slack_scene $scene min] * 1e12 }]]
+  }
+  append line [format "  slew %d cap %d" [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  return $line
+}
+
+set spef $::env(RESULTS_DIR)/5_2_eco_[expr { $step == "check" ? "after" : "before" }].spef
+if { $step != "repair" } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  spr_read_spef $spef
+  puts $report [spr_figures [expr { $step == "check" ? "after" : "before" }]]
+  close $report
+  exit
+}
+spr_read_spef $spef
+
+# ------------------------------------------------------------------------------
+# Cells before the repair
+# ------------------------------------------------------------------------------
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+remove_fillers
+global_route -start_incremental
+
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 2 -skip_last_gasp
+repair_timing -hold -hold_margin 2 -allow_setup_violations
+
+# ------------------------------------------------------------------------------
+# Legalization of new and resized cells
+# ------------------------------------------------------------------------------
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName] } {
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+set removed 0
+dict for {name entry} $before {
+  if { [$block findInst $name] == "NULL" } {
+    incr removed
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# ------------------------------------------------------------------------------
+# Incremental routing
+# ------------------------------------------------------------------------------
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 1] != [$inst getLocation] } {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
+
+# A routed block's ECO route can stop on a pin without an access point
+# (DRT-1231), on a net that was not touched. That instance's nets lose their
+# wires too and the route is run again.
+for {set attempt 1} {1} {incr attempt} {
+  if { ![catch { detailed_route {*}$route_arguments } message] } {
+    break
+  }
+  if { $attempt >= 3 || ![regexp {DRT-1231} $message] || ![regexp {([^\s/]+)/[^\s/]+\s*$} $message -> blocked] } {
+    close $report
+    error "eco: detailed route failed: $message"
+  }
+  set inst [$block findInst $blocked]
+  if { $inst == "NULL" } {
+    close $report
+    error "eco: detailed route failed on $blocked: $message"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::warn FLW 981 "eco: route attempt $attempt stopped at $blocked, its nets are routed again"
+}
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+global_connect
+puts $report [format "changed %d cells (new or resized), removed %d, rerouted %d nets" \
+  [llength $changed] $removed [dict size $touched]]
+close $report
+utl::info FLW 980 "eco: [llength $changed] cells changed, [dict size $touched] nets rerouted, report in $report_path"
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
