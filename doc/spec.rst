@@ -480,6 +480,13 @@ flop stages on ``fab_clk``. Nothing in the unit reads it. The valid bit is
 reset by ``fab_rst_n``, and the data and tag stages are behind a clock gate
 enabled by the valid bit of their input.
 
+The second stage is clocked later than the first by two buffers ahead of
+its clock gate, about 40 ps at SS and 22 ps at FF. The input budget counts
+from the mean arrival of ``fab_clk``, so the first stage then sits before
+that mean and its inputs meet hold without buffers, and the middle leg
+gains the same time. Both stages stay within the port skew limit of
+section 11.1.
+
 10. Physical plan
 =================
 
@@ -591,3 +598,32 @@ pass-through input leg       1,000 - 550 - 30 = 420 ps
 pass-through output leg      1,000 - 500 - 30 = 470 ps
 register port                10 - 4 - 0.3 = 5.7 ns each way
 ============================ =================================================
+
+11.1 Clock trees
+----------------
+
+Both trees are built from the placed registers with BUFx12 and BUFx8 LVT
+buffers, estimated on M5 wires. The SRAM clock pins are hung on the nearest
+register leaf of their clock after the tree is built, and every clock gate
+is moved onto its registers before the tree. The targets follow from the
+port budgets and from hold. Every port budget counts from the mean arrival
+at the registers of its clock, so each port register must sit within 5% of
+the period of that mean (55 ps on ``clk``, 50 ps on ``fab_clk``). A shift
+link costs a hold buffer for about every 8 ps by which its capture clock is
+late at FF, so each scan chain takes the free registers first and then the
+registers of one clock gate after another, and no link crosses between two
+gated branches except where a chain moves on to the next gate. The targets
+are given in the following table.
+
+=============================== ==================================================
+Item                            Target
+=============================== ==================================================
+insertion delay                 as built; the port budgets follow it
+port registers from the mean    at most 55 ps on ``clk``, 50 ps on ``fab_clk``,
+                                at every corner
+``fab_clk`` second stage        35 to 45 ps after the first at SS
+clock pin slew at TT            at most 60 ps
+hold margin in the flow         6 ps, with the repair on routed parasitics for
+                                the rest
+=============================== ==================================================
+

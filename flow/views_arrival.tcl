@@ -50,6 +50,6 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
 close $out
 
 if { [array size ::clock_arrival::chosen] == 0 } {
-  utl::error FLW 960 "views: the SDC called at_mean_arrival for no clock"
+  utl::error FLW 969 "views: the SDC called at_mean_arrival for no clock"
 }
 puts [exec cat $::env(SPR_VIEWS_OUT)]

@@ -74,11 +74,14 @@ the flow through global placement with the floorplan check and
 | `make ci-flow` | all of the above |
 | `make unit` | unit testbenches of the macro FIFO and the register file |
 | `make test-signoff` | the sign-off groups that CI runs |
-| `make cts grt route final` | clock tree, global route (fails on overflow), detailed route, fill, final database and GDS, from the placed database |
+| `make cts grt route` | clock tree, global route (fails on overflow) and detailed route, each kept and redone only when its inputs change |
+| `make eco` | repair on routed parasitics with incremental routing (flow/eco.tcl), with its report in reports/asap7/spr/base/5_2_eco.rpt |
+| `make final` | fill, final database, SPEF and GDS, then `make reports` |
+| `make views` | hand-off views into build/flow/views and their check (`VIEWS_FAULT=rename` or `edge` plants a fault and must fail) |
 | `make reports` | slack at SS and FF, clock insertion delay and skew, the approved-cell and SLVT report, the bump feed points against the grid, the layout picture |
 | `make scan-sim` | scan shift simulation through all 17 chains of the newest netlist (`SCAN_BREAK=1` breaks one chain and must fail) |
 | `make reset-sim` | four-state Icarus simulation of the resets (design review R6) |
-| `make signoff` | everything above from a clean work area, then `signoff run signoff/spr.toml` in both modes at SS and FF |
+| `make signoff` | every stage that its inputs call for (all of them in an empty work area), the views, scan and reset simulations, unit benches, floorplan check, then `signoff run signoff/spr.toml` in both modes at SS, TT and FF |
 
 `FLOW_WORK` moves the flow's work area, and `NUM_CORES` (default 8) sets its
 threads. `make reports CELL_BAR=<cell>` bars one more cell in the
