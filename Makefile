@@ -97,7 +97,7 @@ ci-flow: synth floorplan place check-floorplan early
 CTS_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/cts.inputs flow/cts_pre.tcl flow/post_cts.tcl)
 GRT_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/grt.inputs flow/grt_pre.tcl flow/grt_overflow.py)
 ECO_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/eco.inputs flow/eco.tcl)
-HOLD_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/hold.inputs flow/hold_vt.tcl)
+HOLD_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/hold.inputs flow/vt_swap.tcl)
 FINAL_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/final.inputs flow/layer_rc.tcl)
 
 cts: $(STAMPS)/cts.done
@@ -129,11 +129,11 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done $(ECO_INPUTS)
 	touch $@
 
 # The repaired database is kept as 5_2_route_eco.odb, and the Vt swaps for
-# the last hold misses (flow/hold_vt.tcl) write 5_2_route.odb from it.
+# the last timing misses (flow/vt_swap.tcl) write 5_2_route.odb from it.
 $(STAMPS)/hold.done: $(STAMPS)/eco.done $(HOLD_INPUTS)
 	test $(RESULTS)/5_2_route_eco.odb -nt $(STAMPS)/eco.done || cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_eco.odb
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/hold_vt.tcl RUN_LOG_NAME_STEM=5_2_hold_vt
-	cat $(WORK)/reports/asap7/spr/base/5_2_hold_vt.rpt
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_2_vt_swap
+	cat $(WORK)/reports/asap7/spr/base/5_2_vt_swap.rpt
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/hold.done $(FINAL_INPUTS)

@@ -547,7 +547,7 @@ M1, M2 0.018 um  0.54 um  E-W    cell rails
 M5     0.12 um   5.4 um   N-S    core straps to the rails
 M5     0.12 um   2.16 um  N-S    over each macro, to its M4 bars
 M6     0.288 um  5.4 um   E-W    core straps
-M7     0.8 um    10.8 um  N-S    joins M6 to M8
+M7     0.544 um  10.8 um  N-S    joins M6 to M8
 M8     2.0 um    5.4 um   E-W    mesh
 M9     2.0 um    5.4 um   N-S    mesh and supply pins
 ====== ========= ======== ====== ==========================================
@@ -563,7 +563,9 @@ and its drop was 3.85% on VDD and 3.72% on VSS. Nearly all of it lay across
 the mesh between the feed points, because each macro's node sat within
 2 mV of the cells beside it. At 2.0 um and 5.4 um the mesh is 1.08 ohm per
 square, five times lower. With this grid built on the routed database of run
-P8 and the same bumps and power, the drop was 1.11% on VDD and 1.42% on VSS.
+P8 and the same bumps and power, the drop was 1.11% on VDD and 1.42% on VSS
+with 0.8 um M7 straps, and 1.19% and 1.47% with the 0.544 um straps that
+rule M7.W.2 (at most 640 nm) allows.
 The macros' own M5 straps also land a via on every M4 bar, which the core
 straps alone missed on 55 bars of one macro.
 

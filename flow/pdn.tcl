@@ -23,7 +23,7 @@ add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} 
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M5} -width {0.12}  -spacing {0.072} -pitch {5.4}  -offset {0.300}
 add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4}  -offset {0.513}
-add_pdn_stripe -grid {top} -layer {M7} -width {0.8}   -spacing {4.6}   -pitch {10.8} -offset {5.4}
+add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {4.856} -pitch {10.8} -offset {5.4}
 add_pdn_stripe -grid {top} -layer {M8} -width {2.0}   -spacing {0.7}   -pitch {5.4}  -offset {5.4}
 add_pdn_stripe -grid {top} -layer {M9} -width {2.0}   -spacing {0.7}   -pitch {5.4}  -offset {5.4}
 

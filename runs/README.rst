@@ -11,7 +11,7 @@ and its figures at the slow corner (SS, 0.63 V, 100 C). Slack after global
 placement is taken with ideal clocks and estimated wires. Hold before the
 clock tree is not meaningful and is not listed. Each run has a record in
 this folder. The layout picture placed.png is that of run P6 and routed.png
-that of run P8.
+that of run P9, and floorplan.png the floorplan of run P9.
 
 === ======= ========= ============== ======= ========= ======== ====== ====== ======================
 Run Commit  Stage     WNS clk/fab ps TNS ps  Hold      Overflow DRC    Cells  Record
@@ -24,6 +24,7 @@ P5  82d2d2e placement -93.9 / +121.6 -1,886  not built none     n/a    49,491 pl
 P6  5eeb63d placement +57.2 / +118.6 0       not built none     n/a    49,198 place-ci-82d2d2e.rst
 P7  2e2dd28 route     +0.9 (worst)   0       +13.3 FF  0        32,980 60,495 route-p7.rst
 P8  413b683 sign-off  -38.0 / -5.7   -619    -3.9 FF   0        0      60,549 signoff-p8.rst
+P9  b0175c4 sign-off  -40.9 (worst)  -584    -6.1 FF   0        0      55,123 closure-p9.rst
 === ======= ========= ============== ======= ========= ======== ====== ====== ======================
 
 Stage placement is global placement. P4 reached detailed routing, and its
@@ -35,5 +36,8 @@ when it was stopped because its netlist had the lane mask fault
 (gatesim-lane-mask.rst). P8's figures are those of the sign-off command on
 the routed database, with its own extraction; its DRC figure is the
 router's final count, and the kit's deck found no judged marker. Cells are the placed
-standard cells without taps, fill and decap, with the 16 macros apart. The
-functional runs are recorded in function-07e8472.rst.
+standard cells without taps, fill and decap, with the 16 macros apart. P9
+was built at be2b72c up to detailed routing and finished at b0175c4 by
+``make signoff``; its figures are the sign-off command's, its worst setup
+path starts at ``rst_n`` (closure-p9.rst). The functional runs are recorded
+in function-07e8472.rst.

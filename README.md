@@ -9,53 +9,66 @@ crosses the block on its own clock. The block is one flat ASAP7 layout with
 16 SRAM macros, built with OpenROAD-flow-scripts at 900 MHz (SS, 0.63 V,
 100 C) on the approved cell list, with four pixel lanes.
 
-![Routed layout](runs/routed.png)
+![Floorplan of the routed block (run P9): macros, pass-through strips and M7 straps](runs/floorplan.png)
 
-The block is **not signed off**. Run P8 took the frozen RTL from a clean
-work area to a routed database and GDS with no router violation, and the
-sign-off command passed every check but four: setup misses by 38.0 ps at
-SS on 58 endpoints, hold by 3.9 ps at FF on two, data slew on 97 pins and
-clock slew on two, and the static drop reads 3.85% against 3%. These stand
-in signoff/pending with their figures, so the command ends with SIGNOFF
-OPEN, and runs/signoff-p8.rst gives the cause of each. No repair has yet been run on the routed parasitics.
+The block is **not signed off**. Run P9 took the frozen RTL to a routed
+database and GDS with no router violation and ran `make signoff` on it.
+Against run P8 it closed the static drop (1.03% and 1.12% against 3%), the
+data slew, and the list-rebuild setup path, and it cut the hold buffers from
+8,840 to 2,760 and detailed routing from 2 h 14 min to 1 h 38 min
+(runs/closure-p9.rst). Three checks remain open in signoff/pending: setup
+misses by 40.9 ps at SS on paths from `rst_n`, which the flow had timed
+against a 10 ns bound by mistake; hold misses by 6.1 ps at FF on six SRAM
+pins after the routed repair; clock slew is 63.2 ps against 60 ps on one
+pin; and the new M7 power straps (0.8 um) break rule M7.W.2. flow/vt_swap.tcl
+(hold) and the 0.544 um M7 straps in flow/pdn.tcl landed after that run and
+have not yet been through a full run. Release 1.0 has not been made, and
+LANES 8 is not supported (section below).
 
 ## Targets and measured results
 
 The following table gives each target against the latest measured figure,
 with the run that made it (runs/README.rst holds the run table). Figures of
-P8 are the sign-off command's on the routed database, unless a project
+P9 are the sign-off command's on the routed database, unless a project
 script is named.
 
 | target (SS, 0.63 V, 100 C; hold also at FF) | specification | measured | run |
 |---|---|---|---|
-| core clock `clk` setup | 900 MHz, slack >= 0 after routing | -38.0 ps, 58 endpoints, TNS -619 ps (list rebuild into the next list) | P8 |
-| fabric clock `fab_clk` setup | 1.0 GHz | -5.7 ps at fab_in_data[255] | P8 |
-| register clock `reg_clk` setup | 100 MHz | met (+5,089 ps in the flow's report) | P8 |
-| hold at FF | slack >= 0 | -3.9 ps on 2 endpoints (chroma SRAM write data); +33.8 ps at SS | P8 |
-| shift mode | 100 MHz, both corners | setup +7,090 ps at SS; hold as in func (-3.9 ps at FF) | P8 |
-| throughput | ctu_cycles x lanes <= 6,400 | 1,340 x 4 = 5,360 (bench workload run) | P8 |
-| latency | first window within 11 cycles | bench latency run passes | P8 |
-| placed instances | about 48,000 | 50,564 cells synthesized; 60,549 placed standard cells after tree and repair (taps, fill and the 16 macros apart) | P8 |
-| approved cell list | no cell off the list | no instance off the list (flow/cell_report.py on 6_final.odb) | P8 |
-| SLVT share | <= 28% of instances | 4.95% (2,999 of 60,549) | P8 |
-| outline | 1.2:1 at 54% starting utilization | 171.018 x 143.370 um, 58.9% utilization when routed | P8 |
-| pins and floorplan | fab west/east, desc/pix/reg north, smp south | floorplan check passes (47 items) | P8 |
-| routing | signals M1 to M7, power M8/M9, clean | no router violation, open or short; no signal wire on M8 or M9 | P8 |
-| DRC, LVS | clean | drc passes (no judged marker in 54 of 270 windows); lvs passes (pins traced, no LVS deck in the kit) | P8 |
-| scan | full scan, chains <= 500 flops | 17 chains, at most 496 flops, all 7,640 flops; scan shift simulation passes on the routed netlist | P8 |
-| clock tree | slew <= 60 ps at TT | 62.9 ps on 2 of 7,640 pins; skew 93.6 ps, port skew 47.5 ps | P8 |
-| static IR drop | <= 3% per rail | 3.85% VDD, 3.72% VSS (bumps at 50 um, 1.5 mW a SRAM) | P8 |
-| power | reported | 80.3 mW on the workload at TT, 65.0 mW of it SRAM (estimate) | P8 |
-| gate-level and equivalence | pass | gatesim, equiv, rtl, structure and crossings pass | P8 |
-| bench, coverage, mutants | BENCH PASS, 90%, mutant bars | 12 runs pass; 100% lines, 99.4% branches; 29 of 30 and 17 of 20 mutants caught | P8 |
+| core clock `clk` setup | 900 MHz, slack >= 0 after routing | -40.9 ps, 31 endpoints, TNS -584 ps (paths from `rst_n`) | P9 |
+| fabric clock `fab_clk` setup | 1.0 GHz | no `fab_clk` path among the listed failures | P9 |
+| hold at FF | slack >= 0 | -6.1 ps on 6 SRAM pins; +3.0 ps after flow/vt_swap.tcl on a copy (flow's figure, not sign-off's) | P9 |
+| shift mode | 100 MHz, both corners | setup +7,001 ps at SS; hold as in func | P9 |
+| throughput | ctu_cycles x lanes <= 6,400 | 1,340 x 4 = 5,360 (bench workload run) | P9 |
+| placed instances | about 48,000 | 50,564 synthesized; 54,730 after placement and its repair (ORFS count, taps included); 55,123 routed standard cells (taps, fill and macros apart) | P9 |
+| approved cell list | no cell off the list | no instance off the list (flow/cell_report.py) | P9 |
+| SLVT share | <= 28% of instances | 5.55% (3,057 of 55,123) | P9 |
+| outline | frozen, die_area_um2 <= 24,519 | 171.018 x 143.370 um, 57.3% utilization when routed | P9 |
+| routing | signals M1 to M7, power M8/M9, clean | no router violation, open or short | P9 |
+| DRC, LVS | clean | drc fails on M7.W.2 (28 markers, M7 straps 0.8 um); lvs passes (pins traced, no deck in the kit) | P9 |
+| scan | full scan, chains <= 500 flops | 17 chains, at most 496 flops; scan shift simulation passes on the routed netlist | P9 |
+| clock tree | slew <= 60 ps at TT | 63.2 ps on 1 of 7,640 pins; skew 90.2 ps, port skew 43.7 ps | P9 |
+| static IR drop | <= 3% per rail | 1.03% VDD, 1.12% VSS | P9 |
+| power | reported | 80.2 mW on the workload at TT, 65.0 mW of it SRAM (estimate) | P9 |
+| hand-off views | built and consistent | `make views` and flow/check_views.py pass | P9 |
+| gate-level and equivalence | pass | gatesim, equiv, rtl, structure and crossings pass | P9 |
+| bench, coverage, mutants | BENCH PASS, 90%, mutant bars | bench, coverage and mutants pass | P9 |
 
 Four mutants survive. Two change no output that the bench can reach
 (staging probe valid, fetch request in the scan cycle), one adds reads
 only (chroma bank 1 enable stuck at 1), and the tag queue's slot 1
 push-and-pop fault needs three CTU tags queued at once, which the output
-FIFO's depth never allows. LANES is 4. The lane count moves the cell count
-by less than 1%, so no value from 2 to 8 comes near 48,000, and the design
-supports only 2 and 4 (Myrtlet-SPR specification, section 1.1).
+FIFO's depth never allows.
+
+## Sizing parameter
+
+LANES is 4, and 2 and 4 are supported (Myrtlet-SPR specification, section
+1.1). LANES 8 is open. An implementation with per-bank luma commit queues
+passed the bench at 8 lanes (780 cycles a CTU on eight-pixel strings,
+against the bound of 800), but it changed the synthesized netlist at LANES 4
+and the two netlists were not proven equivalent, so it is not in this
+repository. A probe at LANES 2 of the present RTL found the bench's latency
+run failing by one cycle on chroma words; whether the bench's deadline or
+the design is at fault at two lanes is not settled.
 
 ## Building and testing
 
@@ -75,7 +88,7 @@ the flow through global placement with the floorplan check and
 | `make unit` | unit testbenches of the macro FIFO and the register file |
 | `make test-signoff` | the sign-off groups that CI runs |
 | `make cts grt route` | clock tree, global route (fails on overflow) and detailed route, each kept and redone only when its inputs change |
-| `make eco` | repair on routed parasitics with incremental routing (flow/eco.tcl), with its report in reports/asap7/spr/base/5_2_eco.rpt |
+| `make eco` | repair on routed parasitics with incremental routing (flow/eco.tcl), then Vt swaps for the last misses (flow/vt_swap.tcl); reports 5_2_eco.rpt and 5_2_vt_swap.rpt |
 | `make final` | fill, final database, SPEF and GDS, then `make reports` |
 | `make views` | hand-off views into build/flow/views and their check (`VIEWS_FAULT=rename` or `edge` plants a fault and must fail) |
 | `make reports` | slack at SS and FF, clock insertion delay and skew, the approved-cell and SLVT report, the bump feed points against the grid, the layout picture |
