@@ -40,6 +40,10 @@ drc         M7.W.2, 28 markers: the new M7 straps are 0.8 um wide, the rule
             allows 640 nm
 =========== ====================================================================
 
+A second run on the same database with the pending list of these misses and
+``--record`` ended ``SIGNOFF OPEN spr (not signed off): 24 passed; open:
+drc, slack, clocks`` and wrote runs/signoff.csv.
+
 The scan shift simulation (17 chains, 992 cycles), the reset simulation (14
 passed), the unit benches, the floorplan check (47 passed), the view check
 and the approved-cell report passed.

@@ -1,17 +1,17 @@
 name,figure,value
 spr,bench_ctu_cycles,1340
 spr,bench_lanes,4
-spr,cell_area_um2,7838.31
+spr,cell_area_um2,7478.45
 spr,core_area_um2,23179.4
 spr,ctu_lane_cycles,5360
 spr,die_area_um2,24518.9
 spr,excepted_endpoints,378
 spr,exceptions,16
-spr,hold_slack_ns,-0.003852
+spr,hold_slack_ns,-0.006063
 spr,max_delays_ns,12.111
 spr,period_ns,1.111
-spr,power_mw,80.2606
-spr,setup_slack_ns,-0.038042
+spr,power_mw,80.1828
+spr,setup_slack_ns,-0.040911
 spr,synth_cells,50564
 spr,timed_endpoints,33194
-spr,wire_length_um,537014
+spr,wire_length_um,574863

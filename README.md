@@ -16,7 +16,8 @@ database and GDS with no router violation and ran `make signoff` on it.
 Against run P8 it closed the static drop (1.03% and 1.12% against 3%), the
 data slew, and the list-rebuild setup path, and it cut the hold buffers from
 8,840 to 2,760 and detailed routing from 2 h 14 min to 1 h 38 min
-(runs/closure-p9.rst). Three checks remain open in signoff/pending: setup
+(runs/closure-p9.rst). The sign-off command ends with SIGNOFF OPEN (24
+passed; open: drc, slack, clocks), and signoff/pending holds the misses: setup
 misses by 40.9 ps at SS on paths from `rst_n`, which the flow had timed
 against a 10 ns bound by mistake; hold misses by 6.1 ps at FF on six SRAM
 pins after the routed repair; clock slew is 63.2 ps against 60 ps on one
