@@ -253,14 +253,14 @@ buffers. The clock report of flow/clock_report.tcl after the tree, on
 placement parasitics with the same wire RC for both runs, is given in the
 following table.
 
-============================== ====================== ======================
-After the tree                 P8                     P9
-============================== ====================== ======================
-clk at SS, min / mean / max    392.6 / 446.7 / 522.2  390.9 / 437.1 / 505.0
-clk spread, SS / FF            129.6 / 73.9 ps        114.1 / 67.2 ps
-fab_clk at SS, min / mean / max 287.2 / 312.1 / 316.6 287.3 / 336.1 / 359.5
-reg_clk spread, SS             17.9 ps                16.5 ps
-============================== ====================== ======================
+================================ ====================== ======================
+After the tree                   P8                     P9
+================================ ====================== ======================
+clk at SS, min / mean / max      392.6 / 446.7 / 522.2  390.9 / 437.1 / 505.0
+clk spread, SS / FF              129.6 / 73.9 ps        114.1 / 67.2 ps
+fab_clk at SS, min / mean / max  287.2 / 312.1 / 316.6  287.3 / 336.1 / 359.5
+reg_clk spread, SS               17.9 ps                16.5 ps
+================================ ====================== ======================
 
 The ``fab_clk`` spread is the second stage's offset of section 3.
 
@@ -296,20 +296,20 @@ by 65%, M3 by 50%, M4 by 20% and M5 to M7 by 12%, and the hold buffers of
 section 8 are gone from both spots. The router's figures are given in the
 following table.
 
-================================ ================ ================
-Detailed route                   P8               P9
-================================ ================ ================
-global-route demand, M2 / M3     248,365 / 277,279 110,735 / 221,306
-global-route demand, M7          13,519           55,888
-global-route wirelength          636,766 um       698,801 um
-violations after pass 0          35,009           19,670
-  on M2 / M3                     19,919 / 8,366   8,871 / 3,165
-violations after pass 1 / 2      10,307 / 8,221   3,130 / 2,302
-last pass (numbered from 0)      32nd             6th
-time                             2 h 14 min       1 h 38 min
-peak memory                      22.9 GB          26.7 GB
-routed wirelength                537,587 um       576,010 um
-================================ ================ ================
+================================ ================== ==================
+Detailed route                   P8                 P9
+================================ ================== ==================
+global-route demand, M2 / M3     248,365 / 277,279  110,735 / 221,306
+global-route demand, M7          13,519             55,888
+global-route wirelength          636,766 um         698,801 um
+violations after pass 0          35,009             19,670
+  on M2 / M3                     19,919 / 8,366     8,871 / 3,165
+violations after pass 1 / 2      10,307 / 8,221     3,130 / 2,302
+last pass (numbered from 0)      32nd               6th
+time                             2 h 14 min         1 h 38 min
+peak memory                      22.9 GB            26.7 GB
+routed wirelength                537,587 um         576,010 um
+================================ ================== ==================
 
 10. Not done or unchecked
 =========================
