@@ -1,0 +1,484 @@
+.. ============================================================================
+.. integration.rst : integration notes of the spr block
+.. ============================================================================
+
+=====================================
+Myrtlet-SPR integration notes
+=====================================
+
+1. Overview
+===========
+
+``spr`` is delivered as one flat ASAP7 hard block of 171.018 x 143.370 um
+with 16 SRAM macros. It runs on three mutually asynchronous clocks (``clk``
+at 900 MHz, ``fab_clk`` at 1.0 GHz and ``reg_clk`` at 100 MHz), and its
+289-bit fabric bus crosses the die from the west edge to the east edge. The
+figures below are those of run P9, which took the frozen RTL to a routed
+database, repaired it on its routed parasitics, built the hand-off views and
+ran the sign-off command on it. The block is not signed off, and section 10
+lists what remains open. Signal behaviour, formats and registers are given
+in the Myrtlet-SPR integration interface.
+
+2. Ports
+========
+
+2.1 Placement
+-------------
+
+Signal pins are placed on the die edge, on M4 for the west and east edges
+and on M5 for the north and south edges. The fabric pins are held within
+10 um of the macro row, at the height of the pass-through strips. The edge
+of each group and the span of its pins in run P9 are given in the following
+table.
+
+==================== ============================================== ===== ===== ===================
+Group                Ports                                          Edge  Layer Span in P9 (um)
+==================== ============================================== ===== ===== ===================
+Fabric input         ``fab_clk``, ``fab_rst_n``, ``fab_in_*``       west  M4    y 55.692 to 83.532
+Fabric output        ``fab_out_*``                                  east  M4    y 60.012 to 87.660
+Core, register, scan ``clk``, ``rst_n``, ``desc_*``, ``pix_*``,     north M5    x 77.676 to 170.220
+                     ``reg_*``, ``scan_en``, ``scan_in``,
+                     ``scan_out``
+Sample               ``smp_*``                                      south M5    x 81.612 to 89.388
+Supply               ``VDD``, ``VSS``                               top   M9    section 6.1
+==================== ============================================== ===== ===== ===================
+
+Pin positions are chosen by the flow within these rules and can move from
+one layout to the next. The LEF abstract of the delivered layout is the
+reference for them.
+
+2.2 Timing budgets
+------------------
+
+Every input and output delay is referenced to the clock as it arrives at
+the block's own registers. Each constraint names the register clock pin
+whose arrival is nearest the mean arrival of its clock, and the budgets
+below therefore leave out the block's insertion delay. They hold when the chip's flop
+at the far end of each path is clocked at the same time as the block's
+registers, that is, with the chip's tree balanced to the insertion delay of
+section 3.2.
+
+The constraints assume a ``BUFx2_ASAP7_75t_L`` driving every input, 4 fF on
+every output and 10 fF on the fabric outputs. Every minimum delay is 0. The maximum
+delays of ``func`` mode and the time left inside the block (period less the
+external delay and the setup uncertainty) are given in the following table.
+
+================ ========================================== =========== ====== ====== ==============
+Interface        Ports                                      Clock       Input  Output Left inside,
+                                                                        (ps)   (ps)   in / out (ps)
+================ ========================================== =========== ====== ====== ==============
+Descriptor       ``desc_valid``, ``desc_data`` in,          ``clk``     420    420    658 / 658
+                 ``desc_ready`` out
+Pixel            ``pix_valid``, ``pix_data`` in,            ``clk``     420    420    658 / 658
+                 ``pix_ready`` out
+Sample           ``smp_ready`` in, ``smp_valid``,           ``clk``     450    450    628 / 628
+                 ``smp_data``, ``smp_tag`` out
+Core reset, test ``rst_n``, ``scan_en``                     ``clk``     420    n/a    658
+Register         ``reg_*``                                  ``reg_clk`` 4,000  4,000  5,700 / 5,700
+Fabric input     ``fab_in_*``, ``fab_rst_n``                ``fab_clk`` 550    n/a    420
+Fabric output    ``fab_out_*``                              ``fab_clk`` n/a    500    470
+Scan, core       ``scan_in[0]`` to ``[13]`` and their       ``clk``     420    450    658 / 628
+                 ``scan_out``
+Scan, fabric     ``scan_in[14]``, ``[15]`` and their        ``fab_clk`` 420    450    550 / 520
+                 ``scan_out``
+Scan, register   ``scan_in[16]``, ``scan_out[16]``          ``reg_clk`` 420    450    9,280 / 9,250
+================ ========================================== =========== ====== ====== ==============
+
+In ``shift`` mode every port has 2,000 ps of input and output delay against
+its own clock at a 10 ns period, with 300 ps of setup uncertainty.
+
+3. Clocks
+=========
+
+3.1 Periods and relations
+-------------------------
+
+The three clocks are mutually asynchronous in both modes. Their periods and
+uncertainties, and the number of sinks in run P9, are given in the
+following table.
+
+=========== ========== =========== ============= ============ ====================
+Clock       Func (ps)  Shift (ps)  Setup unc.    Hold unc.    Sinks in P9
+                                   func (ps)     (ps)
+=========== ========== =========== ============= ============ ====================
+``clk``     1,111      10,000      33            8            6,932 flops, 16 SRAMs
+``fab_clk`` 1,000      10,000      30            8            578 flops
+``reg_clk`` 10,000     10,000      300           8            130 flops
+=========== ========== =========== ============= ============ ====================
+
+The setup uncertainty is 300 ps on every clock in ``shift`` mode. Every
+crossing is a synchronizer or a held-data transfer qualified by one. Each
+crossing is bounded by a maximum delay that ignores clock latency, and hold
+is not checked across it. The bounds are given in the following table.
+
+================================== ========= ========== ==================================
+Crossing                           Func (ps) Shift (ps) What crosses
+================================== ========= ========== ==================================
+``clk`` to ``reg_clk``             1,111     10,000     status request, held status data
+``reg_clk`` to ``clk``             1,111     10,000     CTRL enable, status acknowledge
+``fab_clk`` to ``reg_clk``         1,000     10,000     fabric reset state
+``rst_n`` to its synchronizer      10,000    10,000     core reset state for STATUS bit 1
+``fab_rst_n`` to its synchronizer  10,000    10,000     fabric reset state for STATUS bit 2
+================================== ========= ========== ==================================
+
+No path from ``clk`` or ``reg_clk`` enters the ``fab_clk`` domain.
+
+3.2 Insertion delay and skew
+----------------------------
+
+The insertion delay that the block presents is the mean clock arrival over
+its registers, measured from the clock port. Port skew is the largest
+distance of a port register's arrival from that mean. The sign-off
+command's figures of run P9 are given in the following table.
+
+=========== ======================= ===================== =========
+Clock       Mean arrival (ps)       Port skew (ps)        Port
+            SS / TT / FF            SS / TT / FF          registers
+=========== ======================= ===================== =========
+``clk``     367.8 / 266.5 / 210.2   40.5 / 27.8 / 21.2    1,119
+``fab_clk`` 278.1 / 201.3 / 157.2   43.7 / 32.8 / 26.1    578
+``reg_clk`` 161.0 / 117.1 / 91.9    9.2 / 7.1 / 5.8       130
+=========== ======================= ===================== =========
+
+Stage 2 of the pass-through is clocked later than stage 1 on purpose, by
+two buffers ahead of its clock gate (section 5). Stage 1 then sits before
+the mean arrival of ``fab_clk`` and stage 2 after it. In run P9 the data
+and tag flops of stage 2 were clocked 35.4 ps after those of stage 1 at SS,
+24.4 ps at TT and 17.8 ps at FF. The largest port skew of
+``fab_clk`` is that of ``u_passthru.stage1_valid``, and it stays within the
+limit of 50 ps (Myrtlet-SPR string and palette reconstruction unit
+specification, section 11.1).
+
+The flow's clock report of run P9 counts every clocked pin, the SRAMs and
+clock gates included, with the late arrival at the slow corner and the
+early one at the fast corner. Its figures are given in the following table.
+Its spread is the range of arrivals, which is wider than the sign-off
+command's clock skew (90.2 ps in run P9). The ``fab_clk`` spread includes
+the delay of stage 2.
+
+=========== ====== ======================== ======== ======================== ========
+Clock       Sinks  Late at SS (ps)          Spread   Early at FF (ps)         Spread
+                   min / mean / max         (ps)     min / mean / max         (ps)
+=========== ====== ======================== ======== ======================== ========
+``clk``     6,948  350.0 / 392.2 / 446.9    96.9     178.4 / 196.7 / 229.9    51.5
+``fab_clk`` 578    248.2 / 297.6 / 320.6    72.4     123.6 / 146.6 / 157.1    33.6
+``reg_clk`` 130    162.6 / 173.1 / 178.7    16.1     80.3 / 85.4 / 88.1       7.8
+=========== ====== ======================== ======== ======================== ========
+
+4. Resets
+=========
+
+Every reset is active low, must be asserted and released synchronously to
+its own clock, and clears its own domain only. The resets can be applied in
+any order, with traffic in flight. The minimum lengths (Myrtlet-SPR string
+and palette reconstruction unit specification, section 2.1) and what each
+reset clears are given in the following table.
+
+============= =========== ============== ================= ======================================
+Reset         Clock       Minimum length Outputs held low  Cleared
+============= =========== ============== ================= ======================================
+``rst_n``     ``clk``     40 cycles      ``desc_ready``,   descriptors not yet taken, the open CTU
+                          (44.4 ns)      ``pix_ready``,    and CU, the reference list, the
+                                         ``smp_valid``     buffered pixels, every CTU not yet sent
+                                                           in full, the status request and its
+                                                           unsent causes
+``fab_rst_n`` ``fab_clk`` 40 cycles      ``fab_out_valid`` the valid bits of both pass-through
+                          (40 ns)                          stages (up to two beats)
+``reg_rst_n`` ``reg_clk`` 4 cycles       ``reg_ack``       the register file (CTRL reads 1, CAUSE
+                          (40 ns)                          and ``reg_rdata`` read 0), its
+                                                           synchronizers, an access in progress
+============= =========== ============== ================= ======================================
+
+``rst_n`` must last 40 cycles so that the register domain sees it through
+its synchronizer. It leaves CTRL, CAUSE and the held status data as they
+are. ``fab_rst_n`` keeps the tag and data stages, which have no reset. After
+``rst_n`` the descriptor stream must restart with a CTU start.
+
+5. Pass-through
+===============
+
+The fabric bus (valid, 32-bit tag, 256-bit data) passes through two flop
+stages on ``fab_clk`` and appears at the outputs two cycles after its input.
+Stage 1 is fenced in a strip along the west edge and stage 2 in a strip
+along the east edge, and the middle leg crosses the die between them. The data and tag
+flops of each stage sit behind a clock gate enabled by the valid bit at its
+input.
+
+Stage 2 is clocked about 41 ps at SS and 22 ps at FF after stage 1 by two
+buffers ahead of its clock gate, as estimated by the flow on placement
+parasitics. The delay measured in run P9 is given in section 3.2. The
+middle leg gains that time for setup and gives it up for hold, and the
+output leg is launched that much later. The budget of each leg and its worst slack in run P9
+(``func`` mode, setup at SS, hold at FF) are given in the following table.
+
+=================== =============================== ======================= =========== ==========
+Leg                 Path                            Budget (ps)             Setup (ps)  Hold (ps)
+=================== =============================== ======================= =========== ==========
+Input               ``fab_in_*`` to stage 1         1,000 - 550 - 30 = 420  +49.1       +16.2
+Middle              stage 1 to stage 2              1,000 - 30 = 970        +491.4      +53.0
+Output              stage 2 to ``fab_out_*``        1,000 - 500 - 30 = 470  +105.0      +67.1
+=================== =============================== ======================= =========== ==========
+
+The middle budget is before clock-to-Q and setup, and before the delay of
+stage 2. Its worst setup path in run P9 ends at ``stage2_data[148]``, and
+the enable of the stage-2 clock gate has +501.2 ps. Its worst hold path is
+the shift link from ``stage1_valid`` to ``stage2_data[40]``. The reset input
+``fab_rst_n`` has +33.0 ps of setup at SS, to the valid bit of stage 2.
+
+6. Power connection
+===================
+
+6.1 Supply pins
+---------------
+
+``VDD`` and ``VSS`` are pins on the M9 straps of the grid, which run north
+and south over the full core height. The grid has rails on M1 and M2 and
+core straps on M5 and M6. Each macro has M5 straps of its own at a 2.16 um
+pitch over its M4 supply bars. Straps of 0.8 um on M7 at a 10.8 um pitch
+join M6 to the mesh, which has 2.0 um straps on M8 and M9 at a pitch of
+5.4 um for each rail, the two rails alternating. The strap table is given in
+the Myrtlet-SPR string and palette reconstruction unit specification,
+section 10.3. Signals use M1 to M7 only. The M9 pins of run P9 are given in
+the following table.
+
+======= ======= ========== ========== ====================== =====================
+Net     Straps  Width (um) Pitch (um) Strap centres x (um)   Extent y (um)
+======= ======= ========== ========== ====================== =====================
+``VDD`` 30      2.0        5.4        10.26 to 166.86        2.151 to 141.219
+``VSS`` 30      2.0        5.4        7.56 to 164.16         2.151 to 141.219
+======= ======= ========== ========== ====================== =====================
+
+The M7 straps of run P9 are wider than the kit's rule allows (section 10).
+
+6.2 Feed points
+---------------
+
+The grid is fed at the chip's bumps over the block (Myrtlet-SPR string and
+palette reconstruction unit specification, section 10.3). The bumps of each
+rail lie on their own 50 um square grid, and the VSS grid is offset from the
+VDD grid by half a pitch in both axes. A bump's 16 um pad lands on the
+nearest M9 strap of its rail and feeds it at points 4 um apart along the
+pad. Points beyond the end of a strap are dropped. The feed points assumed
+by sign-off are written by the flow from the M9 straps of the routed
+database, and ``make reports`` checks them against it. In run P9 they
+matched the routed database. The bumps and points of run P9 are given in
+the following table.
+
+======= ========== ======================= ========== ============
+Rail    Pitch (um) First bump from die     Bumps      Feed points
+                   corner, x and y (um)    over block
+======= ========== ======================= ========== ============
+``VDD`` 50         10                      12 (4 x 3) 56
+``VSS`` 50         35                      9 (3 x 3)  42
+======= ========== ======================= ========== ============
+
+The chip must place its bumps on these grids, or the static drop of
+section 6.3 no longer applies.
+
+6.3 Current and static drop
+---------------------------
+
+Power was computed at TT in ``func`` mode with the activity of the bench's
+workload run, and the static drop was solved at 0.7 V with that power on
+each instance.
+The figures of run P9 are given in the following table.
+
+=============================== ======================================
+Figure                          Run P9
+=============================== ======================================
+total power                     80.2 mW, about 115 mA at 0.7 V
+SRAM power (estimate)           65.0 mW, of which 24.0 mW is the
+                                1.5 mW assumed for each of the 16
+                                macros
+standard-cell power             15.2 mW (clock 4.75, sequential 4.77,
+                                combinational 5.69)
+worst static drop, VDD          7.2 mV, 1.03% (average 1.9 mV)
+worst static drop, VSS          7.8 mV, 1.12% (average 2.2 mV)
+limit                           3% on each rail
+=============================== ======================================
+
+Both rails are within the limit. The worst drop no longer lies at the macro
+row but at the west edge, by the stage-1 strip of the pass-through. For VDD
+it is at the clock buffer ``clkbuf_leaf_1_u_passthru.stage1_clk`` (x 6.9 um,
+y 82.9 um), and for VSS at a cell at x 7.2 um, y 71.3 um.
+
+7. Scan chains
+==============
+
+The block has 17 chains, which held all 7,640 flops in run P9. Each chain
+holds flops of one clock, at most 500 of them, and runs from ``scan_in[i]``
+to ``scan_out[i]``. The chains of run P9 are given in the following table.
+
+============ =========== ============= =========
+Chains       Clock       Flops a chain Inverting
+============ =========== ============= =========
+0 to 12      ``clk``     496           no
+13           ``clk``     484           no
+14, 15       ``fab_clk`` 289           yes
+16           ``reg_clk`` 130           no
+============ =========== ============= =========
+
+Every scan flop shifts from its inverted output. A chain of odd length
+therefore delivers the complement of the bit shifted in, which in run P9
+applies to chains 14 and 15. The scan shift simulation of the routed netlist
+of run P9 passed on all 17 chains (992 cycles).
+
+``scan_en`` is static. It is 0 in ``func`` mode and 1 in ``shift`` mode. In
+``shift`` mode it also forces every clock gate open, and every clock runs at
+100 MHz. The flops are ordered by their placement, and the members and
+order of each chain change with the layout. The test program must take them
+from the delivered netlist.
+
+8. Hand-off views
+=================
+
+The views of the block are built by ``make views`` from the final database
+of a run, and the same target checks them against each other. They are
+listed in the following table.
+
+=============== ======================================================= ==============
+View            How it is made                                          Corners, modes
+=============== ======================================================= ==============
+GDS             the flow's final layout with the cells and macros       n/a
+                merged, copied unchanged
+LEF abstract    abstract of the final database, with every layer that   n/a
+                holds a shape obstructed over the whole outline, the
+                signal pins of section 2.1, and ``VDD`` and ``VSS`` on
+                their M9 straps
+Netlist         routed Verilog netlist, written once without and once   n/a
+                with supply pins, with taps, fillers and decaps left
+                out
+SPEF            the flow's extraction of the final database, one copy   SS, TT, FF
+                a corner
+SDC             each mode's constraints with the reference registers    ``func``,
+                of section 2.2 written in as pins, the clocks           ``shift``
+                propagated, and no sourced script
+Liberty         timing model of the routed block with its SPEF, one     SS, TT, FF
+                corner in each session with only that corner's
+                libraries, from the delivered ``func`` SDC without
+                ``set_driving_cell``, with ``VDD`` and ``VSS`` as
+                supply pins
+=============== ======================================================= ==============
+
+ASAP7 ships one set of extraction rules, so the SPEF of every corner is the
+flow's own extraction of the final database, and the corners differ in
+their cells only. In run P9 it carried 105.8 pF of wire capacitance, the
+same figure that sign-off extracted at every corner.
+
+The timing models are written without a driving cell because the chip's own
+driver would otherwise be counted twice, once inside the model's input arcs
+and again at the chip level. The kit's clock-gate arcs carry a condition
+under which the timer passes no clock edge once the test enable is held at
+1, so the sessions that build the views read copies of the sequential
+libraries without it. Otherwise the ``shift`` constraints would lose every
+gated register from the mean arrival.
+
+The delivered SDC names its reference pins directly, because the project's
+constraints compute them with a Tcl procedure of the sign-off command that the
+chip's tools do not have. The reference register of each clock is chosen
+with all three corners loaded, as the one that lies nearest the mean arrival
+at every corner, so one SDC serves them all. Sign-off picks the nearest
+register at each corner on its own. The references of run P9 are given in
+the following table.
+
+=========== ======================================= =============================
+Clock       Reference register                      Offset from the mean (ps)
+                                                    SS / TT / FF
+=========== ======================================= =============================
+``clk``     ``u_staging.queue_entry[0][16]``        +0.9 / +0.2 / -0.9
+``fab_clk`` ``u_passthru.stage1_data[41]``          -13.7 / -9.1 / -6.4
+``reg_clk`` ``u_regs.shadow_ctu_count[21]``         +2.7 / +1.8 / +1.3
+=========== ======================================= =============================
+
+Because the two pass-through stages are clocked apart, no ``fab_clk``
+register lies near the mean, and the delivered ``fab_clk`` budgets count
+from a register that is up to 13.7 ps early.
+
+``make views`` ends with a check of the views against the RTL and against
+each other. It compares the ports of every view with the RTL, holds every
+LEF pin to its edge and layer of section 2.1 and the supply pins to M9,
+requires the obstruction of M1 to M7 to cover the outline, requires every
+clock-to-output arc to be faster at FF than at TT and at TT than at SS,
+finds every name of the SDC among the ports and the netlist's instances,
+and compares the GDS with the flow's own. In run P9 every check passed, on
+876 signal pins and 856 clock-to-output and tree arcs.
+
+9. Figures resting on the SRAM views
+====================================
+
+The Liberty views of ``fakeram7_256x32`` and ``fakeram7_128x64`` have one
+corner, typical at 0.7 V and 25 C. Sign-off loads that view at SS, TT and
+FF, and both modes derate the macros by 10% early and late in place of the
+5% on cells and nets. The kit ships no usable simulation model of the
+128x64 macro, and both macros are simulated with the testbench's models. The
+figures of run P9 that rest on these views are estimates and are given in
+the following table.
+
+=============================================== ==============================
+Figure                                          Run P9
+=============================================== ==============================
+worst setup into a macro pin, SS                +22.5 ps (descriptor FIFO,
+                                                ``addr_in[1]``)
+worst setup from macro read data, SS            +346.3 ps (luma slot 1 bank 0
+                                                to the drain buffer)
+worst hold into a macro pin, FF                 -6.1 ps (chroma bank 0,
+                                                ``wd_in[27]``)
+SRAM power, TT                                  65.0 mW of 80.2 mW
+static drop                                     1.03% VDD, 1.12% VSS
+=============================================== ==============================
+
+Every hold miss of run P9 ends at a macro pin. The timing models of
+section 8 contain the paths through the macros and carry the same estimate.
+
+10. Open items
+==============
+
+The repair on routed parasitics ran in run P9 before fill. It changed 15
+cells and routed 36 nets again, and its own timing after the route read
++2.5 ps of setup at SS and -6.1 ps of hold at FF. The sign-off command ends
+with SIGNOFF OPEN on run P9 with the three misses of the following table.
+The electrical and static drop checks pass.
+
+=========== ==================================================================
+Check       Miss in run P9
+=========== ==================================================================
+slack       Setup at SS misses by 40.9 ps on 31 of 16,175 endpoints (TNS
+            -584 ps). The five worst paths that the report lists start at
+            ``rst_n``. The flow timed every path from ``rst_n``
+            against 10 ns, because the SDC written at the floorplan carried
+            the bound of ``rst_n`` to its synchronizer without its ``-to``
+            list. Hold at FF misses by 6.1 ps on 6 SRAM write-data and
+            address pins, in both modes, after the incremental route of the
+            repair.
+clocks      Clock slew is 63.2 ps at TT against 60 ps, on 1 of 7,640
+            register clock pins (``u_desc_fifo.u_fifo.tail_ptr[2]``).
+drc         Rule M7.W.2 (M7 at most 640 nm wide) is broken on 28 markers,
+            by the 0.8 um M7 straps of the grid.
+=========== ==================================================================
+
+Two of these misses have a fix in the project that has not yet been through
+a full run. Vt swaps after the repair took hold at FF to +3.0 ps on a copy
+of the database of run P9, by the flow's figure, and the M7 straps are now
+drawn 0.544 um wide. A new run is needed for both. The paths from
+``rst_n`` have not yet been fixed.
+
+Three further items stay open whatever the sign-off result:
+
+* ``LANES`` 8 is not supported in this version. An implementation exists
+  outside the release, but it changes the netlist at ``LANES`` 4, and that
+  netlist was not proven equivalent to the delivered one.
+* At ``LANES`` 2, which is not the delivered value, the testbench's latency
+  run misses its deadline by one cycle on chroma words. This was found by a
+  probe, and it is not settled whether the testbench's deadline or the
+  design is at fault.
+* Four mutants survive the testbench. Two change no output that the
+  testbench can reach (staging probe valid, fetch request in the scan
+  cycle), and one adds reads only (chroma bank 1 enable stuck at 1). The
+  tag queue's slot 1 push-and-pop fault needs three CTU tags queued at
+  once, which the depth of the output FIFO never allows.
+
+LVS passed in run P9 on a reduced basis. The kit has no LVS deck, and LVS
+traces the metal to the pins. DRC ran on 54 of the 270 windows of the die.
+Apart from the M7.W.2 markers, its 74,623 markers lie in 17 rules that stock
+blocks also break and are not judged. The kit has no antenna rules, and the
+antenna check is not applicable.

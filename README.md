@@ -134,5 +134,5 @@ failing test, written in its commit.
 | constraints/ | SDC of the `func` and `shift` modes |
 | flow/ | ORFS configuration and hooks: approved cells, outline, pins, macros, grid, scan, checks |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, design review, integration notes |
 | runs/ | run table, run records and report excerpts |
