@@ -58,6 +58,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/synth.done $(FLOORPLAN_INPUTS)
 	        $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 	$(ORFS) clean_floorplan
 	$(ORFS) floorplan
+	python3 flow/check_sdc.py --project constraints/spr_func.sdc $(RESULTS)/2_floorplan.sdc
 	touch $@
 
 # ------------------------------------------------------------------------------
@@ -144,6 +145,8 @@ $(STAMPS)/final.done: $(STAMPS)/hold.done $(FINAL_INPUTS)
 # Slack at both corners, clock arrivals, the approved-cell report, the bump
 # feed points against the grid, and a picture
 reports:
+	python3 flow/check_sdc.py --project constraints/spr_func.sdc $(RESULTS)/2_floorplan.sdc \
+	  $(RESULTS)/3_place.sdc $(RESULTS)/4_cts.sdc $(RESULTS)/5_1_grt.sdc $(RESULTS)/6_final.sdc
 	echo 'source $(ROOT)/flow/stage_timing.tcl' | SPR_STAGE=6_final SPR_SPEF=$(RESULTS)/6_final.spef \
 	  $(ORFS) GUI_TIMING=1 open_6_final.odb
 	echo 'source $(ROOT)/flow/clock_report.tcl' | SPR_STAGE=6_final SPR_SPEF=$(RESULTS)/6_final.spef \

@@ -20,20 +20,21 @@ set report [open $report_path [expr { $step == "extract" ? "w" : "a" }]]
 # ------------------------------------------------------------------------------
 # Constraints and parasitics
 # ------------------------------------------------------------------------------
-# As after the tree, scan_en is left free, so that shift paths keep their
-# hold repair.
-set ::clock_tree_built 1
-read_sdc $::env(SPR_SDC_FILE)
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
-
 # The extraction is read into each corner on its own. Read once, it served
-# only the first corner, and hold at the fast corner read a few ps off.
-proc spr_read_spef {path} {
+# only the first corner, and hold at the fast corner read a few ps off. The
+# project SDC is read after it, because each port budget is taken from the
+# mean register arrival that the parasitics give (run P9 read them the other
+# way round). As after the tree, scan_en is left free, so that shift paths
+# keep their hold repair.
+proc spr_read_parasitics_and_sdc {path} {
   foreach corner [sta::scenes] {
     read_spef -corner $corner $path
   }
+  set ::clock_tree_built 1
+  read_sdc $::env(SPR_SDC_FILE)
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+  set_propagated_clock [all_clocks]
 }
 
 proc spr_figures {label} {
@@ -54,12 +55,12 @@ if { $step != "repair" } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  spr_read_spef $spef
+  spr_read_parasitics_and_sdc $spef
   puts $report [spr_figures [expr { $step == "check" ? "after" : "before" }]]
   close $report
   exit
 }
-spr_read_spef $spef
+spr_read_parasitics_and_sdc $spef
 
 # ------------------------------------------------------------------------------
 # Cells before the repair
@@ -143,7 +144,8 @@ set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbo
 # A routed block's ECO route can stop on a pin without an access point
 # (DRT-1231), on a net that was not touched. That instance's nets lose their
 # wires too and the route is run again.
-for {set attempt 1} {1} {incr attempt} {
+# With nothing changed, the routed database is written as it is.
+for {set attempt 1} {[dict size $touched] > 0} {incr attempt} {
   if { ![catch { detailed_route {*}$route_arguments } message] } {
     break
   }

@@ -70,6 +70,7 @@ if { [info exists ::spr_sram_clocks] } {
     lappend leaves [list [spr_tree_root $net] $net $x $y]
   }
 
+  set sram_count 0
   foreach entry $::spr_sram_clocks {
     lassign $entry name root
     set inst [$block findInst $name]
@@ -93,8 +94,37 @@ if { [info exists ::spr_sram_clocks] } {
     if { $best == "" } {
       utl::error FLW 952 "post_cts: no $root leaf for $name"
     }
-    [$inst findITerm clk] connect $best
-    utl::info FLW 953 "post_cts: $name on [$best getName], [expr { $best_distance / 1000.0 }] um away"
+
+    # An SRAM clock pin loads 25 fF, forty register clock pins' worth. Hung
+    # on the leaf itself, two of them took the leaf's registers to 90 ps of
+    # clock slew at SS and 63 ps at TT (run P9, clknet_leaf_95_clk_regs with
+    # both descriptor FIFO macros). Each SRAM therefore gets a buffer of its
+    # own beside its clock pin, driven from the net that drives the leaf's
+    # buffer, so that it sits at the leaf's level of the tree.
+    set leaf_buffer ""
+    foreach iterm [$best getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set leaf_buffer [$iterm getInst]
+      }
+    }
+    if { $leaf_buffer == "" } {
+      utl::error FLW 954 "post_cts: leaf [$best getName] has no driver"
+    }
+    set parent [[$leaf_buffer findITerm A] getNet]
+    set index $sram_count
+    incr sram_count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [[$leaf_buffer getMaster] getName]] \
+      "clkbuf_sram_$index"]
+    set sram_net [odb::dbNet_create $block "clknet_sram_$index"]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $sram_net
+    [$inst findITerm clk] connect $sram_net
+    set macro_box [$inst getBBox]
+    set buffer_x [expr { $pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? [$macro_box xMin] - 3000 : [$macro_box xMax] + 1000 }]
+    $buffer setLocation $buffer_x $pin_y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 953 "post_cts: $name on clkbuf_sram_$index from [$parent getName], beside leaf [$best getName] [expr { $best_distance / 1000.0 }] um away"
   }
   estimate_parasitics -placement
 }

@@ -65,3 +65,33 @@ utl::info FLW 904 "scan_swap: $swapped flops swapped to SDFH"
 # One tie for each group of loads
 set tie_lib [get_name [get_property [lindex [get_lib_cell $tie_cell] 0] library]]
 repair_tie_fanout -separation $::env(TIE_SEPARATION) $tie_lib/$tie_cell/$tie_port
+
+# ------------------------------------------------------------------------------
+# Exceptions on leaf pins
+# ------------------------------------------------------------------------------
+# The swap destroys and rebuilds each flop, and OpenSTA drops a destroyed pin
+# from every exception that names it while keeping the rest: the bound
+# "set_max_delay 10000 -from rst_n -to u_regs.u_core_reset_sync.stage1*/D"
+# became "set_max_delay 10000 -from rst_n", which 2_floorplan.sdc carried to
+# every later stage, so that each path from rst_n had 10 ns in the flow (run
+# P9). Each such exception of the project SDC is removed by its -from and read
+# again on the rebuilt pins. flow/check_sdc.py checks the written SDC.
+proc spr_restore_pin_exceptions {sdc_file} {
+  set stream [open $sdc_file]
+  set text [string map [list "\\\n" " "] [read $stream]]
+  close $stream
+  set restored 0
+  foreach command [split $text "\n"] {
+    if { ![regexp {^\s*(set_max_delay|set_min_delay|set_false_path|set_multicycle_path)\s.*\[get_pins} $command] } {
+      continue
+    }
+    if { ![regexp {\s-from\s+(\[[^\]]*\])} $command -> from] } {
+      utl::error FLW 905 "scan_swap: pin exception without -from: $command"
+    }
+    unset_path_exceptions -from [uplevel #0 [string range $from 1 end-1]]
+    uplevel #0 $command
+    incr restored
+  }
+  return $restored
+}
+utl::info FLW 906 "scan_swap: [spr_restore_pin_exceptions $::env(SPR_SDC_FILE)] pin exceptions read again"
