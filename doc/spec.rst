@@ -605,9 +605,12 @@ register port                10 - 4 - 0.3 = 5.7 ns each way
 ----------------
 
 Both trees are built from the placed registers with BUFx12 and BUFx8 LVT
-buffers, estimated on M5 wires. The SRAM clock pins are hung on the nearest
-register leaf of their clock after the tree is built, and every clock gate
-is moved onto its registers before the tree. The targets follow from the
+buffers, estimated on M5 wires. After the tree is built, each SRAM clock pin
+gets a buffer of its own beside the macro, driven by the net that drives the
+nearest register leaf of its clock, so that the macro sits at the leaf level.
+An SRAM clock pin loads 25 fF, which is the load of about forty register
+clock pins, and two of them on one leaf raised that leaf's clock slew to
+63 ps at TT. Every clock gate is moved onto its registers before the tree. The targets follow from the
 port budgets and from hold. Every port budget counts from the mean arrival
 at the registers of its clock, so each port register must sit within 5% of
 the period of that mean (55 ps on ``clk``, 50 ps on ``fab_clk``). A shift
