@@ -60,6 +60,17 @@ if { $step != "repair" } {
   close $report
   exit
 }
+# Global routes for the repair's estimates
+# The router rebuilds its routes of a loaded database from the stored
+# guides, and in run P10 one of them reached 1 of its 8 pins, which stopped
+# repair_timing (RSZ-0074) at its first move. The block is therefore routed
+# globally again, with the global-route stage's layer adjustments, before the
+# extraction is read.
+remove_fillers
+foreach {layer adjustment} {M2 0.65 M3 0.5 M4 0.2 M5-M7 0.12} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 30 -resistance_aware
 spr_read_parasitics_and_sdc $spef
 
 # ------------------------------------------------------------------------------
@@ -73,7 +84,6 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-remove_fillers
 global_route -start_incremental
 
 set_dont_use $::env(DONT_USE_CELLS)
