@@ -60,17 +60,6 @@ if { $step != "repair" } {
   close $report
   exit
 }
-# Global routes for the repair's estimates
-# The router rebuilds its routes of a loaded database from the stored
-# guides, and in run P10 one of them reached 1 of its 8 pins, which stopped
-# repair_timing (RSZ-0074) at its first move. The block is therefore routed
-# globally again, with the global-route stage's layer adjustments, before the
-# extraction is read.
-remove_fillers
-foreach {layer adjustment} {M2 0.65 M3 0.5 M4 0.2 M5-M7 0.12} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 30 -resistance_aware
 spr_read_parasitics_and_sdc $spef
 
 # ------------------------------------------------------------------------------
@@ -84,12 +73,28 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+remove_fillers
 global_route -start_incremental
 
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 2 -skip_last_gasp
-repair_timing -hold -hold_margin 2 -allow_setup_violations
+
+# In run P10 repair_timing stopped at its first move with RSZ-0074: the
+# global route of net14504, built again from the loaded guides or by a new
+# global route, reached 1 of its 8 pins. A repair that stops so is recorded
+# and the stage goes on with what it changed, leaving the rest to the Vt
+# swaps of flow/vt_swap.tcl, which need no routing.
+set repairs {
+  {repair_timing -setup -setup_margin 2 -skip_last_gasp}
+  {repair_timing -hold -hold_margin 2 -allow_setup_violations}
+}
+foreach command $repairs {
+  if { [catch { {*}$command } message] } {
+    puts $report "stopped: $command: $message"
+    utl::warn FLW 982 "eco: $command stopped: $message"
+    break
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Legalization of new and resized cells
