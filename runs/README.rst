@@ -10,8 +10,8 @@ Each run that decided something is listed below with the stage it reached
 and its figures at the slow corner (SS, 0.63 V, 100 C). Slack after global
 placement is taken with ideal clocks and estimated wires. Hold before the
 clock tree is not meaningful and is not listed. Each run has a record in
-this folder. The layout picture placed.png is that of run P6 and routed.png
-that of run P9, and floorplan.png the floorplan of run P9.
+this folder. The layout picture placed.png is that of run P6, and routed.png
+and floorplan.png are those of run P10.
 
 === ======= ========= ============== ======= ========= ======== ====== ====== ======================
 Run Commit  Stage     WNS clk/fab ps TNS ps  Hold      Overflow DRC    Cells  Record
@@ -25,6 +25,7 @@ P6  5eeb63d placement +57.2 / +118.6 0       not built none     n/a    49,198 pl
 P7  2e2dd28 route     +0.9 (worst)   0       +13.3 FF  0        32,980 60,495 route-p7.rst
 P8  413b683 sign-off  -38.0 / -5.7   -619    -3.9 FF   0        0      60,549 signoff-p8.rst
 P9  b0175c4 sign-off  -40.9 (worst)  -584    -6.1 FF   0        0      55,123 closure-p9.rst
+P10 4ffa736 sign-off  +0.5 (worst)   0       +2.5 FF   0        0      54,192 closure-p10.rst
 === ======= ========= ============== ======= ========= ======== ====== ====== ======================
 
 Stage placement is global placement. P4 reached detailed routing, and its
@@ -39,5 +40,7 @@ router's final count, and the kit's deck found no judged marker. Cells are the p
 standard cells without taps, fill and decap, with the 16 macros apart. P9
 was built at be2b72c up to detailed routing and finished at b0175c4 by
 ``make signoff``; its figures are the sign-off command's, its worst setup
-path starts at ``rst_n`` (closure-p9.rst). The functional runs are recorded
+path starts at ``rst_n`` (closure-p9.rst). P10 was built at 338af7f up to
+detailed routing and finished at 4ffa736, from an empty work area; every
+check of the sign-off command passed on it (closure-p10.rst). The functional runs are recorded
 in function-07e8472.rst.
