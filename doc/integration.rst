@@ -13,11 +13,13 @@ Myrtlet-SPR integration notes
 with 16 SRAM macros. It runs on three mutually asynchronous clocks (``clk``
 at 900 MHz, ``fab_clk`` at 1.0 GHz and ``reg_clk`` at 100 MHz), and its
 289-bit fabric bus crosses the die from the west edge to the east edge. The
-figures below are those of run P9, which took the frozen RTL to a routed
-database, repaired it on its routed parasitics, built the hand-off views and
-ran the sign-off command on it. The block is not signed off, and section 10
-lists what remains open. Signal behaviour, formats and registers are given
-in the Myrtlet-SPR integration interface.
+figures below are those of run P10, the release candidate, which took the
+frozen RTL from an empty work area to a routed database, closed its last
+timing misses with Vt swaps on the routed database, built the hand-off views
+and ran the sign-off command on it. Every check of the sign-off command
+passed on run P10. Section 10 lists the items that remain open in this
+release. Signal behaviour, formats and registers are given in the
+Myrtlet-SPR integration interface.
 
 2. Ports
 ========
@@ -28,11 +30,11 @@ in the Myrtlet-SPR integration interface.
 Signal pins are placed on the die edge, on M4 for the west and east edges
 and on M5 for the north and south edges. The fabric pins are held within
 10 um of the macro row, at the height of the pass-through strips. The edge
-of each group and the span of its pins in run P9 are given in the following
+of each group and the span of its pins in run P10 are given in the following
 table.
 
 ==================== ============================================== ===== ===== ===================
-Group                Ports                                          Edge  Layer Span in P9 (um)
+Group                Ports                                          Edge  Layer Span in P10 (um)
 ==================== ============================================== ===== ===== ===================
 Fabric input         ``fab_clk``, ``fab_rst_n``, ``fab_in_*``       west  M4    y 55.692 to 83.532
 Fabric output        ``fab_out_*``                                  east  M4    y 60.012 to 87.660
@@ -94,11 +96,11 @@ its own clock at a 10 ns period, with 300 ps of setup uncertainty.
 -------------------------
 
 The three clocks are mutually asynchronous in both modes. Their periods and
-uncertainties, and the number of sinks in run P9, are given in the
+uncertainties, and the number of sinks in run P10, are given in the
 following table.
 
 =========== ========== =========== ============= ============ ====================
-Clock       Func (ps)  Shift (ps)  Setup unc.    Hold unc.    Sinks in P9
+Clock       Func (ps)  Shift (ps)  Setup unc.    Hold unc.    Sinks in P10
                                    func (ps)     (ps)
 =========== ========== =========== ============= ============ ====================
 ``clk``     1,111      10,000      33            8            6,932 flops, 16 SRAMs
@@ -129,40 +131,42 @@ No path from ``clk`` or ``reg_clk`` enters the ``fab_clk`` domain.
 The insertion delay that the block presents is the mean clock arrival over
 its registers, measured from the clock port. Port skew is the largest
 distance of a port register's arrival from that mean. The sign-off
-command's figures of run P9 are given in the following table.
+command's figures of run P10 are given in the following table.
 
 =========== ======================= ===================== =========
 Clock       Mean arrival (ps)       Port skew (ps)        Port
             SS / TT / FF            SS / TT / FF          registers
 =========== ======================= ===================== =========
-``clk``     367.8 / 266.5 / 210.2   40.5 / 27.8 / 21.2    1,119
-``fab_clk`` 278.1 / 201.3 / 157.2   43.7 / 32.8 / 26.1    578
-``reg_clk`` 161.0 / 117.1 / 91.9    9.2 / 7.1 / 5.8       130
+``clk``     366.8 / 266.3 / 210.4   34.3 / 24.1 / 19.8    1,117
+``fab_clk`` 273.3 / 197.7 / 154.3   37.3 / 27.3 / 21.0    578
+``reg_clk`` 157.9 / 114.9 / 90.3    8.6 / 6.4 / 5.1       130
 =========== ======================= ===================== =========
 
 Stage 2 of the pass-through is clocked later than stage 1 on purpose, by
 two buffers ahead of its clock gate (section 5). Stage 1 then sits before
-the mean arrival of ``fab_clk`` and stage 2 after it. In run P9 the data
-and tag flops of stage 2 were clocked 35.4 ps after those of stage 1 at SS,
-24.4 ps at TT and 17.8 ps at FF. The largest port skew of
+the mean arrival of ``fab_clk`` and stage 2 after it. In run P10 the data
+and tag flops of stage 2 were clocked 39.9 ps after those of stage 1 at SS,
+27.9 ps at TT and 20.7 ps at FF. The largest port skew of
 ``fab_clk`` is that of ``u_passthru.stage1_valid``, and it stays within the
 limit of 50 ps (Myrtlet-SPR string and palette reconstruction unit
 specification, section 11.1).
 
-The flow's clock report of run P9 counts every clocked pin, the SRAMs and
+The flow's clock report of run P10 counts every clocked pin, the SRAMs and
 clock gates included, with the late arrival at the slow corner and the
 early one at the fast corner. Its figures are given in the following table.
 Its spread is the range of arrivals, which is wider than the sign-off
-command's clock skew (90.2 ps in run P9). The ``fab_clk`` spread includes
-the delay of stage 2.
+command's clock skew (83.4 ps in run P10). The ``fab_clk`` spread includes
+the delay of stage 2. Each SRAM clock pin is driven by a ``BUFx12`` of its
+own beside the macro, at the leaf level of its tree (Myrtlet-SPR string and
+palette reconstruction unit specification, section 11.1).
 
 =========== ====== ======================== ======== ======================== ========
 Clock       Sinks  Late at SS (ps)          Spread   Early at FF (ps)         Spread
                    min / mean / max         (ps)     min / mean / max         (ps)
 =========== ====== ======================== ======== ======================== ========
-``clk``     6,948  350.0 / 392.2 / 446.9    96.9     178.4 / 196.7 / 229.9    51.5
-``fab_clk`` 578    248.2 / 297.6 / 320.6    72.4     123.6 / 146.6 / 157.1    33.6
-``reg_clk`` 130    162.6 / 173.1 / 178.7    16.1     80.3 / 85.4 / 88.1       7.8
+``clk``     6,948  353.5 / 391.3 / 443.5    90.0     180.3 / 196.8 / 228.3    48.0
+``fab_clk`` 578    249.8 / 292.5 / 318.2    68.3     125.6 / 143.9 / 156.1    30.5
+``reg_clk`` 130    160.0 / 169.8 / 174.6    14.6     79.3 / 83.9 / 86.1       6.7
 =========== ====== ======================== ======== ======================== ========
 
 4. Resets
@@ -206,24 +210,25 @@ input.
 
 Stage 2 is clocked about 41 ps at SS and 22 ps at FF after stage 1 by two
 buffers ahead of its clock gate, as estimated by the flow on placement
-parasitics. The delay measured in run P9 is given in section 3.2. The
+parasitics. The delay measured in run P10 is given in section 3.2. The
 middle leg gains that time for setup and gives it up for hold, and the
-output leg is launched that much later. The budget of each leg and its worst slack in run P9
-(``func`` mode, setup at SS, hold at FF) are given in the following table.
+output leg is launched that much later. The budget of each leg and its
+worst slack in run P10 (``func`` mode, setup at SS, hold at FF) are given
+in the following table.
 
 =================== =============================== ======================= =========== ==========
 Leg                 Path                            Budget (ps)             Setup (ps)  Hold (ps)
 =================== =============================== ======================= =========== ==========
-Input               ``fab_in_*`` to stage 1         1,000 - 550 - 30 = 420  +49.1       +16.2
-Middle              stage 1 to stage 2              1,000 - 30 = 970        +491.4      +53.0
-Output              stage 2 to ``fab_out_*``        1,000 - 500 - 30 = 470  +105.0      +67.1
+Input               ``fab_in_*`` to stage 1         1,000 - 550 - 30 = 420  +118.1      +10.0
+Middle              stage 1 to stage 2              1,000 - 30 = 970        +553.3      +42.0
+Output              stage 2 to ``fab_out_*``        1,000 - 500 - 30 = 470  +99.9       +55.9
 =================== =============================== ======================= =========== ==========
 
 The middle budget is before clock-to-Q and setup, and before the delay of
-stage 2. Its worst setup path in run P9 ends at ``stage2_data[148]``, and
-the enable of the stage-2 clock gate has +501.2 ps. Its worst hold path is
-the shift link from ``stage1_valid`` to ``stage2_data[40]``. The reset input
-``fab_rst_n`` has +33.0 ps of setup at SS, to the valid bit of stage 2.
+stage 2. Its worst setup path in run P10 ends at ``stage2_data[180]``, and
+the enable of the stage-2 clock gate has +571.5 ps. Its worst hold path runs
+from ``stage1_data[177]`` to ``stage2_data[177]``. The reset input
+``fab_rst_n`` has +49.1 ps of setup at SS, to the valid bit of stage 2.
 
 6. Power connection
 ===================
@@ -234,11 +239,11 @@ the shift link from ``stage1_valid`` to ``stage2_data[40]``. The reset input
 ``VDD`` and ``VSS`` are pins on the M9 straps of the grid, which run north
 and south over the full core height. The grid has rails on M1 and M2 and
 core straps on M5 and M6. Each macro has M5 straps of its own at a 2.16 um
-pitch over its M4 supply bars. Straps of 0.8 um on M7 at a 10.8 um pitch
+pitch over its M4 supply bars. Straps of 0.544 um on M7 at a 10.8 um pitch
 join M6 to the mesh, which has 2.0 um straps on M8 and M9 at a pitch of
 5.4 um for each rail, the two rails alternating. The strap table is given in
 the Myrtlet-SPR string and palette reconstruction unit specification,
-section 10.3. Signals use M1 to M7 only. The M9 pins of run P9 are given in
+section 10.3. Signals use M1 to M7 only. The M9 pins of run P10 are given in
 the following table.
 
 ======= ======= ========== ========== ====================== =====================
@@ -248,7 +253,8 @@ Net     Straps  Width (um) Pitch (um) Strap centres x (um)   Extent y (um)
 ``VSS`` 30      2.0        5.4        7.56 to 164.16         2.151 to 141.219
 ======= ======= ========== ========== ====================== =====================
 
-The M7 straps of run P9 are wider than the kit's rule allows (section 10).
+The M7 straps are within rule M7.W.2 (M7 at most 640 nm wide), and DRC
+found no marker on run P10.
 
 6.2 Feed points
 ---------------
@@ -260,8 +266,8 @@ VDD grid by half a pitch in both axes. A bump's 16 um pad lands on the
 nearest M9 strap of its rail and feeds it at points 4 um apart along the
 pad. Points beyond the end of a strap are dropped. The feed points assumed
 by sign-off are written by the flow from the M9 straps of the routed
-database, and ``make reports`` checks them against it. In run P9 they
-matched the routed database. The bumps and points of run P9 are given in
+database, and ``make reports`` checks them against it. In run P10 they
+matched the routed database. The bumps and points of run P10 are given in
 the following table.
 
 ======= ========== ======================= ========== ============
@@ -281,33 +287,34 @@ section 6.3 no longer applies.
 Power was computed at TT in ``func`` mode with the activity of the bench's
 workload run, and the static drop was solved at 0.7 V with that power on
 each instance.
-The figures of run P9 are given in the following table.
+The figures of run P10 are given in the following table.
 
 =============================== ======================================
-Figure                          Run P9
+Figure                          Run P10
 =============================== ======================================
-total power                     80.2 mW, about 115 mA at 0.7 V
+total power                     79.8 mW, about 114 mA at 0.7 V
 SRAM power (estimate)           65.0 mW, of which 24.0 mW is the
                                 1.5 mW assumed for each of the 16
                                 macros
-standard-cell power             15.2 mW (clock 4.75, sequential 4.77,
-                                combinational 5.69)
-worst static drop, VDD          7.2 mV, 1.03% (average 1.9 mV)
-worst static drop, VSS          7.8 mV, 1.12% (average 2.2 mV)
+standard-cell power             14.9 mW (clock 4.83, sequential 4.75,
+                                combinational 5.28)
+worst static drop, VDD          7.5 mV, 1.08% (average 1.95 mV)
+worst static drop, VSS          7.9 mV, 1.13% (average 2.26 mV)
 limit                           3% on each rail
 =============================== ======================================
 
-Both rails are within the limit. The worst drop no longer lies at the macro
-row but at the west edge, by the stage-1 strip of the pass-through. For VDD
-it is at the clock buffer ``clkbuf_leaf_1_u_passthru.stage1_clk`` (x 6.9 um,
-y 82.9 um), and for VSS at a cell at x 7.2 um, y 71.3 um.
+Both rails are within the limit. The worst drop of each rail lies at the
+west edge, by the stage-1 strip of the pass-through, and not at the macro
+row. For VDD it is at the clock buffer ``clkbuf_1_0__f_u_passthru.stage1_clk``
+(x 6.9 um, y 55.9 um), and for VSS at the clock buffer
+``clkbuf_leaf_7_u_passthru.stage1_clk`` (x 6.9 um, y 69.7 um).
 
 7. Scan chains
 ==============
 
-The block has 17 chains, which held all 7,640 flops in run P9. Each chain
+The block has 17 chains, which held all 7,640 flops in run P10. Each chain
 holds flops of one clock, at most 500 of them, and runs from ``scan_in[i]``
-to ``scan_out[i]``. The chains of run P9 are given in the following table.
+to ``scan_out[i]``. The chains of run P10 are given in the following table.
 
 ============ =========== ============= =========
 Chains       Clock       Flops a chain Inverting
@@ -319,9 +326,9 @@ Chains       Clock       Flops a chain Inverting
 ============ =========== ============= =========
 
 Every scan flop shifts from its inverted output. A chain of odd length
-therefore delivers the complement of the bit shifted in, which in run P9
+therefore delivers the complement of the bit shifted in, which in run P10
 applies to chains 14 and 15. The scan shift simulation of the routed netlist
-of run P9 passed on all 17 chains (992 cycles).
+of run P10 passed on all 17 chains (992 cycles).
 
 ``scan_en`` is static. It is 0 in ``func`` mode and 1 in ``shift`` mode. In
 ``shift`` mode it also forces every clock gate open, and every clock runs at
@@ -362,7 +369,7 @@ Liberty         timing model of the routed block with its SPEF, one     SS, TT, 
 
 ASAP7 ships one set of extraction rules, so the SPEF of every corner is the
 flow's own extraction of the final database, and the corners differ in
-their cells only. In run P9 it carried 105.8 pF of wire capacitance, the
+their cells only. In run P10 it carried 101.6 pF of wire capacitance, the
 same figure that sign-off extracted at every corner.
 
 The timing models are written without a driving cell because the chip's own
@@ -378,21 +385,21 @@ constraints compute them with a Tcl procedure of the sign-off command that the
 chip's tools do not have. The reference register of each clock is chosen
 with all three corners loaded, as the one that lies nearest the mean arrival
 at every corner, so one SDC serves them all. Sign-off picks the nearest
-register at each corner on its own. The references of run P9 are given in
+register at each corner on its own. The references of run P10 are given in
 the following table.
 
 =========== ======================================= =============================
 Clock       Reference register                      Offset from the mean (ps)
                                                     SS / TT / FF
 =========== ======================================= =============================
-``clk``     ``u_staging.queue_entry[0][16]``        +0.9 / +0.2 / -0.9
-``fab_clk`` ``u_passthru.stage1_data[41]``          -13.7 / -9.1 / -6.4
-``reg_clk`` ``u_regs.shadow_ctu_count[21]``         +2.7 / +1.8 / +1.3
+``clk``     ``u_regs.held_ctu_count[10]``           -0.9 / -0.3 / +0.9
+``fab_clk`` ``u_passthru.stage1_data[98]``          -16.8 / -11.5 / -8.3
+``reg_clk`` ``u_regs.shadow_error_count[7]``        +2.8 / +1.9 / +1.3
 =========== ======================================= =============================
 
 Because the two pass-through stages are clocked apart, no ``fab_clk``
 register lies near the mean, and the delivered ``fab_clk`` budgets count
-from a register that is up to 13.7 ps early.
+from a register that is up to 16.8 ps early.
 
 ``make views`` ends with a check of the views against the RTL and against
 each other. It compares the ports of every view with the RTL, holds every
@@ -400,7 +407,7 @@ LEF pin to its edge and layer of section 2.1 and the supply pins to M9,
 requires the obstruction of M1 to M7 to cover the outline, requires every
 clock-to-output arc to be faster at FF than at TT and at TT than at SS,
 finds every name of the SDC among the ports and the netlist's instances,
-and compares the GDS with the flow's own. In run P9 every check passed, on
+and compares the GDS with the flow's own. In run P10 every check passed, on
 876 signal pins and 856 clock-to-output and tree arcs.
 
 9. Figures resting on the SRAM views
@@ -411,74 +418,76 @@ corner, typical at 0.7 V and 25 C. Sign-off loads that view at SS, TT and
 FF, and both modes derate the macros by 10% early and late in place of the
 5% on cells and nets. The kit ships no usable simulation model of the
 128x64 macro, and both macros are simulated with the testbench's models. The
-figures of run P9 that rest on these views are estimates and are given in
+figures of run P10 that rest on these views are estimates and are given in
 the following table.
 
 =============================================== ==============================
-Figure                                          Run P9
+Figure                                          Run P10
 =============================================== ==============================
-worst setup into a macro pin, SS                +22.5 ps (descriptor FIFO,
-                                                ``addr_in[1]``)
-worst setup from macro read data, SS            +346.3 ps (luma slot 1 bank 0
+worst setup into a macro pin, SS                +117.6 ps (output FIFO,
+                                                ``addr_in[5]``)
+worst setup from macro read data, SS            +373.9 ps (luma slot 1 bank 0
                                                 to the drain buffer)
-worst hold into a macro pin, FF                 -6.1 ps (chroma bank 0,
-                                                ``wd_in[27]``)
-SRAM power, TT                                  65.0 mW of 80.2 mW
-static drop                                     1.03% VDD, 1.12% VSS
+worst hold into a macro pin, FF                 +2.5 ps (chroma bank 1,
+                                                ``wd_in[29]``)
+SRAM power, TT                                  65.0 mW of 79.8 mW
+static drop                                     1.08% VDD, 1.13% VSS
 =============================================== ==============================
 
-Every hold miss of run P9 ends at a macro pin. The timing models of
-section 8 contain the paths through the macros and carry the same estimate.
+The worst hold path of the block at FF ends at a macro pin, so its margin
+of 2.5 ps rests on these views. The timing models of section 8 contain the
+paths through the macros and carry the same estimate.
 
 10. Open items
 ==============
 
-The repair on routed parasitics ran in run P9 before fill. It changed 15
-cells and routed 36 nets again, and its own timing after the route read
-+2.5 ps of setup at SS and -6.1 ps of hold at FF. The sign-off command ends
-with SIGNOFF OPEN on run P9 with the three misses of the following table.
-The electrical and static drop checks pass.
+Every check of the sign-off command passed on run P10. The repair on routed
+parasitics found 12 setup endpoints at SS (worst -18.9 ps, TNS -78.2 ps) and
+-7.1 ps of hold at FF, but its first setup move stopped on RSZ-0074 (a
+global route that reached 1 of the 8 pins of one net). It changed no cell
+and routed no net again. Vt swaps on the routed database then took the
+misses without new wires, with 45 logic cells moved to SLVT for setup and 9
+cells to RVT for hold. The sign-off results of the slack, clock and DRC
+checks are given in the following table.
 
 =========== ==================================================================
-Check       Miss in run P9
+Check       Result in run P10
 =========== ==================================================================
-slack       Setup at SS misses by 40.9 ps on 31 of 16,175 endpoints (TNS
-            -584 ps). The five worst paths that the report lists start at
-            ``rst_n``. The flow timed every path from ``rst_n``
-            against 10 ns, because the SDC written at the floorplan carried
-            the bound of ``rst_n`` to its synchronizer without its ``-to``
-            list. Hold at FF misses by 6.1 ps on 6 SRAM write-data and
-            address pins, in both modes, after the incremental route of the
-            repair.
-clocks      Clock slew is 63.2 ps at TT against 60 ps, on 1 of 7,640
-            register clock pins (``u_desc_fifo.u_fifo.tail_ptr[2]``).
-drc         Rule M7.W.2 (M7 at most 640 nm wide) is broken on 28 markers,
-            by the 0.8 um M7 straps of the grid.
+slack       Setup at SS is met by 0.5 ps, on the list rebuild from
+            ``u_ref_list.compact_reuse[19]`` to
+            ``u_ref_list.g_next[4].entry_data[13]``. Hold at FF is met by
+            2.5 ps, at the SRAM write-data pin of the chroma bank 1 macro.
+            No path from ``rst_n`` is among the worst.
+clocks      Clock slew is 49.3 ps at TT against 60 ps, with no register clock
+            pin over. Clock skew is 83.4 ps and port skew 37.3 ps.
+drc         No marker. The M7 straps are drawn 0.544 um wide.
 =========== ==================================================================
 
-Two of these misses have a fix in the project that has not yet been through
-a full run. Vt swaps after the repair took hold at FF to +3.0 ps on a copy
-of the database of run P9, by the flow's figure, and the M7 straps are now
-drawn 0.544 um wide. A new run is needed for both. The paths from
-``rst_n`` have not yet been fixed.
-
-Three further items stay open whatever the sign-off result:
+The following items stay open in this release:
 
 * ``LANES`` 8 is not supported in this version. An implementation exists
   outside the release, but it changes the netlist at ``LANES`` 4, and that
   netlist was not proven equivalent to the delivered one.
-* At ``LANES`` 2, which is not the delivered value, the testbench's latency
-  run misses its deadline by one cycle on chroma words. This was found by a
-  probe, and it is not settled whether the testbench's deadline or the
-  design is at fault.
-* Four mutants survive the testbench. Two change no output that the
-  testbench can reach (staging probe valid, fetch request in the scan
-  cycle), and one adds reads only (chroma bank 1 enable stuck at 1). The
-  tag queue's slot 1 push-and-pop fault needs three CTU tags queued at
-  once, which the depth of the output FIFO never allows.
+* Setup at SS is met by only 0.5 ps.
+* The repair on routed parasitics stopped on RSZ-0074 in run P10, and the
+  cause inside the resizer is not known. A later layout whose misses Vt
+  swaps cannot take would need that repair.
+* The SRAM timing rests on typical-only views and is an estimate
+  (section 9).
+* LVS ran on a reduced basis, because the kit has no LVS deck.
 
-LVS passed in run P9 on a reduced basis. The kit has no LVS deck, and LVS
-traces the metal to the pins. DRC ran on 54 of the 270 windows of the die.
-Apart from the M7.W.2 markers, its 74,623 markers lie in 17 rules that stock
+Two further points are not settled by the testbench. At ``LANES`` 2, which
+is not the delivered value, the testbench's latency run misses its deadline
+by one cycle on chroma words. This was found by a probe, and it is not
+settled whether the testbench's deadline or the design is at fault. Four
+mutants survive the testbench. Two change no output that the testbench can
+reach (staging probe valid, fetch request in the scan cycle), and one adds
+reads only (chroma bank 1 enable stuck at 1). The tag queue's slot 1
+push-and-pop fault needs three CTU tags queued at once, which the depth of
+the output FIFO never allows.
+
+LVS passed in run P10 on a reduced basis. The kit has no LVS deck, and LVS
+traces the metal to the pins. DRC ran on 54 of the 270 windows of the die
+and found no judged marker. Its 60,842 markers lie in 18 rules that stock
 blocks also break and are not judged. The kit has no antenna rules, and the
 antenna check is not applicable.
