@@ -425,7 +425,8 @@ the following table.
 Figure                                          Run P10
 =============================================== ==============================
 worst setup into a macro pin, SS                +117.6 ps (output FIFO,
-                                                ``addr_in[5]``)
+                                                ``addr_in[5]`` from
+                                                ``smp_ready``)
 worst setup from macro read data, SS            +373.9 ps (luma slot 1 bank 0
                                                 to the drain buffer)
 worst hold into a macro pin, FF                 +2.5 ps (chroma bank 1,
@@ -488,6 +489,6 @@ the output FIFO never allows.
 
 LVS passed in run P10 on a reduced basis. The kit has no LVS deck, and LVS
 traces the metal to the pins. DRC ran on 54 of the 270 windows of the die
-and found no judged marker. Its 60,842 markers lie in 18 rules that stock
-blocks also break and are not judged. The kit has no antenna rules, and the
+and found no marker in a judged rule. Another 60,842 markers lie in 18 rules
+that stock blocks also break, and these are not judged. The kit has no antenna rules, and the
 antenna check is not applicable.
