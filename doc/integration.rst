@@ -467,8 +467,8 @@ drc         No marker. The M7 straps are drawn 0.544 um wide.
 The following items stay open in this release:
 
 * ``LANES`` 8 is not supported in this version. An implementation exists
-  outside the release, but it changes the netlist at ``LANES`` 4, and that
-  netlist was not proven equivalent to the delivered one.
+  outside the release, but it changes the netlist at ``LANES`` 4, and a
+  Yosys equivalence proof against the delivered netlist fails.
 * Setup at SS is met by only 0.5 ps.
 * The repair on routed parasitics stopped on RSZ-0074 in run P10, and the
   cause inside the resizer is not known. A later layout whose misses Vt
@@ -479,8 +479,13 @@ The following items stay open in this release:
 
 Two further points are not settled by the testbench. At ``LANES`` 2, which
 is not the delivered value, the testbench's latency run misses its deadline
-by one cycle on chroma words. This was found by a probe, and it is not
-settled whether the testbench's deadline or the design is at fault. Four
+by one cycle on chroma words. Part of the cause lies in the testbench,
+which allows one latency window for each strings descriptor, and part in
+the chroma commit rule at two lanes. A replay of chroma-commit traces
+outside the RTL also suggests that at ``LANES`` 4 some windows can commit
+two cycles late under back-to-back descriptors. The delivered latency run
+passes because its descriptors have gaps and touch one window each, and
+this has not been checked on the RTL. Four
 mutants survive the testbench. Two change no output that the testbench can
 reach (staging probe valid, fetch request in the scan cycle), and one adds
 reads only (chroma bank 1 enable stuck at 1). The tag queue's slot 1

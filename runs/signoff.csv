@@ -1,17 +1,17 @@
 name,figure,value
 spr,bench_ctu_cycles,1340
 spr,bench_lanes,4
-spr,cell_area_um2,7478.45
+spr,cell_area_um2,7411.23
 spr,core_area_um2,23179.4
 spr,ctu_lane_cycles,5360
 spr,die_area_um2,24518.9
 spr,excepted_endpoints,378
 spr,exceptions,16
-spr,hold_slack_ns,-0.006063
+spr,hold_slack_ns,0.002468
 spr,max_delays_ns,12.111
 spr,period_ns,1.111
-spr,power_mw,80.1828
-spr,setup_slack_ns,-0.040911
+spr,power_mw,79.8316
+spr,setup_slack_ns,0.000475
 spr,synth_cells,50564
 spr,timed_endpoints,33194
-spr,wire_length_um,574863
+spr,wire_length_um,555135
