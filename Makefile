@@ -39,8 +39,11 @@ place: $(STAMPS)/place.done
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
+# A fresh checkout is newer than a kept work area, so the list is replaced
+# only when its content changes, to avoid a new synthesis.
 $(DONT_USE): flow/dont_use.py
-	python3 flow/dont_use.py --out $@ --report $(WORK)/dont_use_report.txt
+	python3 flow/dont_use.py --out $@.new --report $(WORK)/dont_use_report.txt
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(STAMPS)/synth.done: $(SYNTH_INPUTS) $(DONT_USE)
 	@test -n "$(RTL_FILES)" || { echo "no RTL: rtl/*.sv is empty and design.json names no files"; exit 1; }
