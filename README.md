@@ -17,7 +17,10 @@ at SS is met by 0.5 ps and hold at FF by 2.5 ps, with no DRC marker, clock
 slew at most 49.3 ps and 1.13% of static drop (runs/closure-p10.rst). That
 run ended SIGNOFF FAIL only because the pending list and runs/signoff.csv
 still held run P9's rows and figures; both were brought up to date after
-it.
+it. Release 1.0 is the tag `v1.0` on commit c8e7236, from whose clean
+checkout `make signoff NUM_CORES=8` on P10's kept work area ended in SIGNOFF
+PASS (doc/release.rst gives the release run, its figures and its open
+items).
 
 ## Targets and measured results
 
