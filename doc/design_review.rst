@@ -13,7 +13,11 @@ The plan of ``spr`` was checked against the customer's requirements. Each
 finding is given with a case that fails without its fix, a severity, the fix
 or the reason why there is none, and the test or run that covers it. Findings
 R1 to R8 come from the first pass over the plan, S1 to S6 are the cases of a
-second pass, and F1 and F2 were found while the block was designed.
+second pass, and F1 and F2 were found while the block was designed. L1 to L9
+come from a reading of the latency rules under load (specification,
+section 7.6) by a reader who had no part in them. That reading used the
+requirements, the plan and the specification, not the RTL or the
+testbench.
 
 A high severity marks wrong samples, a hang or a lost beat. A medium severity
 marks a missed target or a limit on the configurations that the block
@@ -168,3 +172,80 @@ listed in the following table.
      - The tag is formed again at the FIFO output from the fixed beat order
        and a four-entry queue of CTU tags.
      - The tag comparison of every bench run.
+   * - L1
+     - The chroma commit rule of section 7.2 commits a word after every
+       write while its queue is empty. On the first chroma row of a 16-wide
+       CU at the full window rate it needs six writes where the bank port
+       has five cycles, so the third window's Cr word lands two cycles after
+       its deadline, one beyond the chroma allowance.
+     - high
+     - No fix in the 1.0 configuration, which carries the miss. Section 7.6
+       names the port that meets the allowance (the waiting word due first).
+     - Bench run test=latency, cases b2b_chroma and b2b_words (listed miss).
+   * - L2
+     - Two CTUs back to back: the next CTU start is taken only after the
+       close, so its first window cannot follow the last window of the CTU
+       before within the three cycles that the first rules allowed.
+     - high
+     - A row for the sample-buffer slot, due 11 cycles after the close.
+     - Not exercised. Each latency case holds one CTU.
+   * - L3
+     - A CU of one-pixel strings followed by a header with 16 list
+       descriptors. The rules let the 17 descriptors overlap all issue
+       cycles of the CU before, but they are decoded behind its last
+       descriptor, so the first window was about 16 cycles late by rule.
+     - high
+     - The descriptors overlap only the issue cycles of the last descriptor
+       of the CU before.
+     - Bench run test=latency (every CU start of the b2b cases).
+   * - L4
+     - The port search split a string's tail into an issue cycle of its
+       own, which the text merges with the next string's head. Strings of
+       five pixels gave 25 issue cycles over 64 positions instead of 16.
+     - high
+     - The search counts issue cycles as the text does, over every start
+       pattern of four windows (65,536 rows).
+     - tests/test_chroma_port.py.
+   * - L5
+     - It was not stated how an allowance enters the chain of deadlines. One
+       reading leaves the windows after a late CU start unmeetable, another
+       moves the 11-cycle bound of a lone CU.
+     - medium
+     - The CU-start allowance moves the deadline of the CU's first issue
+       cycle and applies only behind an earlier CU. The chroma allowance is
+       added to one issue cycle's chroma words and moves nothing else.
+     - Bench run test=latency (tasks latency_schedule and
+       check_issue_cycle).
+   * - L6
+     - The chroma allowance was granted where the neighbouring issue cycle
+       writes the same word, for example every chroma row of an 8-wide CU,
+       where three writes in three cycles meet both deadlines.
+     - medium
+     - The cycle is granted only where the neighbour writes another word of
+       the same bank.
+     - tests/test_chroma_port.py and bench run test=latency.
+   * - L7
+     - The CU-start terms (2 + 3, and w / 4 + 6 where the row above is not
+       held) are looser than the plan's one gap cycle a CU and its fetch
+       ahead of the lanes.
+     - medium
+     - Kept, because the design reads the list a cycle ahead, compares row
+       tags in the sequencer and fetches a row in full at every lane count.
+       Section 7.6 states the departure.
+     - Bench run test=latency.
+   * - L8
+     - The output FIFO row gave no cycle count, and the wait is for a
+       sample-buffer slot, about 100 cycles a CTU on bottom-row CTUs of an
+       8K picture even with the sample stream ready.
+     - medium
+     - The row names the slot and the close, and states that the wait is
+       unbounded under output back-pressure.
+     - Not exercised. Each latency case holds one CTU.
+   * - L9
+     - A descriptor whose strings start at positions 0 and 2: section 7.1
+       bounds the whole first window by 11 cycles, but the second string
+       cannot start before the next cycle.
+     - medium
+     - Section 7.6 states that the 11 cycles bound the first issue cycle and
+       that each further one is due a cycle later.
+     - Bench run test=latency.

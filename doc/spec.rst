@@ -445,6 +445,99 @@ follows these rules:
 * With these a push and a pop proceed in every cycle at every occupancy, so
   that a stream passes at one beat a cycle.
 
+7.6 Latency under load
+----------------------
+
+A descriptor that follows others closely waits for the windows ahead of it,
+and a few shared resources can hold a window back further. The rules below
+give the latest cycle by which the samples of each issue cycle must be in
+the sample buffer when descriptors and pixels arrive back to back. They are
+derived from the architecture and the figures of sections 6 and 7.1 to 7.3,
+and apply at four lanes.
+
+The sequencer issues windows in scan order. A window takes one issue cycle
+for each string or unmatched pixel that starts inside it, and at least one,
+because at most one string starts a cycle. The tail of a string that
+started in an earlier window shares the issue cycle of the first string
+that starts in the window. An issue cycle is due 11 cycles after the
+acceptance of each descriptor whose samples it writes, plus the number of
+earlier issue cycles of that descriptor. The 11 cycles of section 7.1 are
+thus the bound of a descriptor's first issue cycle, and a second string
+that starts inside the first window is due one cycle later. An issue cycle
+that takes an unmatched pixel is also due 11 cycles after the acceptance of
+that pixel beat, which passes an input register and the pixel buffer as a
+descriptor passes the input register and the descriptor FIFO. Finally, an
+issue cycle is never due earlier than one cycle after the issue cycle
+before it. Waiting behind earlier windows in this way is queueing and is not
+counted as contention.
+
+Contention is a delay that a shared resource causes beyond these deadlines.
+The allowances are given in the following table. Any other delay breaks the
+11-cycle bound.
+
+==================== ====================== ============================================
+Resource             Delays                 Allowance
+==================== ====================== ============================================
+CU start             first issue cycle of   2 cycles for the list switch and the first
+(sections 6 and 7.2) a CU, after the last   string load, plus 1 for each header and list
+                     issue cycle of the CU  descriptor of the CU beyond the issue cycles
+                     before                 of the last descriptor of the CU before,
+                                            plus 3 for the lane writes in flight when
+                                            the CU lies below another CU, plus w / 4 + 6
+                                            when its row above is not held
+Chroma bank port     Cb and Cr words of one 1 cycle, only where an issue cycle due one
+                     issue cycle            cycle earlier or later writes another word
+                                            of the same bank
+Sample-buffer slot   first issue cycle of a due 11 cycles after the close of the
+                     CTU                    previous CTU, and after the drain frees a
+                                            slot (unbounded under output back-pressure)
+Pixel stream         windows of unmatched   none beyond the pixel beat's own deadline
+                     runs
+Luma bank port,      none                   luma commits come at most one a cycle, and
+fetches, drain                              commits go first on every bank
+==================== ====================== ============================================
+
+The CU-start allowance moves the deadline of the CU's first issue cycle, and
+the issue cycles after it follow one a cycle from there. It applies only
+behind the issue cycles of an earlier CU, so a CU whose descriptors arrive
+after the block has gone idle is held to 11 cycles. Its terms come from the
+design. The list value of each string is read a cycle ahead, so the first
+string of a CU reads the new list one cycle after the switch. The header and
+list descriptors are decoded in order behind the last descriptor of the CU
+before, so they overlap only its issue cycles. The sequencer compares the
+row tags of the staging buffer, which the lane writes of the last two issue
+cycles and the staging write update, so a CU below another waits three
+cycles. A CU whose row above is not held fetches that row in full before its
+first window, at every lane count, and the commits in flight and the reads
+take w / 4 + 6 cycles. The architecture plans one gap cycle a CU and a fetch
+that runs ahead of the lanes at four lanes, so these terms are looser than
+it by up to four cycles, and by up to w / 4 + 6 cycles where a row is
+fetched.
+
+The chroma allowance follows from the bank. Cb and Cr share one single-port
+bank, and both words of an issue cycle are ready in the same cycle, which is
+why the budget of section 7.1 writes Cr one cycle after Cb. Two issue cycles
+due in consecutive cycles that write two words of one chroma bank need four
+writes in the three cycles from the first being ready to the second being
+due, and the port takes three. Where both write the same word, three writes
+cover them, so no allowance is needed. The
+allowance is added to the chroma words of that issue cycle only, and it
+does not move the deadlines of later issue cycles. A port that writes in
+each cycle the waiting word and component due first, carrying the bytes of
+every issue cycle ready by then, meets these deadlines.
+tests/test_chroma_port.py checks this for every pattern of string starts
+over two chroma words (four windows) at the full rate, and for 400 random
+rows of up to 16 windows with gaps. A chroma word later than this, a late
+luma word and a window held back by the chroma queue are not contention.
+The commit rule of section 7.2 commits a word after every write while the
+queue is empty, and so spends writes that this port saves. On the first
+chroma row of a 16-wide CU at the full rate it needs six writes where the
+port has five cycles, and the third window's Cr word lands two cycles after
+its deadline. That rule therefore misses the bound.
+
+The latency cases each hold one CTU, so the sample-buffer slot is not
+exercised by them.
+
 8. Registers and crossings
 ==========================
 

@@ -192,6 +192,20 @@ class ListRebuild:
 
 
 @dataclass
+class Write:
+    """One sample position written, in scan order, for the latency schedule."""
+    index: int
+    cu: CodingUnit
+    position: int
+    x: int
+    y: int
+    slot: int
+    pixel: object
+    start: bool
+    entry: tuple
+
+
+@dataclass
 class Result:
     beats: list
     cause: int
@@ -200,6 +214,7 @@ class Result:
     ctu_starts: int
     pixels_used: int
     words: list
+    trace: list
 
 
 # ============================================================================
@@ -222,9 +237,12 @@ class SprModel:
         self.ctu_starts = 0
         self.beats = []
         self.words = {}
+        self.trace = []
+        self.starting = False
         self.pixels = iter(())
         self.pixels_used = 0
         self.index = 0
+        self.descriptor_kind = 0
         self.unit = 0
 
     # ------------------------------------------------------------------
@@ -250,12 +268,13 @@ class SprModel:
         return Result(beats=list(self.beats), cause=self.cause,
                       error_count=self.error_count, ctu_count=self.ctu_count,
                       ctu_starts=self.ctu_starts, pixels_used=self.pixels_used,
-                      words=self.word_list())
+                      words=self.word_list(), trace=list(self.trace))
 
     def take(self, index, descriptor):
         self.index = index
         self.unit = 0
         kind = descriptor >> 60
+        self.descriptor_kind = kind
 
         # Any other kind ends a list that is still short of entries.
         if kind != KIND_LIST and self.rebuild is not None:
@@ -370,6 +389,7 @@ class SprModel:
         written = self.claim_positions(count)
         for _ in range(written):
             entry = self.next_pixel()
+            self.starting = True
             self.write_next(entry)
         for _ in range(count - written):
             self.next_pixel()
@@ -401,12 +421,14 @@ class SprModel:
         else:
             self.raise_cause(CAUSE_INDEX)
             entry = DEFINED_ENTRY
+        self.starting = True
         for _ in range(written):
             self.write_next(entry)
         self.after_string()
 
     def copy_above_string(self, length):
         written = self.claim_positions(length)
+        self.starting = True
         for _ in range(written):
             x, y = self.cu.locate(self.cu.position)
             if y == self.cu.y and not self.reference_present(x):
@@ -489,6 +511,12 @@ class SprModel:
 
     def write_next(self, entry):
         x, y = self.cu.locate(self.cu.position)
+        if self.record_words:
+            self.trace.append(Write(self.index, self.cu, self.cu.position, x, y,
+                                    self.ctu.slot, self.pixels_used - 1 if self.starting and
+                                    self.descriptor_kind == KIND_UNMATCHED else None,
+                                    self.starting, entry))
+        self.starting = False
         self.cu.position += 1
         luma, cb, cr = entry
         self.ctu.luma[y][x] = luma

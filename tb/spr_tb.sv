@@ -14,6 +14,7 @@ module spr_tb;
   localparam int MAX_PIX        = 65536;
   localparam int MAX_SMP        = 65536;
   localparam int MAX_LAT        = 16384;
+  localparam int MAX_ISSUE      = 8192;
   localparam int BEATS_PER_CTU  = 768;
   localparam int PROGRESS_LIMIT = 6000;
   localparam int LATENCY_LIMIT  = 11;
@@ -255,16 +256,16 @@ module spr_tb;
   logic [63:0] desc_mem [0:MAX_DESC-1];
   logic [31:0] pix_mem  [0:MAX_PIX-1];
   logic [79:0] smp_mem  [0:MAX_SMP-1];
-  logic [63:0] lat_mem  [0:MAX_LAT-1];
+  logic [127:0] lat_mem [0:MAX_LAT-1];
 
   string  case_name = "";
   int     desc_total = 0;
   int     pix_total = 0;
   int     smp_total = 0;
   int     lat_total = 0;
-  int     lat_first [0:MAX_DESC-1];
-  int     lat_count [0:MAX_DESC-1];
-  int     run_last_pixel [0:MAX_DESC-1];
+  int     lat_cycles = 0;
+  int     lat_first [0:MAX_ISSUE-1];
+  int     lat_count [0:MAX_ISSUE-1];
   int     max_ctu_positions = 0;
 
   function automatic int count_values(string path);
@@ -336,35 +337,34 @@ module spr_tb;
     if (lat_total > 0 && !load_vectors({directory, "/latency.hex"}, lat_total, "latency"))
       return 1'b0;
 
-    // Latency entries by descriptor
-    for (int i = 0; i < desc_total; i++) begin
-      lat_first[i] = 0;
-      lat_count[i] = 0;
-    end
+    // Latency records, grouped by issue cycle
+    lat_cycles = 0;
     for (int i = 0; i < lat_total; i++) begin
-      int index = int'(lat_mem[i][63:48]);
-      if (index >= desc_total) begin
-        fail($sformatf("case %s: latency entry %0d names descriptor %0d of %0d",
-                       name, i, index, desc_total));
-        return 1'b0;
-      end
-      if (lat_count[index] == 0) lat_first[index] = i;
-      else if (lat_first[index] + lat_count[index] != i) begin
-        fail($sformatf("case %s: latency entries of descriptor %0d not adjacent", name, index));
-        return 1'b0;
-      end
-      lat_count[index]++;
-    end
-
-    // Last pixel beat that each unmatched run takes
-    begin
-      int taken = 0;
-      for (int i = 0; i < desc_total; i++) begin
-        run_last_pixel[i] = -1;
-        if (desc_mem[i][63:60] == 4'd5) begin
-          taken += int'(desc_mem[i][59:48]) + 1;
-          run_last_pixel[i] = taken - 1;
+      int kind = int'(lat_mem[i][127:124]);
+      int number = int'(lat_mem[i][123:108]);
+      if (number == lat_cycles) begin
+        if (kind != 1 || number >= MAX_ISSUE) begin
+          fail($sformatf("case %s: latency record %0d opens issue cycle %0d with kind %0d",
+                         name, i, number, kind));
+          return 1'b0;
         end
+        lat_first[number] = i;
+        lat_count[number] = 0;
+        lat_cycles++;
+      end
+      else if (number != lat_cycles - 1 || (kind == 1 && int'(lat_mem[i - 1][127:124]) != 1)) begin
+        fail($sformatf("case %s: latency record %0d of cycle %0d out of order", name, i, number));
+        return 1'b0;
+      end
+      lat_count[number]++;
+      if (kind == 1 && (int'(lat_mem[i][107:92]) >= desc_total || int'(lat_mem[i][79:64]) > pix_total)) begin
+        fail($sformatf("case %s: latency record %0d names descriptor %0d, pixel %0d",
+                       name, i, lat_mem[i][107:92], lat_mem[i][79:64]));
+        return 1'b0;
+      end
+      if ((kind == 2 && int'(lat_mem[i][47:44]) > 11) || kind < 1 || kind > 2) begin
+        fail($sformatf("case %s: latency record %0d is malformed (%h)", name, i, lat_mem[i]));
+        return 1'b0;
       end
     end
 
@@ -436,14 +436,6 @@ module spr_tb;
       desc_accepted++;
       last_progress = cycle_count;
       if (desc_mem[i][63:60] == 4'd1 && first_ctu_accept == 0) first_ctu_accept = cycle_count;
-      if (lat_count[i] > 0) begin
-        fork
-          automatic int index = i;
-          automatic int order = latency_issued;
-          check_latency(index, order);
-        join_none
-        latency_issued++;
-      end
     end
     desc_valid = 1'b0;
     desc_driver_busy = 1'b0;
@@ -645,65 +637,145 @@ module spr_tb;
     return 1'b0;
   endfunction
 
-  // An unmatched run waits for its pixels, so its count starts at the later
-  // of the descriptor and the last pixel beat it takes. A run of n pixels
-  // takes n windows, one a cycle, and a descriptor queued behind the windows
-  // of the one before starts after them.
-  longint latency_previous_end = 0;
-  int     latency_issued = 0;
-  int     latency_turn = 0;
+  // Issue-cycle deadlines. A cycle is due 11 cycles after the acceptance of
+  // each descriptor it serves, plus that descriptor's earlier cycles, and
+  // after the pixel beat it takes. It is also due one cycle after the cycle
+  // before, plus the CU-start wait that its first record carries. Deadlines
+  // are settled in issue order, as descriptors and pixels are accepted.
+  longint  lat_deadline [0:MAX_ISSUE-1];
+  realtime lat_accepted [0:MAX_ISSUE-1];
+  bit      lat_known [0:MAX_ISSUE-1];
+  int      lat_words_checked = 0;
+  int      lat_chroma_late = 0;
 
-  // Deadlines are settled in acceptance order, since a run's deadline is
-  // known only once its last pixel has been taken.
-  task automatic check_latency(int index, int order);
-    realtime accepted = desc_accept_time[index];
-    longint  start = desc_accept_cycle[index];
-    int      pixel = run_last_pixel[index];
-    int      windows = 1;
-    longint  deadline;
-
-    while (latency_turn != order && !core_abort) clk_next();
-    if (pixel >= 0) begin
-      windows = int'(desc_mem[index][59:48]) + 1;
-      while (pix_accepted <= pixel && !core_abort) clk_next();
-    end
-    if (core_abort) return;
-    deadline = start + LATENCY_LIMIT + windows - 1;
-    if (pixel >= 0 && pix_accept_cycle[pixel] + LATENCY_LIMIT > deadline) begin
-      deadline = pix_accept_cycle[pixel] + LATENCY_LIMIT;
-    end
-    if (latency_previous_end + windows > deadline) begin
-      deadline = latency_previous_end + windows;
-    end
-    latency_previous_end = deadline;
-    latency_turn++;
-    while (cycle_count < deadline && !core_abort) clk_next();
-    if (core_abort) return;
-
-    for (int e = lat_first[index]; e < lat_first[index] + lat_count[index]; e++) begin
-      int          macro = int'(lat_mem[e][47:44]);
-      int          address = int'(lat_mem[e][43:36]);
-      logic [3:0]  byte_mask = lat_mem[e][35:32];
-      logic [31:0] expected = lat_mem[e][31:0];
-      logic [31:0] bit_mask = {{8{byte_mask[3]}}, {8{byte_mask[2]}}, {8{byte_mask[1]}}, {8{byte_mask[0]}}};
-      sram_mirror_pkg::word_write_t entry;
-
-      if (macro > 11) begin
-        fail($sformatf("descriptor %0d: latency entry %0d names macro %0d", index, e, macro));
-        continue;
+  task automatic latency_schedule();
+    longint previous = 0;
+    for (int c = 0; c < lat_cycles; c++) lat_known[c] = 1'b0;
+    for (int c = 0; c < lat_cycles && !core_abort; c++) begin
+      longint  deadline = 0;
+      realtime accepted = 0.0;
+      for (int r = lat_first[c]; r < lat_first[c] + lat_count[c]; r++) begin
+        int index = int'(lat_mem[r][107:92]);
+        int pixel = int'(lat_mem[r][79:64]);
+        if (lat_mem[r][127:124] != 4'd1) continue;
+        while (desc_accepted <= index && !core_abort) @(clk_strobe);
+        while (pix_accepted < pixel && !core_abort) @(clk_strobe);
+        if (core_abort) return;
+        if (desc_accept_cycle[index] + LATENCY_LIMIT + longint'(lat_mem[r][91:80]) > deadline)
+          deadline = desc_accept_cycle[index] + LATENCY_LIMIT + longint'(lat_mem[r][91:80]);
+        if (pixel > 0 && pix_accept_cycle[pixel - 1] + LATENCY_LIMIT > deadline)
+          deadline = pix_accept_cycle[pixel - 1] + LATENCY_LIMIT;
+        if (c > 0 && previous + 1 + longint'(lat_mem[r][63:56]) > deadline)
+          deadline = previous + 1 + longint'(lat_mem[r][63:56]);
+        if (desc_accept_time[index] > accepted) accepted = desc_accept_time[index];
       end
-      if (!find_macro(macro) || !sram_mirror_pkg::mirror[macro_path[macro]].exists(address)) begin
-        fail($sformatf("descriptor %0d: latency, %s word %h never written",
-                       index, macro_suffix(macro), address));
-        continue;
-      end
-      entry = sram_mirror_pkg::mirror[macro_path[macro]][address];
-      if (entry.written <= accepted || ((entry.data ^ expected) & bit_mask) != 0)
-        fail($sformatf("descriptor %0d: latency, %s word %h not written by cycle %0d, accepted at cycle %0d (holds %h, written %0.3f ns after, expected %h mask %b)",
-                       index, macro_suffix(macro), address, deadline, start,
-                       entry.data, entry.written - accepted, expected, byte_mask));
+      lat_deadline[c] = deadline;
+      lat_accepted[c] = accepted;
+      lat_known[c] = 1'b1;
+      previous = deadline;
+      fork
+        automatic int number = c;
+        check_issue_cycle(number);
+      join_none
     end
   endtask
+
+  function automatic bit latency_word_ok(int record, realtime accepted, output string found);
+    int          macro = int'(lat_mem[record][47:44]);
+    int          address = int'(lat_mem[record][43:36]);
+    logic [3:0]  byte_mask = lat_mem[record][35:32];
+    logic [31:0] expected = lat_mem[record][31:0];
+    logic [31:0] bit_mask = {{8{byte_mask[3]}}, {8{byte_mask[2]}}, {8{byte_mask[1]}}, {8{byte_mask[0]}}};
+    sram_mirror_pkg::word_write_t entry;
+
+    if (!find_macro(macro) || !sram_mirror_pkg::mirror[macro_path[macro]].exists(address)) begin
+      found = $sformatf("%s word %h never written", macro_suffix(macro), address);
+      return 1'b0;
+    end
+    entry = sram_mirror_pkg::mirror[macro_path[macro]][address];
+    found = $sformatf("%s word %h holds %h, written %0.3f ns after acceptance, expected %h mask %b",
+                      macro_suffix(macro), address, entry.data, entry.written - accepted,
+                      expected, byte_mask);
+    return entry.written > accepted && ((entry.data ^ expected) & bit_mask) == 0;
+  endfunction
+
+  // A chroma word may land one cycle late where an issue cycle due one
+  // cycle before or after writes the same chroma bank, because Cb and Cr
+  // then need more writes than the single port takes. A word
+  // that misses is followed until it lands, so that each case reports its
+  // misses in full and fails once.
+  localparam int LATE_SEARCH = 64;
+  localparam int MISSES_SHOWN = 5;
+
+  int lat_missed_cycles = 0;
+  int lat_checks_done = 0;
+  int lat_worst_late = 0;
+  int lat_worst_cycle = -1;
+  bit lat_cycle_missed [0:MAX_ISSUE-1];
+
+  task automatic check_issue_cycle(int c);
+    bit    shares_before = 1'b0;
+    bit    shares_after = 1'b0;
+    int    late [$];
+    int    waited = 0;
+    string found;
+
+    for (int r = lat_first[c]; r < lat_first[c] + lat_count[c]; r++) begin
+      if (lat_mem[r][127:124] != 4'd1) continue;
+      shares_before |= lat_mem[r][55];
+      shares_after |= lat_mem[r][54];
+    end
+    lat_cycle_missed[c] = 1'b0;
+    while (cycle_count < lat_deadline[c] && !core_abort) clk_next();
+    if (core_abort) return;
+
+    for (int r = lat_first[c]; r < lat_first[c] + lat_count[c]; r++) begin
+      if (lat_mem[r][127:124] != 4'd2) continue;
+      lat_words_checked++;
+      if (!latency_word_ok(r, lat_accepted[c], found)) late.push_back(r);
+    end
+
+    while (late.size() > 0 && waited < LATE_SEARCH && !core_abort) begin
+      bit shared;
+      int still [$];
+      clk_next();
+      waited++;
+      shared = (shares_before && c > 0 && lat_deadline[c] == lat_deadline[c - 1] + 1) ||
+               (shares_after && c + 1 < lat_cycles && lat_known[c + 1] &&
+                lat_deadline[c + 1] == lat_deadline[c] + 1);
+      foreach (late[i]) begin
+        bit chroma = lat_mem[late[i]][47:44] >= 4'd8;
+        if (!latency_word_ok(late[i], lat_accepted[c], found)) begin
+          still.push_back(late[i]);
+        end else if (waited == 1 && chroma && shared) begin
+          lat_chroma_late++;
+        end else begin
+          latency_miss(c, late[i], waited, "landed");
+        end
+      end
+      late = still;
+    end
+    foreach (late[i]) begin
+      void'(latency_word_ok(late[i], lat_accepted[c], found));
+      latency_miss(c, late[i], waited, found);
+    end
+    lat_checks_done++;
+  endtask
+
+  function automatic void latency_miss(int c, int record, int cycles_late, string found);
+    if (!lat_cycle_missed[c]) begin
+      lat_cycle_missed[c] = 1'b1;
+      lat_missed_cycles++;
+    end
+    if (cycles_late > lat_worst_late) begin
+      lat_worst_late = cycles_late;
+      lat_worst_cycle = c;
+    end
+    if (lat_missed_cycles <= MISSES_SHOWN)
+      $display("latency miss: case %s issue cycle %0d due at cycle %0d, macro %0d word %h %0d cycles late (%s)",
+               case_name, c, lat_deadline[c], lat_mem[record][47:44], lat_mem[record][43:36],
+               cycles_late, found);
+  endfunction
 
   // ==========================================================================
   // Pass-through
@@ -903,6 +975,11 @@ module spr_tb;
       drive_descriptors();
       drive_pixels();
     join_none
+    if (lat_cycles > 0) begin
+      fork
+        latency_schedule();
+      join_none
+    end
   endtask
 
   task automatic wait_case_streams();
@@ -1028,18 +1105,34 @@ module spr_tb;
   endtask
 
   // Latency of sample buffer writes
+  // The back-to-back cases send descriptors and pixels with no gap, so that
+  // pixels are buffered ahead of their runs.
   task automatic test_latency();
-    int checked = 0;
-    default_cases("latency");
+    default_cases("latency,b2b_strings,b2b_runs,b2b_words,b2b_chroma");
+    if (lanes != 4) fail($sformatf("latency schedules are written for 4 lanes, the design has %0d", lanes));
     foreach (case_list[i]) begin
+      bit back_to_back = case_list[i].len() > 3 && case_list[i].substr(0, 3) == "b2b_";
       reset_between_cases();
-      start_case(case_list[i], GAP_UNIFORM, GAP_RANDOM, READY_ALWAYS);
-      if (lat_total == 0) fail($sformatf("case %s has no latency entries", case_list[i]));
+      lat_words_checked = 0;
+      lat_chroma_late = 0;
+      lat_missed_cycles = 0;
+      lat_checks_done = 0;
+      lat_worst_late = 0;
+      lat_worst_cycle = -1;
+      start_case(case_list[i], back_to_back ? GAP_NONE : GAP_UNIFORM,
+                 back_to_back ? GAP_NONE : GAP_RANDOM, READY_ALWAYS);
+      if (lat_cycles == 0) fail($sformatf("case %s has no latency records", case_list[i]));
       finish_case();
-      checked += lat_total;
-      repeat (LATENCY_LIMIT + 2) clk_next();
+      repeat (LATENCY_LIMIT + LATE_SEARCH) clk_next();
+      if (lat_words_checked == 0 || lat_checks_done != lat_cycles)
+        fail($sformatf("case %s: latency of %0d issue cycles not settled (%0d checked)",
+                       case_list[i], lat_cycles, lat_checks_done));
+      $display("case %s latency: %0d issue cycles, %0d words checked, %0d chroma words one cycle late on a shared bank",
+               case_list[i], lat_cycles, lat_words_checked, lat_chroma_late);
+      if (lat_missed_cycles > 0)
+        fail($sformatf("case %s latency: %0d of %0d issue cycles miss their deadline, worst by %0d cycles at issue cycle %0d",
+                       case_list[i], lat_missed_cycles, lat_cycles, lat_worst_late, lat_worst_cycle));
     end
-    $display("latency entries checked: %0d", checked);
   endtask
 
   // FIFO occupancy, bypass and throughput
