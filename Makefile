@@ -224,6 +224,33 @@ test-signoff:
 	signoff run signoff/spr.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 
 # ------------------------------------------------------------------------------
+# Latency ECO
+# ------------------------------------------------------------------------------
+# The 1.0 RTL stays as it is, so that make still rebuilds the 1.0 database.
+# The fix is eco/latency.patch, applied to a copy of the RTL, and the ECO's
+# sign-off configuration (signoff/spr_eco.toml) reads that copy.
+ECO_DIR := build/eco
+ECO_RTL := $(addprefix $(ECO_DIR)/src/,$(DESIGN_FILES))
+
+.PHONY: eco-rtl eco-synth test-eco
+
+eco-rtl: $(ECO_DIR)/src/patched
+
+$(ECO_DIR)/src/patched: $(DESIGN_FILES) eco/latency.patch
+	rm -rf $(ECO_DIR)/src
+	mkdir -p $(ECO_DIR)/src
+	cp -r rtl $(ECO_DIR)/src/
+	patch -s -d $(ECO_DIR)/src -p1 < eco/latency.patch
+	touch $@
+
+# Synthesis of the patched RTL, the reference of the ECO's equivalence check
+eco-synth: eco-rtl
+	$(MAKE) synth FLOW_WORK=$(ROOT)/$(ECO_DIR)/flow SPR_RTL="$(abspath $(ECO_RTL))"
+
+test-eco: eco-rtl
+	signoff run signoff/spr_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/eco-ci
+
+# ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 # Each OpenROAD session runs on VIEW_THREADS threads, so make -j3 with the

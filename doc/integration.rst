@@ -477,15 +477,17 @@ The following items stay open in this release:
   (section 9).
 * LVS ran on a reduced basis, because the kit has no LVS deck.
 
-Two further points are not settled by the testbench. At ``LANES`` 2, which
-is not the delivered value, the testbench's latency run misses its deadline
-by one cycle on chroma words. Part of the cause lies in the testbench,
-which allows one latency window for each strings descriptor, and part in
-the chroma commit rule at two lanes. A replay of chroma-commit traces
-outside the RTL also suggests that at ``LANES`` 4 some windows can commit
-two cycles late under back-to-back descriptors. The delivered latency run
-passes because its descriptors have gaps and touch one window each, and
-this has not been checked on the RTL. Four
+The latency under load is missed. With descriptors and pixels sent back to
+back, the testbench's latency run finds issue cycles written up to 5 cycles
+after the deadlines of section 7.6 of the Myrtlet-SPR specification at four
+lanes. The causes lie in extra issue cycles at CU starts and after the tail
+of a string, and in the chroma commit rule (runs/latency-under-load.rst).
+With gaps on the descriptor stream the bound of 11 cycles holds. A system
+that keeps the descriptor FIFO full therefore sees samples written later
+than the specification states, while the throughput figure of 1,340 cycles
+a CTU is unchanged. The fix is planned as a functional ECO on this database.
+The latency records are written for four lanes, so the latency at ``LANES``
+2 is not checked. Four
 mutants survive the testbench. Two change no output that the testbench can
 reach (staging probe valid, fetch request in the scan cycle), and one adds
 reads only (chroma bank 1 enable stuck at 1). The tag queue's slot 1

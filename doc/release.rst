@@ -12,8 +12,8 @@ spr 1.0 release note
 Release 1.0 of ``spr`` is the string and palette reconstruction unit at
 four pixel lanes, as one flat ASAP7 hard block of 171.018 x 143.370 um with
 16 SRAM macros, closed at 900 MHz on ``clk`` and 1.0 GHz on ``fab_clk`` at
-SS (0.63 V, 100 C), with hold at FF. The release is the tag ``v1.0`` on
-commit c8e7236. It contains the frozen RTL, the testbench and reference
+SS (0.63 V, 100 C), with hold at FF. The release is commit c8e7236. It
+contains the frozen RTL, the testbench and reference
 model, the constraints of the ``func`` and ``shift`` modes, the flow that
 builds the layout from them, the sign-off configuration, and the documents:
 the Myrtlet-SPR specification, the integration interface, the design review
@@ -87,13 +87,16 @@ The following items are open in release 1.0:
   queues passes the testbench at 8 and 2 lanes, but its netlist at LANES 4
   differs from the released one and a Yosys equivalence proof fails, so it
   is not in the release.
-- At LANES 2 the testbench's latency run misses by one cycle on chroma
-  words, partly because the testbench allows one latency window a strings
-  descriptor and partly because of the chroma commit rule at two lanes.
-- A replay of chroma-commit traces outside the RTL suggests that at LANES 4
-  some windows can commit two cycles late under back-to-back descriptors.
-  The released latency run passes, and the case has not been checked on the
-  RTL.
+- Latency under load is missed. A later testbench checks each issue cycle
+  of descriptors and pixels sent back to back against section 7.6 of the
+  specification, and the 1.0 RTL misses by up to 5 cycles at four lanes
+  (runs/latency-under-load.rst). Against that testbench the 1.0
+  configuration ends SIGNOFF OPEN, with the miss and the coverage and
+  mutant checks that need a passing bench on the pending list. The release
+  run above used the earlier testbench, whose latency run sent descriptors
+  with gaps.
+- The latency at LANES 2 is not checked, because the latency records of the
+  case vectors are written for four lanes.
 - Setup at SS is met by 0.5 ps.
 - The repair on routed parasitics stopped on RSZ-0074 in run P10 and changed
   nothing, and the cause inside the resizer is not known. Vt swaps on the

@@ -538,6 +538,27 @@ its deadline. That rule therefore misses the bound.
 The latency cases each hold one CTU, so the sample-buffer slot is not
 exercised by them.
 
+The 1.0 design misses these rules in three places, and the latency ECO
+changes all three. The sequencer joined the next string to the tail of a
+string only when that string ran past the window, and never joined the
+first pixel of an unmatched run, so such a window took an extra issue
+cycle. With the ECO, the next string or pixel is joined whatever its length.
+A CU's first string passed through the next-string register before it
+reached the current one, which cost a cycle at CU starts. With the ECO, a
+string is loaded straight into the current register when the next register
+is empty or its string ends in the window. The chroma commit rule of section
+7.2 is replaced as follows. Every chroma write is queued in the following
+cycle as bank, address and component, a word and component that already
+waits among the two newest entries is not queued again, and each entry
+reads its word from the staging buffer as it leaves. An entry therefore
+carries every byte written until it leaves, and the queue serves the words
+in the order in which they fall due. A waiting word must leave before
+another row of its parity writes the word. Such rows are at least six
+windows apart, and the sequencer stops while more than two entries wait,
+but the writes already in flight can still add entries, so this order is
+not proved. It rests on the testbench, whose latency and workload runs
+compare every sample.
+
 8. Registers and crossings
 ==========================
 

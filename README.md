@@ -17,10 +17,18 @@ at SS is met by 0.5 ps and hold at FF by 2.5 ps, with no DRC marker, clock
 slew at most 49.3 ps and 1.13% of static drop (runs/closure-p10.rst). That
 run ended SIGNOFF FAIL only because the pending list and runs/signoff.csv
 still held run P9's rows and figures; both were brought up to date after
-it. Release 1.0 is the tag `v1.0` on commit c8e7236, from whose clean
-checkout `make signoff NUM_CORES=8` on P10's kept work area ended in SIGNOFF
-PASS (doc/release.rst gives the release run, its figures and its open
-items).
+it. Release 1.0 is commit c8e7236, from whose clean checkout
+`make signoff NUM_CORES=8` on P10's kept work area ended in SIGNOFF PASS
+(doc/release.rst gives the release run, its figures and its open items).
+
+Release 1.0 is no longer signed off against the present testbench. The
+latency run now also checks descriptors and pixels sent back to back, issue
+cycle by issue cycle, against the rules of section 7.6 of the specification,
+and the 1.0 RTL misses them by up to 5 cycles at four lanes. The miss, and
+the coverage and mutant checks that need every bench run to pass, stand in
+signoff/pending, so `signoff run signoff/spr.toml` on the 1.0 configuration
+ends SIGNOFF OPEN. The fix is planned as a functional ECO on the 1.0
+database.
 
 ## Targets and measured results
 
@@ -48,14 +56,19 @@ script is named. runs/README.rst holds the run table.
 | power | reported | 79.8 mW on the workload at TT, 65.0 mW of it SRAM (estimate) |
 | hand-off views | built and consistent | `make views` and flow/check_views.py pass |
 | gate-level and equivalence | pass | gatesim, equiv, rtl, structure and crossings pass |
-| bench, coverage, mutants | BENCH PASS, 90%, mutant bars | bench, coverage and mutants pass |
+| bench, coverage, mutants | BENCH PASS, 90%, mutant bars | passed in P10; the latency run added since misses (below), and coverage and mutants need it to pass |
+| latency | 11 cycles without contention (specification, sections 7.1 and 7.6) | met with gaps on the descriptor stream (case latency); missed back to back by up to 5 cycles (cases b2b_strings, b2b_runs, b2b_words, b2b_chroma; runs/latency-under-load.rst) |
 
 Setup at SS is met by only 0.5 ps, on the list rebuild into
 `u_ref_list.g_next[4].entry_data[13]`. In P10 the repair on routed
 parasitics stopped at its first move with RSZ-0074 (a global route that
 reached 1 of 8 pins of one net) and changed nothing; Vt swaps on the routed
 database (flow/vt_swap.tcl) took the last 18.9 ps of setup and 7.1 ps of
-hold. The cause inside the resizer is not known.
+hold. The cause inside the resizer is not known. The Vt swap goes on
+swapping the cells of a failing path after its endpoint passes, so it spends
+SLVT cells and leakage that no check asks for (in P10 one endpoint went from
+-18.9 ps to +131.9 ps over nine swaps). The script is kept as it is, so that
+make rebuilds the 1.0 database, and a later Vt step stops at its margin.
 
 Four mutants survive. Two change no output that the bench can reach
 (staging probe valid, fetch request in the scan cycle), one adds reads
@@ -72,23 +85,39 @@ against the bound of 800), but its synthesized netlist at LANES 4 has 50,457
 cells against the signed-off 50,564, and a Yosys equivalence proof of the
 two netlists fails, so it is not in this repository.
 
-Weaknesses found while building it, not yet settled in this repository:
+The latency records of the case vectors are written for four lanes, so at
+LANES 2 the latency run fails on its lane check and the latency at two lanes
+is not checked.
 
-- At LANES 2 the bench's latency run misses by one cycle on chroma words.
-  Part of the cause lies in the bench, which allows one latency window for
-  each strings descriptor where the specification allows one more cycle for
-  each further lane window, and part in the chroma commit rule at two lanes.
-- A replay of chroma-commit traces outside the RTL suggests that at LANES 4
-  some windows can commit two cycles late under back-to-back descriptors.
-  The LANES 4 latency run passes because its descriptors have gaps and
-  touch one window each. This has not been checked on the RTL.
+## Latency ECO
+
+The latency miss is being fixed as a functional ECO on the 1.0 database, so
+that the 1.0 RTL and flow scripts stay as they are and make still rebuilds
+the 1.0 database. The RTL fix is eco/latency.patch, which make applies to a
+copy of the RTL in build/eco (`make eco-rtl`). It joins the next string, or
+the first pixel of an unmatched run, to the tail of a string whatever its
+length, loads a CU's first string straight into the current string register,
+and queues chroma commits as bank and address only, reading each word from
+the staging buffer as it leaves and queueing no word twice. No register is
+added, and the 256 data bits of the chroma queue go. A queued word is read
+when it leaves, which is correct only while it leaves before another row of
+its parity writes the word. That order is argued in section 7.6 of the
+specification but not proved, and rests on the bench. On the patched RTL the
+workload run gives 1,276 cycles a CTU. signoff/spr_eco.toml
+is the ECO's configuration, with the same limits and a `[frozen]` table that
+starts from the 1.0 database. CI runs its bench, coverage and mutant checks
+on the patched RTL (`make test-eco`). The layout step that enters the change
+into the routed 1.0 database is not written yet, so the layout, timing and
+equivalence checks of that configuration have not run, and no release
+carries the fix.
 
 ## Building and testing
 
 The test command is `bash .ci/run`. It checks the case vectors against the
 reference model, runs the model's own tests, the unit testbenches and the
 four-state reset simulation (with its planted fault), runs
-`signoff run signoff/spr.toml --only lock,design,bench,coverage,mutants`, and takes
+`signoff run signoff/spr.toml --only lock,design,bench,coverage,mutants` and the
+same groups of signoff/spr_eco.toml on the patched RTL, and takes
 the flow through global placement with the floorplan check and
 `signoff run --early` on the placed database.
 
@@ -100,6 +129,9 @@ the flow through global placement with the floorplan check and
 | `make ci-flow` | all of the above |
 | `make unit` | unit testbenches of the macro FIFO and the register file |
 | `make test-signoff` | the sign-off groups that CI runs |
+| `make eco-rtl` | the 1.0 RTL with eco/latency.patch applied, in build/eco/src |
+| `make eco-synth` | synthesis of the patched RTL into build/eco/flow, the reference of the ECO's equivalence check |
+| `make test-eco` | `signoff run signoff/spr_eco.toml --only lock,design,bench,coverage,mutants` on the patched RTL |
 | `make cts grt route` | clock tree, global route (fails on overflow) and detailed route, each kept and redone only when its inputs change |
 | `make eco` | repair on routed parasitics with incremental routing (flow/eco.tcl), then Vt swaps for the last misses (flow/vt_swap.tcl); reports 5_2_eco.rpt and 5_2_vt_swap.rpt |
 | `make final` | fill, final database, SPEF and GDS, then `make reports` |
