@@ -106,7 +106,9 @@ specification but not proved, and rests on the bench. On the patched RTL the
 workload run gives 1,276 cycles a CTU. signoff/spr_eco.toml
 is the ECO's configuration, with the same limits and a `[frozen]` table that
 starts from the 1.0 database. CI runs its bench, coverage and mutant checks
-on the patched RTL (`make test-eco`). The layout step that enters the change
+on the patched RTL (`make test-eco`), and all three pass. Three mutants
+survive there, the staging probe valid, the fetch request in the scan cycle
+and the tag queue's slot 1 push-and-pop fault, as on the 1.0 RTL. The layout step that enters the change
 into the routed 1.0 database is not written yet, so the layout, timing and
 equivalence checks of that configuration have not run, and no release
 carries the fix.
