@@ -54,6 +54,11 @@ block inside, and no planted fault listed.
 which applies the release bars and fails on any open item, ended the same
 way, with SIGNOFF PASS and 29 checks passed.
 
+Run P11 later rebuilt the release from a clean checkout of b362ea0, whose
+stage inputs equal those of c8e7236, and an empty work area, with ``make
+signoff NUM_CORES=8``. It took 2 h 54 min and ended in SIGNOFF PASS with the
+figures of the table below (runs/rebuild-p11.rst).
+
 3. Figures
 ==========
 

@@ -26,6 +26,7 @@ P7  2e2dd28 route     +0.9 (worst)   0       +13.3 FF  0        32,980 60,495 ro
 P8  413b683 sign-off  -38.0 / -5.7   -619    -3.9 FF   0        0      60,549 signoff-p8.rst
 P9  b0175c4 sign-off  -40.9 (worst)  -584    -6.1 FF   0        0      55,123 closure-p9.rst
 P10 4ffa736 sign-off  +0.5 (worst)   0       +2.5 FF   0        0      54,192 closure-p10.rst
+P11 b362ea0 sign-off  +0.5 (worst)   0       +2.5 FF   0        0      54,192 rebuild-p11.rst
 === ======= ========= ============== ======= ========= ======== ====== ====== ======================
 
 Stage placement is global placement. P4 reached detailed routing, and its
@@ -42,5 +43,7 @@ was built at be2b72c up to detailed routing and finished at b0175c4 by
 ``make signoff``; its figures are the sign-off command's, its worst setup
 path starts at ``rst_n`` (closure-p9.rst). P10 was built at 338af7f up to
 detailed routing and finished at 4ffa736, from an empty work area; every
-check of the sign-off command passed on it (closure-p10.rst). The functional runs are recorded
-in function-07e8472.rst.
+check of the sign-off command passed on it (closure-p10.rst). P11 rebuilt
+release 1.0 from an empty work area with the same figures (rebuild-p11.rst).
+The functional runs are recorded in function-07e8472.rst, and the latency
+runs of back-to-back descriptors in latency-under-load.rst.

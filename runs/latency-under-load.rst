@@ -97,10 +97,19 @@ word needing its one-cycle allowance, and all twelve bench runs pass. The
 workload run gives 1,276 cycles a CTU against 1,340 on the 1.0 RTL. The
 sign-off command's bench and coverage checks passed on the patched RTL.
 
-5. Not run
+5. Gate-level result
+====================
+
+The gatesim check of the sign-off command ran the same latency run on the
+synthesized 1.0 netlist and on the routed 1.0 netlist of run P11 (a rebuild
+of b362ea0 from an empty work area), from three random starts and from all
+ones. Every start of both netlists reported the figures of section 2 for
+every case, and the other eleven runs passed on both netlists.
+
+6. Not run
 ==========
 
 The latency cases at ``LANES`` 2, because their records are written for four
-lanes. Gate-level simulation of the new cases on the routed 1.0 netlist is
-given in section 6 once run. The patched RTL has not been synthesized at the
-slow corner with timing, and no layout carries it yet.
+lanes. The patched RTL was synthesized with the flow's own synthesis (the
+recipe of ``make eco-synth``), which gave 49,475 cells against 50,564 for
+the 1.0 RTL, but that netlist was not timed, and no layout carries it yet.

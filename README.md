@@ -20,6 +20,8 @@ still held run P9's rows and figures; both were brought up to date after
 it. Release 1.0 is commit c8e7236, from whose clean checkout
 `make signoff NUM_CORES=8` on P10's kept work area ended in SIGNOFF PASS
 (doc/release.rst gives the release run, its figures and its open items).
+Run P11 rebuilt it from an empty work area with the same figures
+(runs/rebuild-p11.rst).
 
 Release 1.0 is no longer signed off against the present testbench. The
 latency run now also checks descriptors and pixels sent back to back, issue
@@ -144,7 +146,11 @@ the flow through global placement with the floorplan check and
 | `make signoff` | every stage that its inputs call for (all of them in an empty work area), the views, scan and reset simulations, unit benches, floorplan check, then `signoff run signoff/spr.toml` in both modes at SS, TT and FF |
 
 `FLOW_WORK` moves the flow's work area, and `NUM_CORES` (default 8) sets its
-threads. `make reports CELL_BAR=<cell>` bars one more cell in the
+threads. At `NUM_CORES=8`, `make signoff` from an empty work area took
+2 h 54 min in run P11 (1 h 33 min of it in detailed routing, with other jobs
+on the machine), and a rebuild of b362ea0 on another machine of the same
+kind took 5 h 26 min (2 h 57 min in detailed routing). Detailed routing
+takes most of the time and varies most with the machine. `make reports CELL_BAR=<cell>` bars one more cell in the
 approved-cell report, which must then fail.
 
 The project needs these tools on the machine: the `signoff` sign-off
