@@ -106,6 +106,14 @@ of b362ea0 from an empty work area), from three random starts and from all
 ones. Every start of both netlists reported the figures of section 2 for
 every case, and the other eleven runs passed on both netlists.
 
+A whole ``signoff run signoff/spr.toml`` at 0fb26b2 on the work area of P11
+ended as follows, with the four open checks on the pending list.
+
+.. code-block:: text
+
+   SIGNOFF OPEN spr (not signed off): 25 passed; open: bench, coverage,
+     mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+
 6. Not run
 ==========
 
