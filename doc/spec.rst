@@ -520,9 +520,9 @@ why the budget of section 7.1 writes Cr one cycle after Cb. Two issue cycles
 due in consecutive cycles that write two words of one chroma bank need four
 writes in the three cycles from the first being ready to the second being
 due, and the port takes three. Where both write the same word, three writes
-cover them, so no allowance is needed. The
-allowance is added to the chroma words of that issue cycle only, and it
-does not move the deadlines of later issue cycles. A port that writes in
+cover them, so no allowance is needed. The allowance is added to the chroma
+words of that issue cycle only, and it does not move the deadlines of later
+issue cycles. A port that writes in
 each cycle the waiting word and component due first, carrying the bytes of
 every issue cycle ready by then, meets these deadlines.
 tests/test_chroma_port.py checks this for every pattern of string starts
@@ -532,8 +532,8 @@ luma word and a window held back by the chroma queue are not contention.
 The commit rule of section 7.2 commits a word after every write while the
 queue is empty, and so spends writes that this port saves. On the first
 chroma row of a 16-wide CU at the full rate it needs six writes where the
-port has five cycles, and the third window's Cr word lands two cycles after
-its deadline. That rule therefore misses the bound.
+port has five cycles, so one chroma word misses even with the allowance.
+That rule therefore misses the bound.
 
 The latency cases each hold one CTU, so the sample-buffer slot is not
 exercised by them.
