@@ -470,9 +470,11 @@ The following items stay open in this release:
   outside the release, but it changes the netlist at ``LANES`` 4, and a
   Yosys equivalence proof against the delivered netlist fails.
 * Setup at SS is met by only 0.5 ps.
-* The repair on routed parasitics stopped on RSZ-0074 in run P10, and the
-  cause inside the resizer is not known. A later layout whose misses Vt
-  swaps cannot take would need that repair.
+* The repair on routed parasitics stopped on RSZ-0074 in run P10. The cause
+  was found later: the global router held no routes, because
+  ``global_route -start_incremental`` does not load the database's guides,
+  and loading them with ``grt::have_routes`` lets the repair run. The 1.0
+  flow keeps its script, so a later layout needs the corrected repair.
 * The SRAM timing rests on typical-only views and is an estimate
   (section 9).
 * LVS ran on a reduced basis, because the kit has no LVS deck.

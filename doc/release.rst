@@ -104,8 +104,9 @@ The following items are open in release 1.0:
   case vectors are written for four lanes.
 - Setup at SS is met by 0.5 ps.
 - The repair on routed parasitics stopped on RSZ-0074 in run P10 and changed
-  nothing, and the cause inside the resizer is not known. Vt swaps on the
-  routed database closed the last misses.
+  nothing. Vt swaps on the routed database closed the last misses. The cause
+  was traced later to global routes that the repair did not load
+  (runs/rsz-0074.rst), and the 1.0 script is unchanged.
 - SRAM timing and power rest on typical-only views and are estimates.
 - LVS traces the metal to the pins, because the kit has no LVS deck.
 - Four mutants survive the testbench (see the README).

@@ -66,7 +66,12 @@ Setup at SS is met by only 0.5 ps, on the list rebuild into
 parasitics stopped at its first move with RSZ-0074 (a global route that
 reached 1 of 8 pins of one net) and changed nothing; Vt swaps on the routed
 database (flow/vt_swap.tcl) took the last 18.9 ps of setup and 7.1 ps of
-hold. The cause inside the resizer is not known. The Vt swap goes on
+hold. The stop has since been traced (runs/rsz-0074.rst): the global router
+held no routes, because `global_route -start_incremental` does not load the
+database's guides, and a rebuffering move needs them. Loading them with
+`grt::have_routes` first lets the repair run in a copy of the database. The
+1.0 script is kept as it is, and the latency ECO's repair is to load the
+guides this way. The Vt swap goes on
 swapping the cells of a failing path after its endpoint passes, so it spends
 SLVT cells and leakage that no check asks for (in P10 one endpoint went from
 -18.9 ps to +131.9 ps over nine swaps). The script is kept as it is, so that
