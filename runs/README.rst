@@ -46,4 +46,6 @@ detailed routing and finished at 4ffa736, from an empty work area; every
 check of the sign-off command passed on it (closure-p10.rst). P11 rebuilt
 release 1.0 from an empty work area with the same figures (rebuild-p11.rst).
 The functional runs are recorded in function-07e8472.rst, and the latency
-runs of back-to-back descriptors in latency-under-load.rst.
+runs of back-to-back descriptors in latency-under-load.rst. The cause of
+the RSZ-0074 stop of the routed repair in P10 and P11 is recorded in
+rsz-0074.rst.
