@@ -116,9 +116,12 @@ starts from the 1.0 database. CI runs its bench, coverage and mutant checks
 on the patched RTL (`make test-eco`), and all three pass. Three mutants
 survive there, the staging probe valid, the fetch request in the scan cycle
 and the tag queue's slot 1 push-and-pop fault, as on the 1.0 RTL. The layout step that enters the change
-into the routed 1.0 database is not written yet, so the layout, timing and
-equivalence checks of that configuration have not run, and no release
-carries the fix.
+into the routed 1.0 database exists only as a prototype (eco/prototype,
+runs/eco-prototype.rst), outside `make`. On a copy of the 1.0 database its
+placed result passed the equivalence check but missed setup at SS by
+246 ps, because the patch itself lengthens paths that had no margin, so the
+patch needs a timing change first. The layout, timing and sign-off checks of
+signoff/spr_eco.toml have not run, and no release carries the fix.
 
 ## Building and testing
 
