@@ -193,6 +193,7 @@ failing test, written in its commit.
 | tests/ | case generator, vectors (tests/cases), unit testbenches, floorplan fault tests |
 | constraints/ | SDC of the `func` and `shift` modes |
 | flow/ | ORFS configuration and hooks: approved cells, outline, pins, macros, grid, scan, checks |
-| signoff/ | sign-off configuration, the locked limits and the pending list |
+| signoff/ | sign-off configurations of 1.0 (spr.toml) and of the latency ECO (spr_eco.toml), the locked limits and the pending list |
+| eco/ | the latency fix as an RTL patch, the ECO's design file, and the prototype layout ECO scripts |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run table, run records and report excerpts |
