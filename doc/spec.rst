@@ -546,7 +546,9 @@ cycle. With the ECO, the next string or pixel is joined whatever its length.
 A CU's first string passed through the next-string register before it
 reached the current one, which cost a cycle at CU starts. With the ECO, a
 string is loaded straight into the current register when the next register
-is empty or its string ends in the window. The chroma commit rule of section
+is empty or its string ends in the window. Its list value is read in that
+cycle into the next register's value field, from which the string's first
+window takes it, and the current register a cycle later. The chroma commit rule of section
 7.2 is replaced as follows. Every chroma write is queued in the following
 cycle as bank, address and component, a word and component that already
 waits among the two newest entries is not queued again, and each entry

@@ -91,9 +91,10 @@ every word, the cycle at which it first held its bytes.
 4. Result with the fix
 ======================
 
-eco/latency.patch changes the three causes (specification, section 7.6)
-and adds no register. On the patched RTL every case passes, with no chroma
-word needing its one-cycle allowance, and all twelve bench runs pass. The
+eco/latency.patch changes the three causes (specification, section 7.6).
+Its first form added no register; the form kept for the layout ECO adds
+one for timing (eco-latency.rst). On both forms every case passes, with no
+chroma word needing its one-cycle allowance, and all twelve bench runs pass. The
 workload run gives 1,276 cycles a CTU against 1,340 on the 1.0 RTL. The
 sign-off command's bench and coverage checks passed on the patched RTL.
 

@@ -105,8 +105,14 @@ copy of the RTL in build/eco (`make eco-rtl`). It joins the next string, or
 the first pixel of an unmatched run, to the tail of a string whatever its
 length, loads a CU's first string straight into the current string register,
 and queues chroma commits as bank and address only, reading each word from
-the staging buffer as it leaves and queueing no word twice. No register is
-added, and the 256 data bits of the chroma queue go. A queued word is read
+the staging buffer as it leaves and queueing no word twice. The 256 data
+bits of the chroma queue go, and one register is added, `current_fresh`:
+a string loaded straight into the current register takes its list value
+from the next-string register a cycle later, which keeps the reference-list
+read off `current_value`. The patch also chooses the entering string from
+registers alone and decides the row end from the column register, so that
+the late stall and `current_from_next` select as in 1.0 (runs/eco-latency.rst
+gives the paths that this removed). A queued word is read
 when it leaves, which is correct only while it leaves before another row of
 its parity writes the word. That order is argued in section 7.6 of the
 specification but not proved, and rests on the bench. On the patched RTL the
