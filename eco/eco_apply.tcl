@@ -50,6 +50,9 @@ set_global_routing_layer_adjustment M2 0.65
 set_global_routing_layer_adjustment M3 0.5
 set_global_routing_layer_adjustment M4 0.2
 set_global_routing_layer_adjustment M5-M7 0.12
+# The router holds no route until the database's guides are loaded, and
+# repair then stops on RSZ-0074 (see the record of that stop)
+grt::have_routes
 global_route -start_incremental
 
 source $::env(ECO_PATCH)
@@ -57,9 +60,15 @@ global_connect
 
 set added {}
 set renamed 0
+set new_flops [dict create]
+foreach name $eco_new_flops {
+  dict set new_flops $name 1
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $eco_renamed $name] } {
+  if { [dict exists $new_flops $name] } {
+    lappend added $inst
+  } elseif { [dict exists $eco_renamed $name] } {
     dict set before $name [dict get $before [dict get $eco_renamed $name]]
     incr renamed
   } elseif { [string match eco_* $name] } {
@@ -87,6 +96,9 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 set touched_nets [get_nets -of_objects [get_cells eco_*]]
+foreach name $eco_new_flops {
+  lappend touched_nets {*}[get_nets -of_objects [get_pins [list $name/D $name/QN $name/SI]]]
+}
 set touched_file [open $::env(ECO_TOUCHED)]
 foreach name [split [string trim [read $touched_file]] "\n"] {
   lappend touched_nets {*}[get_nets -quiet $name]
@@ -103,22 +115,31 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Slew, capacitance and fanout on placement estimates. On the global route
-# of 6_final this stopped at its first net with RSZ-0074 (a route tree that
-# reached 1 of 3 pins), as in flow/eco.tcl.
+# Slew, capacitance and fanout on placement estimates, which the new nets
+# need before they have a global route
 estimate_parasitics -placement
 if { [catch { repair_design -slew_margin 20 -cap_margin 10 } message] } {
   puts $report "stopped: repair_design: $message"
 }
 eco_legalize
 
-# Setup and hold on global-route parasitics. Repair on placement estimates
-# met every new path, which then missed by 277 ps on the global route.
+# Setup and hold on global-route parasitics, after the new nets are routed
+# globally. The worst paths before the repair are kept in
+# eco_apply_paths.rpt. The setup margin of 15 ps covers the difference
+# between the repair's own estimate and a new timing session (-1.5 ps in a
+# separate session after a repair to 0 ps, on the first run of this script);
+# endpoints with no touched cell keep their 1.0 slack.
 global_route -end_incremental
 estimate_parasitics -global_routing
+set paths [open $::env(REPORTS_DIR)/eco_apply_paths.rpt w]
+puts $paths [format "before timing repair: slow setup WNS %.1f ps, fast hold WNS %.1f ps" \
+  [expr { [sta::worst_slack_scene [sta::find_scene slow] max] * 1e12 }] [expr { [sta::worst_slack_scene [sta::find_scene fast] min] * 1e12 }]]
+close $paths
+report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap fanout input_pins} -digits 1 >> $::env(REPORTS_DIR)/eco_apply_paths.rpt
 global_route -start_incremental
 set repairs {
-  {repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_buffer_removal -skip_gate_cloning -skip_pin_swap}
+  {repair_timing -setup -setup_margin 15 -skip_last_gasp -skip_buffer_removal -skip_gate_cloning -skip_pin_swap}
   {repair_timing -hold -hold_margin 6 -allow_setup_violations}
 }
 foreach command $repairs {
@@ -140,7 +161,7 @@ unset_dont_touch [get_nets *]
 # Repair cells join the patch under its prefix
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![dict exists $before $name] && ![string match eco_* $name] } {
+  if { ![dict exists $before $name] && ![string match eco_* $name] && ![dict exists $new_flops $name] } {
     $inst rename eco_$name
     lappend added $inst
   }
@@ -174,7 +195,7 @@ puts $report [format "cells added %d, removed %d, renamed %d, resized %d (old ce
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [string match eco_* $name]
+  if { [string match eco_* $name] || [dict exists $new_flops $name]
        || ([dict exists $before $name] && [dict get $before $name] != [$inst getLocation])
        || ([dict exists $masters $name] && [dict get $masters $name] != [[$inst getMaster] getName]) } {
     foreach iterm [$inst getITerms] {

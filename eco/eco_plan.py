@@ -506,10 +506,35 @@ def main():
     removed_registers = sorted(set(layout.flops) - set(patched_to_layout.values()))
     say(f"registers: patched {len(patched.flops)}, paired {len(patched_to_layout)}, "
         f"removed from layout {len(removed_registers)}")
-    unpaired = sorted(set(patched.flops) - set(patched_to_layout))
-    if unpaired:
-        say(f"error: {len(unpaired)} patched registers without a layout flop: {unpaired[:5]}")
-        sys.exit(1)
+    # A patched register without a layout flop is a new flop. It takes the
+    # master, clock net and scan enable of the first flop (by name) whose D
+    # input it reaches, so that it hangs on a clock-tree leaf that already
+    # serves its neighbours, and it joins that flop's scan chain just ahead
+    # of it: the new flop takes the neighbour's scan input, and the
+    # neighbour's scan input takes the new flop's output.
+    new_flops = {}
+    for base in sorted(set(patched.flops) - set(patched_to_layout)):
+        name = patched.flops[base]
+        neighbours = sorted(key[2:] for key in reach(patched, name, lambda n: register_base(n))
+                            if key.startswith("D:") and key[2:] in patched_to_layout)
+        if not neighbours:
+            say(f"error: new register {base} reaches no paired register")
+            sys.exit(1)
+        neighbour = layout.flops[patched_to_layout[neighbours[0]]]
+        master, neighbour_pins = layout.cells[neighbour]
+        output = "eco_net_" + re.sub(r"\W", "_", base) + "_QN"
+        pins = {"CLK": neighbour_pins["CLK"], "SE": neighbour_pins["SE"], "SI": neighbour_pins["SI"],
+                "D": "eco_unconnected_" + re.sub(r"\W", "_", base), "QN": output}
+        layout.cells[name] = (master, pins)
+        layout.raw_name[name] = name
+        layout.raw_net[output] = output
+        layout.location[name] = layout.location[neighbour]
+        new_flops[name] = (master, neighbour, dict(pins))
+        patched_to_layout[base] = base
+        say(f"new register {base}: {master} beside {layout.raw_name[neighbour]}, "
+            f"clock net {neighbour_pins['CLK']}, scan ahead of it")
+    if new_flops:
+        layout.index()
 
     # --------------------------------------------------------------------------
     # Signatures
@@ -748,6 +773,9 @@ def main():
         reconnects.append((name, pin, net))
 
     chain_edits = 0
+    for name, (master, neighbour, pins) in new_flops.items():
+        connect(neighbour, "SI", pins["QN"])
+        chain_edits += 1
     for base in removed_registers:
         name = layout.flops[base]
         scan_input = pins_of[name]["SI"]
@@ -881,6 +909,14 @@ def main():
             for pin, net in sorted(connections.items()):
                 tcl.write(f"[$inst findITerm {pin}] connect [eco_net {quoted(raw_net.get(net, net))}]\n")
 
+        tcl.write("\n# new flops (D is joined with the endpoints)\nset eco_new_flops {}\n")
+        for name, (master, neighbour, pins) in sorted(new_flops.items()):
+            x, y = layout.location[neighbour][:2]
+            tcl.write(f"set inst [odb::dbInst_create $block [$db findMaster {master}] {quoted(name)}]\n")
+            tcl.write(f"$inst setLocation {x} {y}\n$inst setPlacementStatus PLACED\nlappend eco_new_flops {quoted(name)}\n")
+            for pin in ("CLK", "SE", "SI", "QN"):
+                tcl.write(f"[$inst findITerm {pin}] connect [eco_net {quoted(raw_net.get(pins[pin], pins[pin]))}]\n")
+
         tcl.write("\n# endpoints and scan links\n")
         for name, pin, net in reconnects:
             if name in removed:
@@ -909,6 +945,8 @@ def main():
         touched.update(net for net in layout.cells[name][1].values() if net not in empty_nets)
     for cell_type, connections in created.values():
         touched.update(connections.values())
+    for master, neighbour, pins in new_flops.values():
+        touched.update(net for pin, net in pins.items() if pin != "D")
     with open(arguments.tcl.replace(".tcl", ".touched"), "w") as stream:
         for net in sorted(touched):
             stream.write(raw_net.get(net, net) + "\n")
@@ -930,6 +968,9 @@ def main():
                            for b, t in patched_to_layout.items() if moved_register(b) != b},
                "paired": {patched.flops[b]: layout.raw_name[layout.flops[t]]
                           for b, t in patched_to_layout.items() if b != t},
+               "new_flops": {name: {"master": master, "neighbour": layout.raw_name[neighbour],
+                                    "clock": pins["CLK"]}
+                             for name, (master, neighbour, pins) in new_flops.items()},
                "removed_registers": [layout.raw_name[layout.flops[b]] for b in removed_registers]},
               open(arguments.tcl.replace(".tcl", ".json"), "w"), indent=1)
     say(f"written {arguments.tcl}")

@@ -26,6 +26,7 @@ if { [info exists ::env(ECO_SPEF)] } {
   set_global_routing_layer_adjustment M3 0.5
   set_global_routing_layer_adjustment M4 0.2
   set_global_routing_layer_adjustment M5-M7 0.12
+  grt::have_routes
   global_route -start_incremental
   global_route -end_incremental
   estimate_parasitics -global_routing
@@ -54,6 +55,34 @@ foreach {label scene} [list slow $slow fast $fast] {
 }
 puts $report [format "slew violations %d, capacitance violations %d" \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+
+# ------------------------------------------------------------------------------
+# Named paths
+# ------------------------------------------------------------------------------
+# The list rebuild (the 1.0 block's worst setup path), the chroma commit (the
+# staging queue into the sample buffer's chroma write registers) and the
+# sequencer registers that the fix changes, before and after the ECO
+puts $report "worst slack by endpoint group (setup at slow, hold at fast):"
+foreach group {u_ref_list.g_next*entry_data* u_sample_buffer.chroma_wdata* u_staging.queue_*
+               u_sequencer.current_* u_sequencer.cu_* u_sequencer.next_* u_pix_buffer.*} {
+  set pins [get_pins -quiet $group/D]
+  if { [llength $pins] == 0 } {
+    puts $report [format "  %-32s no endpoint" $group]
+    continue
+  }
+  set line [format "  %-32s %5d endpoints" $group [llength $pins]]
+  foreach {label kind scene} [list setup max $slow hold min $fast] {
+    set paths [find_timing_paths -to $pins -path_delay $kind -scenes $scene -sort_by_slack]
+    if { [llength $paths] == 0 } {
+      append line [format "  %s no path" $label]
+    } else {
+      set path [lindex $paths 0]
+      append line [format "  %s %8.1f ps at %s" $label [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  puts $report $line
+}
 
 # ------------------------------------------------------------------------------
 # Paths through new logic

@@ -6,6 +6,11 @@
 Run record: prototype layout ECO of the latency fix
 ===============================================
 
+The scripts of this record were kept in eco/prototype at commit 354baf9.
+They have since been reworked into the ECO stage of ``make latency`` in
+eco/, with the latency patch revised for timing; eco-latency.rst records
+that stage. The figures below are those of the prototype.
+
 1. Run
 ======
 

@@ -104,8 +104,8 @@ def sram_stub(lef_path):
 # ------------------------------------------------------------------------------
 # Netlist and chains
 # ------------------------------------------------------------------------------
-def find_netlist(work, out_dir):
-    results = os.path.join(work, "results", "asap7", "spr", "base")
+def find_netlist(work, out_dir, variant):
+    results = os.path.join(work, "results", "asap7", "spr", variant)
     final = os.path.join(results, "6_final.v")
     if os.path.exists(final):
         return final, "routed"
@@ -122,8 +122,8 @@ def find_netlist(work, out_dir):
     fail(f"no netlist or database under {results}")
 
 
-def chain_lengths(work):
-    path = os.path.join(work, "reports", "asap7", "spr", "base", "scan_chains.rpt")
+def chain_lengths(work, variant):
+    path = os.path.join(work, "reports", "asap7", "spr", variant, "scan_chains.rpt")
     if not os.path.exists(path):
         fail(f"no chain report {path}")
     lengths = {}
@@ -222,15 +222,16 @@ def main():
     parser.add_argument("--work", required=True, help="ORFS work area")
     parser.add_argument("--out", required=True, help="folder for models, bench and log")
     parser.add_argument("--netlist", help="netlist to shift instead of the work area's newest")
+    parser.add_argument("--variant", default="base", help="flow variant: base (1.0) or latency (the ECO)")
     parser.add_argument("--break-chain", action="store_true", help="reconnect one SI first; the run must fail")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
-    lengths = chain_lengths(args.work)
+    lengths = chain_lengths(args.work, args.variant)
     if args.netlist:
         netlist, stage = args.netlist, "given"
     else:
-        netlist, stage = find_netlist(args.work, args.out)
+        netlist, stage = find_netlist(args.work, args.out, args.variant)
     if args.break_chain:
         netlist = break_chain(netlist, args.out)
     print(f"netlist: {netlist} ({stage})")
