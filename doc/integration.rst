@@ -487,7 +487,8 @@ of a string, and in the chroma commit rule (runs/latency-under-load.rst).
 With gaps on the descriptor stream the bound of 11 cycles holds. A system
 that keeps the descriptor FIFO full therefore sees samples written later
 than the specification states, while the throughput figure of 1,340 cycles
-a CTU is unchanged. The fix is planned as a functional ECO on this database.
+a CTU is unchanged. The fix is a functional ECO on this database (``make
+latency``, run E1 in runs/eco-latency.rst), which no release carries yet.
 The latency records are written for four lanes, so the latency at ``LANES``
 2 is not checked. Four
 mutants survive the testbench. Two change no output that the testbench can

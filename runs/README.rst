@@ -27,6 +27,7 @@ P8  413b683 sign-off  -38.0 / -5.7   -619    -3.9 FF   0        0      60,549 si
 P9  b0175c4 sign-off  -40.9 (worst)  -584    -6.1 FF   0        0      55,123 closure-p9.rst
 P10 4ffa736 sign-off  +0.5 (worst)   0       +2.5 FF   0        0      54,192 closure-p10.rst
 P11 b362ea0 sign-off  +0.5 (worst)   0       +2.5 FF   0        0      54,192 rebuild-p11.rst
+E1  53d2f38 sign-off  +5.7 (worst)   0       +0.4 FF   0        0      53,370 eco-latency.rst
 === ======= ========= ============== ======= ========= ======== ====== ====== ======================
 
 Stage placement is global placement. P4 reached detailed routing, and its
@@ -48,4 +49,6 @@ release 1.0 from an empty work area with the same figures (rebuild-p11.rst).
 The functional runs are recorded in function-07e8472.rst, and the latency
 runs of back-to-back descriptors in latency-under-load.rst. The cause of
 the RSZ-0074 stop of the routed repair in P10 and P11 is recorded in
-rsz-0074.rst.
+rsz-0074.rst. E1 is the latency ECO (``make latency``) on the work area of
+P11, with the patched RTL; its figures are the sign-off command's on the ECO
+database (eco-latency.rst), and eco-latency.png shows its added cells.

@@ -15,3 +15,19 @@ spr,setup_slack_ns,0.000475
 spr,synth_cells,50564
 spr,timed_endpoints,33194
 spr,wire_length_um,555135
+spr-eco,bench_ctu_cycles,1276
+spr-eco,bench_lanes,4
+spr-eco,cell_area_um2,7260.81
+spr-eco,core_area_um2,23179.4
+spr-eco,ctu_lane_cycles,5104
+spr-eco,die_area_um2,24518.9
+spr-eco,excepted_endpoints,378
+spr-eco,exceptions,16
+spr-eco,hold_slack_ns,0.000374
+spr-eco,max_delays_ns,12.111
+spr-eco,period_ns,1.111
+spr-eco,power_mw,79.6921
+spr-eco,setup_slack_ns,0.005666
+spr-eco,synth_cells,49511
+spr-eco,timed_endpoints,32174
+spr-eco,wire_length_um,576935

@@ -29,8 +29,9 @@ cycle by issue cycle, against the rules of section 7.6 of the specification,
 and the 1.0 RTL misses them by up to 5 cycles at four lanes. The miss, and
 the coverage and mutant checks that need every bench run to pass, stand in
 signoff/pending, so `signoff run signoff/spr.toml` on the 1.0 configuration
-ends SIGNOFF OPEN. The fix is planned as a functional ECO on the 1.0
-database.
+ends SIGNOFF OPEN. The fix is a functional ECO on the 1.0 database, whose
+configuration is signoff/spr_eco.toml (section Latency ECO); it carries no
+release yet.
 
 ## Targets and measured results
 
@@ -117,17 +118,36 @@ when it leaves, which is correct only while it leaves before another row of
 its parity writes the word. That order is argued in section 7.6 of the
 specification but not proved, and rests on the bench. On the patched RTL the
 workload run gives 1,276 cycles a CTU. signoff/spr_eco.toml
-is the ECO's configuration, with the same limits and a `[frozen]` table that
-starts from the 1.0 database. CI runs its bench, coverage and mutant checks
-on the patched RTL (`make test-eco`), and all three pass. Three mutants
-survive there, the staging probe valid, the fetch request in the scan cycle
-and the tag queue's slot 1 push-and-pop fault, as on the 1.0 RTL. The layout step that enters the change
-into the routed 1.0 database exists only as a prototype (eco/prototype,
-runs/eco-prototype.rst), outside `make`. On a copy of the 1.0 database its
-placed result passed the equivalence check but missed setup at SS by
-246 ps, because the patch itself lengthens paths that had no margin, so the
-patch needs a timing change first. The layout, timing and sign-off checks of
-signoff/spr_eco.toml have not run, and no release carries the fix.
+is the ECO's configuration, with the same limits, a `[frozen]` table that
+starts from the 1.0 database, and a goal of at most 2,300 cells added. CI runs
+its bench, coverage and mutant checks on the patched RTL (`make test-eco`),
+and all three pass. Three mutants survive there, the staging probe valid,
+the fetch request in the scan cycle and the tag queue's slot 1 push-and-pop
+fault, as on the 1.0 RTL.
+
+`make latency` enters the change into the routed 1.0 database as a scripted
+stage (eco/run_eco.sh, on `ECO_CORES`=14 threads) and writes the flow variant
+`latency` of the same work area: it finds the changed endpoints by
+simulation and proof, copies their cones from the patched synthesis, reuses
+database nets proved equal, places the new cells beside their fan-in and
+fan-out with the start cells locked, repairs only the touched nets on the
+database's own global routes, routes the touched nets again with the
+detailed router, swaps Vt on the last setup misses up to a 5 ps margin, and
+runs the flow's fill, final and GDS steps. One flop is added
+(`u_sequencer.current_fresh`), on the clock leaf and scan chain of its
+neighbour `current_value[0]`. `make latency-frozen` compares the except list
+that the stage writes with the committed signoff/spr_eco.frozen.toml, and
+`make latency-views` builds the ECO's hand-off views. `make signoff` runs
+all three after the 1.0 sign-off, with the scan shift simulation of the ECO
+netlist and `signoff run signoff/spr_eco.toml`.
+
+Run E1 (runs/eco-latency.rst) made the stage on the work area of run P11:
+2,192 cells added and 3,014 removed against the 1.0 database, setup at SS
++5.7 ps and 9 Vt swaps by the flow's extraction, and scan shift simulation
+passing on all 17 chains. `signoff run signoff/spr_eco.toml` on that database ended in SIGNOFF PASS (29 passed, hold at FF +0.4 ps). No release carries the fix
+yet: release 1.1 needs one `make signoff` from a clean checkout and an empty
+work area, which takes about five hours (1.0 and the ECO together), and has
+not been run.
 
 ## Building and testing
 
@@ -150,6 +170,10 @@ the flow through global placement with the floorplan check and
 | `make eco-rtl` | the 1.0 RTL with eco/latency.patch applied, in build/eco/src |
 | `make eco-synth` | synthesis of the patched RTL into build/eco/flow, the reference of the ECO's equivalence check |
 | `make test-eco` | `signoff run signoff/spr_eco.toml --only lock,design,bench,coverage,mutants` on the patched RTL |
+| `make latency` | the latency ECO on the routed 1.0 database, into the flow variant latency (ECO_CORES threads, default 14) |
+| `make latency-frozen` | the ECO's `[frozen]` except list against signoff/spr_eco.frozen.toml |
+| `make latency-views` | hand-off views of the ECO database into build/flow/views_latency |
+| `make scan-sim SCAN_VARIANT=latency` | scan shift simulation of the ECO netlist |
 | `make cts grt route` | clock tree, global route (fails on overflow) and detailed route, each kept and redone only when its inputs change |
 | `make eco` | repair on routed parasitics with incremental routing (flow/eco.tcl), then Vt swaps for the last misses (flow/vt_swap.tcl); reports 5_2_eco.rpt and 5_2_vt_swap.rpt |
 | `make final` | fill, final database, SPEF and GDS, then `make reports` |
@@ -157,7 +181,7 @@ the flow through global placement with the floorplan check and
 | `make reports` | slack at SS and FF, clock insertion delay and skew, the approved-cell and SLVT report, the bump feed points against the grid, the layout picture |
 | `make scan-sim` | scan shift simulation through all 17 chains of the newest netlist (`SCAN_BREAK=1` breaks one chain and must fail) |
 | `make reset-sim` | four-state Icarus simulation of the resets (design review R6) |
-| `make signoff` | every stage that its inputs call for (all of them in an empty work area), the views, scan and reset simulations, unit benches, floorplan check, then `signoff run signoff/spr.toml` in both modes at SS, TT and FF |
+| `make signoff` | every stage that its inputs call for (all of them in an empty work area), the views, scan and reset simulations, unit benches, floorplan check, `signoff run signoff/spr.toml` in both modes at SS, TT and FF, then the latency ECO, its views and scan simulation, and `signoff run signoff/spr_eco.toml` |
 
 `FLOW_WORK` moves the flow's work area, and `NUM_CORES` (default 8) sets its
 threads. At `NUM_CORES=8`, `make signoff` from an empty work area took
@@ -171,7 +195,7 @@ The project needs these tools on the machine: the `signoff` sign-off
 command, OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`),
 OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3
 with pytest.
-Only SIGNOFF PASS from `signoff run signoff/spr.toml` is sign-off.
+Only SIGNOFF PASS from `signoff run` is sign-off: signoff/spr.toml for the 1.0 configuration, which carries the latency miss, and signoff/spr_eco.toml for the ECO.
 
 ## RTL freeze
 
@@ -200,6 +224,6 @@ failing test, written in its commit.
 | constraints/ | SDC of the `func` and `shift` modes |
 | flow/ | ORFS configuration and hooks: approved cells, outline, pins, macros, grid, scan, checks |
 | signoff/ | sign-off configurations of 1.0 (spr.toml) and of the latency ECO (spr_eco.toml), the locked limits and the pending list |
-| eco/ | the latency fix as an RTL patch, the ECO's design file, and the prototype layout ECO scripts |
+| eco/ | the latency fix as an RTL patch, the ECO's design file, and the layout ECO stage (run_eco.sh and its scripts) |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run table, run records and report excerpts |
