@@ -18,7 +18,8 @@ frozen RTL from an empty work area to a routed database, closed its last
 timing misses with Vt swaps on the routed database, built the hand-off views
 and ran the sign-off command on it. Every check of the sign-off command
 passed on run P10. Section 10 lists the items that remain open in this
-release. Signal behaviour, formats and registers are given in the
+release. Release 1.1 is this layout with the latency fix entered as a
+functional ECO, and section 11 gives what differs in it. Signal behaviour, formats and registers are given in the
 Myrtlet-SPR integration interface.
 
 2. Ports
@@ -488,7 +489,8 @@ With gaps on the descriptor stream the bound of 11 cycles holds. A system
 that keeps the descriptor FIFO full therefore sees samples written later
 than the specification states, while the throughput figure of 1,340 cycles
 a CTU is unchanged. The fix is a functional ECO on this database (``make
-latency``, run E1 in runs/eco-latency.rst), which no release carries yet.
+latency``, run E1 in runs/eco-latency.rst), which release 1.1 carries
+(section 11).
 The latency records are written for four lanes, so the latency at ``LANES``
 2 is not checked. Four
 mutants survive the testbench. Two change no output that the testbench can
@@ -502,3 +504,78 @@ traces the metal to the pins. DRC ran on 54 of the 270 windows of the die
 and found no marker in a judged rule. Another 60,842 markers lie in 18 rules
 that stock blocks also break, and these are not judged. The kit has no antenna rules, and the
 antenna check is not applicable.
+
+11. Release 1.1
+===============
+
+Release 1.1 is the layout of release 1.0 with the latency fix entered as a
+functional ECO (``make latency``; README, section Latency ECO). Its
+sign-off configuration is signoff/spr_eco.toml, and its views are built by
+``make latency-views`` into build/flow/views_latency, the same set of files
+as section 8 gives. The figures below are those of the sign-off command in
+release run R1 (runs/release-r1.rst) unless a project script is named.
+
+Unchanged. The sign-off command's ``frozen`` check holds the outline, the
+ports, the pins, their order and the placement of the 1.0 database, with
+the cells that the ECO removed, resized or moved listed as exceptions, and
+it passed. Section 2.1 and sections 4 to 6 therefore hold for release 1.1
+as given, and so do the clocks and crossings of section 3.1. The timing
+budgets of section 2.2 are written for 1.1 into the SDC of its views, from
+the 1.1 database's own clock arrivals.
+
+Behaviour. The latency under load meets section 7.6 of the Myrtlet-SPR
+specification at four lanes with descriptors and pixels back to back, and
+the workload run takes 1,276 cycles a CTU in place of 1,340.
+
+Timing. Setup at SS is met by 5.7 ps, from the sequencer's
+``queue_count[2]`` into the list rebuild at
+``u_ref_list.g_next[8].entry_data[10]``. Hold at FF is met by 0.4 ps, at
+the write-data pin ``wd_in[14]`` of the chroma bank 3 macro, against 2.5 ps
+in 1.0. That pin's timing rests on the typical-only SRAM views of section 9,
+and a top that times the block flat should check its hold there. The
+insertion delay and port skew of the three clocks are given in the
+following table.
+
+=========== ======================= ===================== =========
+Clock       Mean arrival (ps)       Port skew (ps)        Port
+            SS / TT / FF            SS / TT / FF          registers
+=========== ======================= ===================== =========
+``clk``     367.6 / 266.8 / 211.0   34.9 / 24.7 / 18.8    1,118
+``fab_clk`` 274.1 / 198.3 / 154.8   37.7 / 27.6 / 21.2    578
+``reg_clk`` 158.3 / 115.1 / 90.5    8.2 / 6.0 / 4.7       130
+=========== ======================= ===================== =========
+
+Clock slew is 49.3 ps at TT and clock skew 81.0 ps. The ``clk`` tree
+drives 6,677 flops and the 16 SRAMs: the ECO removed 256 flops and added
+one, ``u_sequencer.current_fresh``, on the clock leaf of its neighbour
+``u_sequencer.current_value[0]``.
+
+Scan. The 17 chains hold all 7,385 flops. The ECO took the 256 removed
+flops out of their chains and put the new flop into the chain of its
+neighbour, just ahead of it. The chains whose length differs from section 7
+are given in the following table (eco/eco_report.py's trace of the routed
+ECO database); the others are as there.
+
+============ =========== ============= =========
+Chain        Clock       Flops         Inverting
+============ =========== ============= =========
+1            ``clk``     460           no
+2            ``clk``     343           yes
+3            ``clk``     430           no
+============ =========== ============= =========
+
+The scan shift simulation of the routed ECO netlist passed on all 17
+chains.
+
+Power. 79.7 mW on the workload at TT, 65.0 mW of it SRAM (an estimate, as
+in section 9). Static drop is 1.13% on the worst rail.
+
+Open items. Those of section 10 stay open, except the latency miss, which
+release 1.1 fixes, and the chroma bank 1 enable mutant, which does not
+survive on the patched RTL. The ECO adds three: hold at FF is met by only
+0.4 ps (above); the order on which the chroma queue relies, that a waiting
+word leaves before another row of its parity writes it, is argued in
+section 7.6 of the specification and rests on the testbench, not on a
+proof; and the ECO's detailed route changed the wires of nets that the ECO
+did not touch (runs/eco-latency.rst), so their parasitics differ from those
+of 1.0.

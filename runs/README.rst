@@ -28,6 +28,7 @@ P9  b0175c4 sign-off  -40.9 (worst)  -584    -6.1 FF   0        0      55,123 cl
 P10 4ffa736 sign-off  +0.5 (worst)   0       +2.5 FF   0        0      54,192 closure-p10.rst
 P11 b362ea0 sign-off  +0.5 (worst)   0       +2.5 FF   0        0      54,192 rebuild-p11.rst
 E1  53d2f38 sign-off  +5.7 (worst)   0       +0.4 FF   0        0      53,370 eco-latency.rst
+R1  4656c22 sign-off  +5.7 (worst)   0       +0.4 FF   0        0      53,370 release-r1.rst
 === ======= ========= ============== ======= ========= ======== ====== ====== ======================
 
 Stage placement is global placement. P4 reached detailed routing, and its
@@ -51,4 +52,9 @@ runs of back-to-back descriptors in latency-under-load.rst. The cause of
 the RSZ-0074 stop of the routed repair in P10 and P11 is recorded in
 rsz-0074.rst. E1 is the latency ECO (``make latency``) on the work area of
 P11, with the patched RTL; its figures are the sign-off command's on the ECO
-database (eco-latency.rst), and eco-latency.png shows its added cells.
+database (eco-latency.rst), and eco-latency.png shows its added cells. R1
+is the release run of release 1.1: ``make signoff`` from a clean clone of
+4656c22 and an empty work area, which rebuilt 1.0 with the figures of P10
+and P11 and made the ECO with those of E1, and ``signoff run
+signoff/spr_eco.toml --release``, which ended in SIGNOFF PASS
+(release-r1.rst).

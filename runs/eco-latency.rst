@@ -234,5 +234,6 @@ latency-views`` built the ECO's views, which flow/check_views.py passed.
   another row of its parity writes it) rests on the testbench, not on a
   proof (specification, section 7.6).
 * E1 was made step by step on the P11 work area, not by one ``make
-  signoff`` from an empty one; release 1.1 needs that run, about five hours
-  at NUM_CORES=8 and ECO_CORES=14, which has not been made.
+  signoff`` from an empty one. Release run R1 later made that run from a
+  clean clone of 4656c22 (release-r1.rst), and its ECO came out with E1's
+  plan, netlist and sign-off figures.

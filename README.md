@@ -11,58 +11,65 @@ crosses the block on its own clock. The block is one flat ASAP7 layout with
 
 ![Floorplan of the routed block (run P10): macros, pass-through strips and M7 straps](runs/floorplan.png)
 
-Run P10 took the frozen RTL from an empty work area to a routed database and
-GDS, and every check of `signoff run signoff/spr.toml` passed on it: setup
-at SS is met by 0.5 ps and hold at FF by 2.5 ps, with no DRC marker, clock
-slew at most 49.3 ps and 1.13% of static drop (runs/closure-p10.rst). That
-run ended SIGNOFF FAIL only because the pending list and runs/signoff.csv
-still held run P9's rows and figures; both were brought up to date after
-it. Release 1.0 is commit c8e7236, from whose clean checkout
-`make signoff NUM_CORES=8` on P10's kept work area ended in SIGNOFF PASS
-(doc/release.rst gives the release run, its figures and its open items).
-Run P11 rebuilt it from an empty work area with the same figures
-(runs/rebuild-p11.rst).
+Release 1.1 is commit 4656c22, and its sign-off configuration is
+signoff/spr_eco.toml: release 1.0 with the fix of a latency miss entered as a
+functional ECO on the routed 1.0 database (section Latency ECO). Release run
+R1 rebuilt it from a clean checkout of that commit and an empty work area
+with one `make signoff NUM_CORES=8`, which builds 1.0 and applies the ECO,
+and `signoff run signoff/spr_eco.toml --release` then ended in SIGNOFF PASS
+(runs/release-r1.rst; doc/release.rst gives the release notes of 1.1 and
+1.0).
 
-Release 1.0 is no longer signed off against the present testbench. The
-latency run now also checks descriptors and pixels sent back to back, issue
-cycle by issue cycle, against the rules of section 7.6 of the specification,
-and the 1.0 RTL misses them by up to 5 cycles at four lanes. The miss, and
-the coverage and mutant checks that need every bench run to pass, stand in
-signoff/pending, so `signoff run signoff/spr.toml` on the 1.0 configuration
-ends SIGNOFF OPEN. The fix is a functional ECO on the 1.0 database, whose
-configuration is signoff/spr_eco.toml (section Latency ECO); it carries no
-release yet.
+Release 1.0 is commit c8e7236, signed off in run P10 and rebuilt from an
+empty work area with the same figures in run P11 (runs/closure-p10.rst,
+runs/rebuild-p11.rst). Its configuration, signoff/spr.toml, carries the
+latency miss: the latency run of the present testbench checks descriptors
+and pixels sent back to back, issue cycle by issue cycle, against section
+7.6 of the specification, and the 1.0 RTL misses by up to 5 cycles at four
+lanes. The miss, and the coverage, mutant and gate-level checks that need
+every bench run to pass, stand in signoff/pending, so `signoff run
+signoff/spr.toml` ends SIGNOFF OPEN; it did so in R1.
 
 ## Targets and measured results
 
-The following table gives each target against the figures of run P10
-(flow at 338af7f to detailed routing, 4ffa736 from the routed repair on),
-which are the sign-off command's on the routed database unless a project
-script is named. runs/README.rst holds the run table.
+The following table gives each target against the figures of release run
+R1 at commit 4656c22 (release 1.1, signoff/spr_eco.toml), which are those of
+its `signoff run signoff/spr_eco.toml --release` on the ECO database unless a
+project script is named, and beside them those of run P10 (release 1.0,
+signoff/spr.toml), which R1 rebuilt with the same figures. runs/README.rst
+holds the run table.
 
-| target (SS, 0.63 V, 100 C; hold also at FF) | specification | measured (P10) |
-|---|---|---|
-| core clock `clk` setup | 900 MHz, slack >= 0 after routing | +0.5 ps (worst of both clocks, func, SS) |
-| fabric clock `fab_clk` setup | 1.0 GHz | met (within the worst above) |
-| hold at FF | slack >= 0 | +2.5 ps, on an SRAM write-data pin |
-| shift mode | 100 MHz, both corners | setup +7,106 ps at SS; hold as in func |
-| throughput | ctu_cycles x lanes <= 6,400 | 1,340 x 4 = 5,360 (bench workload run) |
-| placed instances | about 48,000 | 50,564 synthesized; 54,192 routed standard cells (taps, fill and macros apart) |
-| approved cell list | no cell off the list | no instance off the list (flow/cell_report.py) |
-| SLVT share | <= 28% of instances | 5.72% (3,101 of 54,192) |
-| outline | frozen, die_area_um2 <= 24,519 | 171.018 x 143.370 um, 57.0% utilization when routed |
-| routing | signals M1 to M7, power M8/M9, clean | no router violation, open or short |
-| DRC, LVS | clean | drc passes; lvs passes (pins traced, no deck in the kit) |
-| scan | full scan, chains <= 500 flops | 17 chains, at most 496 flops; scan shift simulation passes on the routed netlist |
-| clock tree | slew <= 60 ps at TT | 49.3 ps; skew 83.4 ps, port skew 37.3 ps |
-| static IR drop | <= 3% per rail | 1.13% on the worst rail |
-| power | reported | 79.8 mW on the workload at TT, 65.0 mW of it SRAM (estimate) |
-| hand-off views | built and consistent | `make views` and flow/check_views.py pass |
-| gate-level and equivalence | pass | gatesim, equiv, rtl, structure and crossings pass |
-| bench, coverage, mutants | BENCH PASS, 90%, mutant bars | passed in P10; the latency run added since misses (below), and coverage and mutants need it to pass |
-| latency | 11 cycles without contention (specification, sections 7.1 and 7.6) | met with gaps on the descriptor stream (case latency); missed back to back by up to 5 cycles (cases b2b_strings, b2b_runs, b2b_words, b2b_chroma; runs/latency-under-load.rst) |
+| target (SS, 0.63 V, 100 C; hold also at FF) | specification | release 1.1 (R1) | release 1.0 (P10) |
+|---|---|---|---|
+| core clock `clk` setup | 900 MHz, slack >= 0 after routing | +5.7 ps (worst of both clocks, func, SS) | +0.5 ps |
+| fabric clock `fab_clk` setup | 1.0 GHz | met (within the worst above) | met |
+| hold at FF | slack >= 0 | +0.4 ps, on an SRAM write-data pin | +2.5 ps, on an SRAM write-data pin |
+| shift mode | 100 MHz, both corners | setup +7,117 ps at SS; hold as in func | setup +7,106 ps |
+| throughput | ctu_cycles x lanes <= 6,400 | 1,276 x 4 = 5,104 (bench workload run) | 1,340 x 4 = 5,360 |
+| placed instances | about 48,000 | 49,511 synthesized (patched RTL); 53,370 routed standard cells (taps, fill and macros apart) | 50,564; 54,192 |
+| approved cell list | no cell off the list | no instance off the list (flow/cell_report.py) | the same |
+| SLVT share | <= 28% of instances | 6.04% (3,224 of 53,370) | 5.72% (3,101 of 54,192) |
+| outline | frozen, die_area_um2 <= 24,519 | 171.018 x 143.370 um, 56.4% utilization when routed | the same outline, 57.0% |
+| routing | signals M1 to M7, power M8/M9, clean | no router violation, open or short | the same |
+| DRC, LVS | clean | drc passes; lvs passes (pins traced, no deck in the kit) | the same |
+| scan | full scan, chains <= 500 flops | 17 chains, at most 496 flops; scan shift simulation passes on the routed ECO netlist | 17 chains, at most 496 flops |
+| clock tree | slew <= 60 ps at TT | 49.3 ps; skew 81.0 ps, port skew 37.7 ps | 49.3 ps; 83.4 ps, 37.3 ps |
+| static IR drop | <= 3% per rail | 1.13% on the worst rail | 1.13% |
+| power | reported | 79.7 mW on the workload at TT, 65.0 mW of it SRAM (estimate) | 79.8 mW, 65.0 mW SRAM |
+| hand-off views | built and consistent | `make latency-views` and flow/check_views.py pass | `make views` passes |
+| gate-level and equivalence | pass | gatesim (the latency run on the routed ECO netlist among its 24 items), equiv against the patched synthesis, rtl, structure and crossings pass | passed in P10; open on the present bench, whose latency run gatesim runs too |
+| ECO | cells added (goal <= 2,300), frozen ports, pins, outline, placement | 2,192 added, 3,014 removed, 54 resized, 84 moved; frozen passes | -- |
+| bench, coverage, mutants | BENCH PASS, 90%, mutant bars | pass (17 of 17 bench items); lines 100%, branches 99.4%, mutants 96.7% | passed in P10 on the earlier bench; open on the present one (R1: bench 16 of 17, the latency run misses) |
+| latency | 11 cycles without contention (specification, sections 7.1 and 7.6) | met, back to back too (cases latency, b2b_strings, b2b_runs, b2b_words, b2b_chroma) | missed back to back by up to 5 cycles (runs/latency-under-load.rst) |
 
-Setup at SS is met by only 0.5 ps, on the list rebuild into
+Setup at SS is met by 5.7 ps in release 1.1, from the sequencer's
+`queue_count[2]` into the list rebuild at `u_ref_list.g_next[8].entry_data[10]`,
+and hold at FF by 0.4 ps at the write-data pin `wd_in[14]` of the chroma
+bank 3 macro, whose timing rests on typical-only views
+(runs/eco-latency.rst and runs/release-r1.rst give the paths before and
+after the ECO).
+
+In release 1.0 setup at SS is met by only 0.5 ps, on the list rebuild into
 `u_ref_list.g_next[4].entry_data[13]`. In P10 the repair on routed
 parasitics stopped at its first move with RSZ-0074 (a global route that
 reached 1 of 8 pins of one net) and changed nothing; Vt swaps on the routed
@@ -71,18 +78,20 @@ hold. The stop has since been traced (runs/rsz-0074.rst): the global router
 held no routes, because `global_route -start_incremental` does not load the
 database's guides, and a rebuffering move needs them. Loading them with
 `grt::have_routes` first lets the repair run in a copy of the database. The
-1.0 script is kept as it is, and the latency ECO's repair is to load the
-guides this way. The Vt swap goes on
+1.0 script is kept as it is, and the latency ECO's repair loads the
+guides this way. The 1.0 Vt swap goes on
 swapping the cells of a failing path after its endpoint passes, so it spends
 SLVT cells and leakage that no check asks for (in P10 one endpoint went from
 -18.9 ps to +131.9 ps over nine swaps). The script is kept as it is, so that
-make rebuilds the 1.0 database, and a later Vt step stops at its margin.
+make rebuilds the 1.0 database, and the ECO's Vt step stops at its margin
+of 5 ps.
 
-Four mutants survive. Two change no output that the bench can reach
-(staging probe valid, fetch request in the scan cycle), one adds reads
-only (chroma bank 1 enable stuck at 1), and the tag queue's slot 1
+Four mutants survive on the 1.0 RTL. Two change no output that the bench
+can reach (staging probe valid, fetch request in the scan cycle), one adds
+reads only (chroma bank 1 enable stuck at 1), and the tag queue's slot 1
 push-and-pop fault needs three CTU tags queued at once, which the output
-FIFO's depth never allows.
+FIFO's depth never allows. On the patched RTL of release 1.1 three survive:
+the two that change no reachable output and the tag queue's fault.
 
 ## Sizing parameter
 
@@ -144,10 +153,13 @@ netlist and `signoff run signoff/spr_eco.toml`.
 Run E1 (runs/eco-latency.rst) made the stage on the work area of run P11:
 2,192 cells added and 3,014 removed against the 1.0 database, setup at SS
 +5.7 ps and 9 Vt swaps by the flow's extraction, and scan shift simulation
-passing on all 17 chains. `signoff run signoff/spr_eco.toml` on that database ended in SIGNOFF PASS (29 passed, hold at FF +0.4 ps). No release carries the fix
-yet: release 1.1 needs one `make signoff` from a clean checkout and an empty
-work area, which takes about five hours (1.0 and the ECO together), and has
-not been run.
+passing on all 17 chains. `signoff run signoff/spr_eco.toml` on that
+database ended in SIGNOFF PASS (29 passed, hold at FF +0.4 ps). Release run
+R1 then made the whole of it, 1.0 and the ECO, with one `make signoff` from
+a clean checkout of 4656c22 and an empty work area, and its ECO steps wrote
+the same plan and except list as E1; `signoff run signoff/spr_eco.toml
+--release` on its database ended in SIGNOFF PASS with the figures of the
+table above (runs/release-r1.rst).
 
 ## Building and testing
 
@@ -184,18 +196,24 @@ the flow through global placement with the floorplan check and
 | `make signoff` | every stage that its inputs call for (all of them in an empty work area), the views, scan and reset simulations, unit benches, floorplan check, `signoff run signoff/spr.toml` in both modes at SS, TT and FF, then the latency ECO, its views and scan simulation, and `signoff run signoff/spr_eco.toml` |
 
 `FLOW_WORK` moves the flow's work area, and `NUM_CORES` (default 8) sets its
-threads. At `NUM_CORES=8`, `make signoff` from an empty work area took
-2 h 54 min in run P11 (1 h 33 min of it in detailed routing, with other jobs
-on the machine), and a rebuild of b362ea0 on another machine of the same
-kind took 5 h 26 min (2 h 57 min in detailed routing). Detailed routing
-takes most of the time and varies most with the machine. `make reports CELL_BAR=<cell>` bars one more cell in the
+threads; the latency ECO runs on `ECO_CORES` (default 14). At
+`NUM_CORES=8`, `make signoff` from an empty work area, which builds 1.0 and
+then the ECO, took 5 h 27 min in release run R1 (1 h 35 min in the detailed
+routing of 1.0 and 1 h 51 min in that of the ECO; runs/release-r1.rst).
+Before the ECO joined the target, the 1.0 part alone took 2 h 54 min in run
+P11, and 5 h 26 min on another machine of the same kind (2 h 57 min in
+detailed routing). Detailed routing takes most of the time and varies most
+with the machine, so on a slower machine the whole target takes longer than
+R1's 5 h 27 min. `make reports CELL_BAR=<cell>` bars one more cell in the
 approved-cell report, which must then fail.
 
 The project needs these tools on the machine: the `signoff` sign-off
 command, OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`),
 OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3
 with pytest.
-Only SIGNOFF PASS from `signoff run` is sign-off: signoff/spr.toml for the 1.0 configuration, which carries the latency miss, and signoff/spr_eco.toml for the ECO.
+Only SIGNOFF PASS from `signoff run` is sign-off. signoff/spr_eco.toml is
+the signed-off configuration, that of release 1.1; signoff/spr.toml is the
+1.0 configuration, which carries the latency miss and ends SIGNOFF OPEN.
 
 ## RTL freeze
 
