@@ -185,10 +185,6 @@ signoff: final
 	$(MAKE) unit || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	signoff run signoff/spr.toml -D work=$(WORK) -j $(NUM_CORES) --out build/signoff/spr || status=1; \
-	$(MAKE) latency-frozen || status=1; \
-	$(MAKE) latency-views || status=1; \
-	$(MAKE) scan-sim SCAN_VARIANT=latency || status=1; \
-	signoff run signoff/spr_eco.toml -D work=$(WORK) -j $(NUM_CORES) --out build/signoff/spr-eco || status=1; \
 	exit $$status
 
 # Four-state reset simulation of the RTL
@@ -227,66 +223,6 @@ unit-regs:
 # ------------------------------------------------------------------------------
 test-signoff:
 	signoff run signoff/spr.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
-
-# ------------------------------------------------------------------------------
-# Latency ECO
-# ------------------------------------------------------------------------------
-# The 1.0 RTL stays as it is, so that make still rebuilds the 1.0 database.
-# The fix is eco/latency.patch, applied to a copy of the RTL, and the ECO's
-# sign-off configuration (signoff/spr_eco.toml) reads that copy.
-ECO_DIR := build/eco
-ECO_RTL := $(addprefix $(ECO_DIR)/src/,$(DESIGN_FILES))
-
-.PHONY: eco-rtl eco-synth test-eco
-
-eco-rtl: $(ECO_DIR)/src/patched
-
-$(ECO_DIR)/src/patched: $(DESIGN_FILES) eco/latency.patch
-	rm -rf $(ECO_DIR)/src
-	mkdir -p $(ECO_DIR)/src
-	cp -r rtl $(ECO_DIR)/src/
-	patch -s -d $(ECO_DIR)/src -p1 < eco/latency.patch
-	touch $@
-
-# Synthesis of the patched RTL, the reference of the ECO's equivalence check
-eco-synth: eco-rtl
-	$(MAKE) synth FLOW_WORK=$(ROOT)/$(ECO_DIR)/flow SPR_RTL="$(abspath $(ECO_RTL))"
-
-test-eco: eco-rtl
-	signoff run signoff/spr_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/eco-ci
-
-# The layout ECO: eco/run_eco.sh enters the difference between the 1.0
-# synthesis and the patched synthesis into the final 1.0 database, and writes
-# the flow variant latency of the same work area (6_final.odb and .gds under
-# results/asap7/spr/latency). Its report step writes the [frozen] except list,
-# which latency-frozen compares with the committed signoff/spr_eco.frozen.toml.
-# The ECO runs on ECO_CORES threads, pinned apart from NUM_CORES, because
-# results repeat only at a fixed count and the 1.0 stages must keep theirs.
-# Its detailed route reroutes the whole die's workers, so with the 1.0
-# stages done it takes 14 of the 15 cores.
-ECO_CORES ?= 14
-LATENCY_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/latency.inputs eco/run_eco.sh eco/dump_db.py \
-                  eco/eco_plan.py eco/eco_apply.tcl eco/eco_route.tcl eco/eco_vt.tcl eco/eco_timing.tcl eco/eco_report.py \
-                  eco/eco_picture.py eco/latency.patch)
-ECO_SYNTH := $(ROOT)/$(ECO_DIR)/flow/results/asap7/spr/base/1_2_yosys.v
-
-.PHONY: latency latency-frozen latency-views
-
-latency: $(STAMPS)/latency.done
-
-$(STAMPS)/latency.done: $(STAMPS)/final.done $(LATENCY_INPUTS)
-	$(MAKE) eco-synth
-	ECO_WORK=$(WORK) ECO_SYNTH=$(ECO_SYNTH) ECO_CORES=$(ECO_CORES) FLOW_HOME=$(FLOW_HOME) bash eco/run_eco.sh
-	touch $@
-
-# Hand-off views of the ECO database, as `make views` builds those of 1.0
-latency-views: latency
-	$(MAKE) -j3 views RESULTS=$(WORK)/results/asap7/spr/latency VIEWS=$(WORK)/views_latency \
-	  VIEWS_WORK=$(WORK)/views_work_latency
-
-latency-frozen: latency
-	diff -q $(WORK)/reports/asap7/spr/latency/frozen_except.toml signoff/spr_eco.frozen.toml \
-	  || { echo "the ECO's frozen except list differs from signoff/spr_eco.frozen.toml"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Hand-off views

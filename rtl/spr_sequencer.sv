@@ -523,6 +523,7 @@ module spr_sequencer #(
   logic [1:0]  current_kind;
   logic [12:0] current_left;
   logic [23:0] current_value;
+  logic [23:0] current_value_now;
   logic        current_index_error;
   logic        current_started;
   logic        current_dropped;
@@ -585,6 +586,7 @@ module spr_sequencer #(
   logic        b_used;
   logic        b_taken;
   logic        b_cut;
+  logic        b_done;
   logic [12:0] left_after_a;
   logic        boundary_ready;
   logic        boundary_early;
@@ -599,14 +601,18 @@ module spr_sequencer #(
   // Deciding this from small compares keeps the 13-bit counts off the path.
   logic cu_last_window;
   logic current_small;
+  logic next_small;
+  logic [2:0] room_b;
 
   assign cu_last_window = cu_left[12:3] == 10'd0 && cu_left[2:0] == window_space;
   assign current_small = current_left[12:3] == 10'd0;
+  assign next_small = next_length[12:3] == 10'd0;
 
   always_comb begin
     count_b = 3'd0;
     b_used = 1'b0;
     b_cut = 1'b0;
+    b_done = 1'b0;
     if (current_kind == STRING_RUN) begin
       count_a = 3'd1;
     end else if (current_small && current_left[2:0] <= window_space) begin
@@ -617,13 +623,35 @@ module spr_sequencer #(
     a_done = current_small && current_left[2:0] == count_a;
     a_cut = !a_done && cu_last_window && count_a == window_space;
     left_after_a = cu_left - 13'(count_a);
+    room_b = window_space - count_a;
     if (a_done && current_kind != STRING_RUN && count_a < window_space
-        && next_valid && next_kind != STRING_RUN && next_length > 13'(window_space - count_a)) begin
+        && next_valid && (next_kind != STRING_RUN || pix_valid)) begin
       b_used = 1'b1;
-      count_b = window_space - count_a;
-      b_cut = cu_last_window;
+      if (next_kind == STRING_RUN) begin
+        count_b = 3'd1;
+      end else if (next_small && next_length[2:0] <= room_b) begin
+        count_b = next_length[2:0];
+      end else begin
+        count_b = room_b;
+      end
+      b_done = next_small && next_length[2:0] == count_b;
+      b_cut = cu_last_window && !b_done && count_b == room_b;
     end
   end
+
+  // The window is full when A fills it or B takes the rest of it, which B
+  // does unless its string ends short of the window's end. Windows start on
+  // the column grid and a row is a whole number of windows, so a row ends
+  // exactly when a full window is the row's last. The row end so follows
+  // from the column register alone and keeps count_b's sum off the cu_row
+  // and cu_column update.
+  logic window_full;
+  logic row_last_window;
+
+  assign window_full = count_a == window_space
+                       || (b_used && (next_kind == STRING_RUN ? room_b == 3'd1
+                                                               : !(next_small && next_length[2:0] < room_b)));
+  assign row_last_window = 7'(cu_column) + 7'(window_space) == cu_width;
 
   // What the current string does this cycle
   logic current_in_window;
@@ -634,7 +662,11 @@ module spr_sequencer #(
   assign issue = !stall && current_in_window;
   assign b_taken = issue && b_used;
 
-  assign pix_ready = !stall && current_valid && current_kind == STRING_RUN && (cu_state != CU_OPEN || pix_valid) && pix_valid;
+  // A run's pixel is taken by A, or by B when B starts a run. The stall,
+  // which comes late from the staging unit, gates both at the last step
+  // (b_taken is !stall && current_in_window && b_used).
+  assign pix_ready = !stall && ((current_valid && current_kind == STRING_RUN && (cu_state != CU_OPEN || pix_valid) && pix_valid)
+                                || (current_in_window && b_used && next_kind == STRING_RUN));
 
   // Current string leaves this cycle
   logic current_leaves;
@@ -665,11 +697,29 @@ module spr_sequencer #(
                           && !current_valid && !next_valid && !stall;
   assign boundary_early = boundary_ready && cu_state == CU_OPEN;
 
-  // Feed moves into the next register
-  logic next_free;
+  // Feed moves into the next register, or straight into the current one
+  // when the next register is empty or its string ends in this window
+  logic        next_free;
+  logic        enter_from_feed;
+  logic        current_from_feed;
+  logic [1:0]  feed_kind;
+  logic [12:0] feed_length;
+  logic        feed_index_error;
+  logic [23:0] feed_value;
 
+  // Whether the entering string comes from the feed follows from registers
+  // alone: current_from_next already holds !stall, under which b_taken is
+  // current_in_window && b_used. The late current_from_next so selects
+  // between the entering string and the held one, as in 1.0.
   assign next_free = !next_valid || current_from_next;
   assign feed_take = feed_valid && next_free && !boundary_ready;
+  assign enter_from_feed = !next_valid || (current_in_window && b_used && b_done);
+  assign current_from_feed = current_from_next && enter_from_feed;
+
+  assign feed_kind = feed_is_run ? STRING_RUN : (feed_string[17] ? STRING_COPY : STRING_EQUAL);
+  assign feed_length = {1'b0, feed_string[16:5]} + 13'd1;
+  assign feed_index_error = !feed_is_run && !feed_string[17] && !list_read_in_range;
+  assign feed_value = feed_index_error ? 24'h808080 : list_read_value;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -679,11 +729,11 @@ module spr_sequencer #(
       next_value <= 24'd0;
       next_index_error <= 1'b0;
     end else if (next_free) begin
-      next_valid <= feed_take;
-      next_kind <= feed_is_run ? STRING_RUN : (feed_string[17] ? STRING_COPY : STRING_EQUAL);
-      next_length <= {1'b0, feed_string[16:5]} + 13'd1;
-      next_index_error <= !feed_is_run && !feed_string[17] && !list_read_in_range;
-      next_value <= (!feed_is_run && !feed_string[17] && !list_read_in_range) ? 24'h808080 : list_read_value;
+      next_valid <= feed_take && !current_from_feed;
+      next_kind <= feed_kind;
+      next_length <= feed_length;
+      next_index_error <= feed_index_error;
+      next_value <= feed_value;
     end
   end
 
@@ -692,7 +742,6 @@ module spr_sequencer #(
       current_valid <= 1'b0;
       current_kind <= STRING_EQUAL;
       current_left <= 13'd0;
-      current_value <= 24'd0;
       current_index_error <= 1'b0;
       current_started <= 1'b0;
       current_dropped <= 1'b0;
@@ -701,19 +750,26 @@ module spr_sequencer #(
       current_valid <= 1'b1;
       current_kind <= STRING_FILL;
       current_left <= cu_left;
-      current_value <= 24'h808080;
       current_index_error <= 1'b0;
       current_started <= 1'b0;
       current_dropped <= 1'b0;
       current_early <= 1'b1;
     end else if (current_from_next) begin
-      current_valid <= next_valid;
-      current_kind <= next_kind;
-      current_left <= b_taken ? next_length - 13'(count_b) : next_length;
-      current_value <= next_value;
-      current_index_error <= next_index_error;
-      current_started <= b_taken;
-      current_dropped <= b_taken && b_cut;
+      if (enter_from_feed) begin
+        current_valid <= feed_valid && !boundary_ready;
+        current_kind <= feed_kind;
+        current_left <= feed_length;
+        current_index_error <= feed_index_error;
+        current_started <= 1'b0;
+        current_dropped <= 1'b0;
+      end else begin
+        current_valid <= next_valid;
+        current_kind <= next_kind;
+        current_left <= b_taken ? next_length - 13'(count_b) : next_length;
+        current_index_error <= next_index_error;
+        current_started <= b_taken;
+        current_dropped <= b_taken && b_cut;
+      end
       current_early <= 1'b0;
     end else if (!stall && current_valid) begin
       if (issue) begin
@@ -725,6 +781,30 @@ module spr_sequencer #(
         current_left <= current_left - 13'd1;
         current_started <= 1'b1;
       end
+    end
+  end
+
+  // A string fed straight into the current register leaves its list value
+  // in next_value, which takes feed_value in the same cycle, and
+  // current_value copies it a cycle later. The list read and the choice of
+  // source so stay off current_value, whose select is as in 1.0 but for
+  // current_fresh, a register.
+  logic current_fresh;
+
+  assign current_value_now = current_fresh ? next_value : current_value;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_value <= 24'd0;
+      current_fresh <= 1'b0;
+    end else if (boundary_early) begin
+      current_value <= 24'h808080;
+      current_fresh <= 1'b0;
+    end else begin
+      if (current_from_next || current_fresh) begin
+        current_value <= next_value;
+      end
+      current_fresh <= current_from_feed;
     end
   end
 
@@ -780,7 +860,7 @@ module spr_sequencer #(
   logic cu_completes;
   logic close_request;
 
-  assign cu_completes = issue && cu_last_window && count_a + count_b == window_space;
+  assign cu_completes = issue && cu_last_window && window_full;
   assign close_request = (cu_completes && cu_last) || (boundary_go && held_type == ITEM_CLOSE && issue_ctu_active);
 
   always_ff @(posedge clk) begin
@@ -856,7 +936,7 @@ module spr_sequencer #(
         if (cu_completes) begin
           cu_state <= CU_NONE;
         end
-        if (7'(cu_column) + 7'(count_a) + 7'(count_b) == cu_width) begin
+        if (window_full && row_last_window) begin
           cu_column <= 6'd0;
           cu_row <= cu_row + 6'd1;
         end else begin
@@ -907,7 +987,7 @@ module spr_sequencer #(
     window_b_count <= b_taken ? count_b : 3'd0;
     window_a_kind <= current_kind;
     window_b_kind <= next_kind;
-    window_a_value <= current_value;
+    window_a_value <= current_value_now;
     window_b_value <= next_value;
     window_pixel <= pix_data;
     window_a_start <= !current_started;

@@ -417,7 +417,6 @@ module spr_staging (
   logic [2:0] last_chroma_word;
   logic [4:0] last_chroma_row;
   logic [2:0] chroma_word_index;
-  logic       chroma_commit_now;
   logic [3:0] queue_count;
 
   always_comb begin
@@ -429,15 +428,11 @@ module spr_staging (
     end
   end
 
-  assign chroma_commit_now = last_chroma_valid
-                             && (queue_count == 4'd0
-                                 || !(chroma_valid && chroma_row == last_chroma_row && chroma_word_index == last_chroma_word));
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_chroma_valid <= 1'b0;
     end else begin
-      last_chroma_valid <= chroma_valid || (last_chroma_valid && !chroma_commit_now);
+      last_chroma_valid <= chroma_valid;
     end
   end
 
@@ -449,43 +444,60 @@ module spr_staging (
     end
   end
 
+  // The queue holds only bank and address. A word is read from the staging
+  // buffer as it leaves, so it carries every byte written until then, and a
+  // word that already waits is not queued again. A waiting word must leave
+  // before another row of its parity writes it. Such rows are at least six
+  // windows apart, longer than an entry waits, because the sequencer stops
+  // above two waiting entries.
   localparam int QUEUE_DEPTH = 8;
 
-  logic [41:0] queue_entry [QUEUE_DEPTH];
-  logic [2:0]  queue_write;
-  logic [2:0]  queue_read;
-  logic [7:0]  commit_address_cb;
-  logic [7:0]  commit_address_cr;
+  logic [9:0] queue_entry [QUEUE_DEPTH];
+  logic [2:0] queue_write;
+  logic [2:0] queue_read;
+  logic [9:0] cb_entry;
+  logic [9:0] cr_entry;
 
-  assign commit_address_cb = {last_chroma_slot, last_chroma_row[4:2], 1'b0, last_chroma_word};
-  assign commit_address_cr = {last_chroma_slot, last_chroma_row[4:2], 1'b1, last_chroma_word};
+  assign cb_entry = {last_chroma_row[1:0], last_chroma_slot, last_chroma_row[4:2], 1'b0, last_chroma_word};
+  assign cr_entry = {last_chroma_row[1:0], last_chroma_slot, last_chroma_row[4:2], 1'b1, last_chroma_word};
+
+  // A row writes its words in order, so only the two newest entries can
+  // hold the word just written
+  logic cb_waiting;
+  logic cr_waiting;
+
+  assign cb_waiting = (queue_count >= 4'd1 && queue_entry[queue_write - 3'd1] == cb_entry)
+                      || (queue_count >= 4'd2 && queue_entry[queue_write - 3'd2] == cb_entry);
+  assign cr_waiting = (queue_count >= 4'd1 && queue_entry[queue_write - 3'd1] == cr_entry)
+                      || (queue_count >= 4'd2 && queue_entry[queue_write - 3'd2] == cr_entry);
 
   // An empty queue passes the Cb word straight to its bank and keeps only
   // the Cr word, so that both land within the latency budget.
-  logic        queue_bypass;
-  logic [41:0] cb_entry;
-  logic [41:0] cr_entry;
+  logic queue_bypass;
+  logic push_cb;
+  logic push_cr;
 
-  assign queue_bypass = chroma_commit_now && queue_count == 4'd0;
-  assign cb_entry = {last_chroma_row[1:0], commit_address_cb, cb_buffer[last_chroma_row[0]][last_chroma_word]};
-  assign cr_entry = {last_chroma_row[1:0], commit_address_cr, cr_buffer[last_chroma_row[0]][last_chroma_word]};
+  assign queue_bypass = last_chroma_valid && queue_count == 4'd0;
+  assign push_cb = last_chroma_valid && queue_count != 4'd0 && !cb_waiting;
+  assign push_cr = last_chroma_valid && !cr_waiting;
 
   always_ff @(posedge clk) begin
-    if (queue_bypass) begin
-      queue_entry[queue_write] <= cr_entry;
-    end else if (chroma_commit_now) begin
+    if (push_cb) begin
       queue_entry[queue_write] <= cb_entry;
-      queue_entry[queue_write + 3'd1] <= cr_entry;
+    end
+    if (push_cr) begin
+      queue_entry[queue_write + 3'(push_cb)] <= cr_entry;
     end
   end
 
-  logic [41:0] commit_entry;
+  logic [9:0] commit_entry;
 
   assign commit_entry = queue_bypass ? cb_entry : queue_entry[queue_read];
   assign chroma_commit_valid = queue_count != 4'd0 || queue_bypass;
-  assign chroma_commit_bank = commit_entry[41:40];
-  assign chroma_commit_address = commit_entry[39:32];
-  assign chroma_commit_data = commit_entry[31:0];
+  assign chroma_commit_bank = commit_entry[9:8];
+  assign chroma_commit_address = commit_entry[7:0];
+  assign chroma_commit_data = commit_entry[3] ? cr_buffer[commit_entry[8]][commit_entry[2:0]]
+                                              : cb_buffer[commit_entry[8]][commit_entry[2:0]];
 
   logic queue_pop;
 
@@ -497,15 +509,11 @@ module spr_staging (
       queue_read <= 3'd0;
       queue_count <= 4'd0;
     end else begin
-      if (queue_bypass) begin
-        queue_write <= queue_write + 3'd1;
-      end else if (chroma_commit_now) begin
-        queue_write <= queue_write + 3'd2;
-      end
+      queue_write <= queue_write + 3'(push_cb) + 3'(push_cr);
       if (queue_pop) begin
         queue_read <= queue_read + 3'd1;
       end
-      queue_count <= queue_count + (queue_bypass ? 4'd1 : (chroma_commit_now ? 4'd2 : 4'd0)) - {3'd0, queue_pop};
+      queue_count <= queue_count + 4'(push_cb) + 4'(push_cr) - {3'd0, queue_pop};
     end
   end
 
