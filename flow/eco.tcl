@@ -32,6 +32,7 @@ proc spr_read_parasitics_and_sdc {path} {
   }
   set ::clock_tree_built 1
   read_sdc $::env(SPR_SDC_FILE)
+  source [file join [file dirname [info script]] sram_guard.tcl]
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
   set_propagated_clock [all_clocks]
@@ -74,16 +75,19 @@ foreach inst [$block getInsts] {
 # Repair
 # ------------------------------------------------------------------------------
 remove_fillers
+
+# The incremental global route starts empty unless the database's guides are
+# loaded first. Without them every rebuffering move failed, and in run P10
+# the repair stopped at its first move with RSZ-0074 (runs/rsz-0074.rst).
+grt::have_routes
 global_route -start_incremental
 
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 5 -cap_margin 5
 
-# In run P10 repair_timing stopped at its first move with RSZ-0074: the
-# global route of net14504, built again from the loaded guides or by a new
-# global route, reached 1 of its 8 pins. A repair that stops so is recorded
-# and the stage goes on with what it changed, leaving the rest to the Vt
-# swaps of flow/vt_swap.tcl, which need no routing.
+# A repair that stops on an error is recorded and the stage goes on with
+# what it changed, leaving the rest to the Vt swaps of flow/vt_swap.tcl,
+# which need no routing.
 set repairs {
   {repair_timing -setup -setup_margin 2 -skip_last_gasp}
   {repair_timing -hold -hold_margin 2 -allow_setup_violations}

@@ -151,6 +151,7 @@ foreach index {0 1} {
 # ------------------------------------------------------------------------------
 set ::clock_tree_built 1
 read_sdc $::env(SPR_SDC_FILE)
+source [file join [file dirname [info script]] sram_guard.tcl]
 
 # scan_en is left free in the flow, so that shift paths (QN to SI) get hold
 # repair. The enable itself is a static test signal and is not timed here.

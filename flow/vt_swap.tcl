@@ -28,6 +28,7 @@ foreach corner [sta::scenes] {
 }
 set ::clock_tree_built 1
 read_sdc $::env(SPR_SDC_FILE)
+source [file join [file dirname [info script]] sram_guard.tcl]
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
@@ -58,14 +59,16 @@ foreach cell $::env(DONT_USE_CELLS) {
   dict set dont_use $cell 1
 }
 
-# Setup to SLVT (logic only), then hold to RVT
+# Setup to SLVT (logic only), then hold to RVT. An endpoint takes no further
+# swap once it reaches its margin, because each swap past it spends SLVT
+# cells and leakage that no check asks for.
 set swapped {}
-foreach {kind pattern twin_vt} {max {^(.*)_ASAP7_75t_(L|R)$} SL min {^(.*)_ASAP7_75t_(L|SL)$} R} {
+foreach {kind pattern twin_vt margin} {max {^(.*)_ASAP7_75t_(L|R)$} SL 5e-12 min {^(.*)_ASAP7_75t_(L|SL)$} R 2e-12} {
   set other [expr { $kind == "max" ? "min" : "max" }]
   set tried [dict create]
   for {set round 0} {$round < 20} {incr round} {
     set work {}
-    foreach end [find_timing_paths -path_delay $kind -slack_max 0 -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+    foreach end [find_timing_paths -path_delay $kind -slack_max $margin -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
       set points [get_property $end points]
       set cells {}
       foreach point $points {
@@ -84,6 +87,9 @@ foreach {kind pattern twin_vt} {max {^(.*)_ASAP7_75t_(L|R)$} SL min {^(.*)_ASAP7
     foreach item $work {
       lassign $item endpoint cells
       foreach inst $cells {
+        if { [spr_slack $endpoint $kind] >= $margin } {
+          break
+        }
         if { $inst == "NULL" || [dict exists $tried [$inst getName]] } {
           continue
         }
