@@ -29,7 +29,7 @@ PLACE_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/place.inputs flow/config
                   flow/fence_hold.tcl flow/fence_release.tcl flow/place_post.tcl flow/gate_place.tcl \
                   flow/scan_stitch.tcl)
 
-.PHONY: synth floorplan place report-place early check-floorplan ci-flow clean cts grt route eco final reports \
+.PHONY: synth floorplan place report-place early check-floorplan ci-flow clean cts grt route eco final reports sizing sram-guard \
         signoff scan-sim reset-sim
 
 synth: $(STAMPS)/synth.done
@@ -184,6 +184,7 @@ signoff: final
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) unit || status=1; \
 	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) sram-guard || status=1; \
 	signoff run signoff/spr.toml -D work=$(WORK) -j $(NUM_CORES) --out build/signoff/spr || status=1; \
 	exit $$status
 
@@ -223,6 +224,30 @@ unit-regs:
 # ------------------------------------------------------------------------------
 test-signoff:
 	signoff run signoff/spr.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
+
+# ------------------------------------------------------------------------------
+# Synthesis at each lane count
+# ------------------------------------------------------------------------------
+# The RTL is copied with another LANES default, because the top's parameter
+# is the only one that sets it. Each count has a work area of its own, and
+# its cells and slack without wires go to reports/.../synth_sizing.txt.
+SIZING_LANES ?= 2 4 8
+
+sizing: $(DONT_USE)
+	for lanes in $(SIZING_LANES); do \
+	  work=$(ROOT)/build/sizing/lanes$$lanes; \
+	  rm -rf $$work/rtl && mkdir -p $$work/rtl && cp rtl/*.sv $$work/rtl/ || exit 1; \
+	  sed -i "s/^  parameter int LANES = 4$$/  parameter int LANES = $$lanes/" $$work/rtl/spr.sv; \
+	  grep -q "^  parameter int LANES = $$lanes$$" $$work/rtl/spr.sv || { echo "LANES not set in the copy"; exit 1; }; \
+	  mkdir -p $$work/flow && cp $(DONT_USE) $$work/flow/dont_use.txt || exit 1; \
+	  $(MAKE) synth FLOW_WORK=$$work/flow SPR_RTL="$(addprefix $$work/,$(DESIGN_FILES))" || exit 1; \
+	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$$work/flow NUM_CORES=$(NUM_CORES) \
+	    SPR_RTL="$(addprefix $$work/,$(DESIGN_FILES))" DONT_USE_CELLS="$$(tr '\n' ' ' < $(DONT_USE))" \
+	    run RUN_SCRIPT=$(ROOT)/flow/synth_timing.tcl RUN_LOG_NAME_STEM=synth_sizing || exit 1; \
+	done
+	for lanes in $(SIZING_LANES); do \
+	  echo "LANES $$lanes: $$(tr '\n' ' ' < build/sizing/lanes$$lanes/flow/reports/asap7/spr/base/synth_sizing.txt)"; \
+	done
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -281,6 +306,24 @@ views: $(VIEW_FILES)
 $(VIEWS)/spr.gds: $(RESULTS)/6_final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
+
+# ------------------------------------------------------------------------------
+# SRAM pin slack against the guard bands
+# ------------------------------------------------------------------------------
+# SRAM_GUARD_FAULT=1 raises every guard by 1 ns, and the target must then fail.
+sram-guard: $(call view_seq,SS) $(call view_seq,FF)
+	mkdir -p $(VIEWS_WORK)
+	python3 flow/sram_guard.py --tcl $(VIEWS_WORK)/sram_guards.tcl
+	$(if $(SRAM_GUARD_FAULT),sed -i 's/ \([0-9]*\)$$/ 1\1000/' $(VIEWS_WORK)/sram_guards.tcl)
+	status=0; for corner in SS FF; do \
+	  libs="$(call view_libs,SS)"; test $$corner = FF && libs="$(call view_libs,FF)"; \
+	  SPR_GUARD_CORNER=$$corner SPR_GUARD_LIBS="$$libs" SPR_GUARD_ODB=$(VIEW_ODB) SPR_GUARD_SPEF=$(VIEW_SPEF_SS) \
+	    SPR_GUARD_SDC=constraints/spr_func.sdc SPR_GUARD_TABLE=$(VIEWS_WORK)/sram_guards.tcl \
+	    $(VIEW_OPENROAD) flow/sram_slack.tcl >$(VIEWS_WORK)/sram_slack_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(pass|FAIL)' $(VIEWS_WORK)/sram_slack_$$corner.log | tee $(VIEWS_WORK)/sram_slack_$$corner.txt; \
+	  grep -q '^FAIL' $(VIEWS_WORK)/sram_slack_$$corner.txt && status=1; \
+	  grep -q '^pass' $(VIEWS_WORK)/sram_slack_$$corner.txt || status=1; \
+	done; exit $$status
 
 .SECONDEXPANSION:
 .PRECIOUS: $(VIEWS_WORK)/arrival_%.tsv $(VIEWS_WORK)/lib/%.lib
