@@ -677,11 +677,12 @@ def write_hex(path, values, digits):
 # Latency schedule
 # ============================================================================
 
-LANES = 4
+LANE_COUNTS = (2, 4, 8)
 LATENCY_RECORD_CYCLE = 1
 LATENCY_RECORD_WORD = 2
 LIST_SWITCH_CYCLES = 2
 LANDING_CYCLES = 3
+CHROMA_WORD_POSITIONS = 8
 FETCH_BASE_CYCLES = 6
 
 
@@ -720,7 +721,7 @@ class StagingRows:
                          for by in range(cu.y // 8, (cu.y + cu.height) // 8)}
 
 
-def issue_cycles(trace):
+def issue_cycles(trace, lanes):
     """Split the written positions into the sequencer's issue cycles.
 
     A window takes one cycle, plus one for each further string or pixel
@@ -730,8 +731,8 @@ def issue_cycles(trace):
     cycles = []
     current_window = None
     for write in trace:
-        window = (id(write.cu), write.position // LANES)
-        if window != current_window or (write.start and write.position % LANES and
+        window = (id(write.cu), write.position // lanes)
+        if window != current_window or (write.start and write.position % lanes and
                                          any(w.start for w in cycles[-1])):
             cycles.append([])
         current_window = window
@@ -753,12 +754,17 @@ def shares_bank(target, other):
     return target is not None and other is not None and target[0] == other[0] and target != other
 
 
-def latency_entries(stream, trace):
+def luma_backlog(cu, lanes):
+    """Luma words of a full-rate row that still wait in their bank's queue."""
+    return max(0, cu.width // 4 - cu.width // lanes)
+
+
+def latency_entries(stream, trace, lanes):
     """Records of the section 7.1 deadlines, one issue cycle after another."""
     kinds = [descriptor >> 60 for descriptor in stream.descriptors]
     if kinds.count(KIND_CTU_START) != 1:
         raise AssertionError("a latency case holds exactly one CTU")
-    cycles = issue_cycles(trace)
+    cycles = issue_cycles(trace, lanes)
     chroma_targets = [chroma_target(cycle) for cycle in cycles]
     staging = StagingRows()
     offsets = {}
@@ -781,10 +787,17 @@ def latency_entries(stream, trace):
             if cu.y > 0:
                 wait += LANDING_CYCLES
                 if not staging.holds_row_above(cu):
-                    wait += cu.width // 4 + FETCH_BASE_CYCLES
+                    wait += cu.width // 4 + FETCH_BASE_CYCLES + luma_backlog(previous_cu, lanes)
         previous_cu = cu
         if any(write.cu is not cu for write in cycle):
             raise AssertionError("an issue cycle spans two CUs")
+
+        # At eight lanes a window writes a whole chroma word, so the bank
+        # needs two cycles for its Cb and Cr writes.
+        if lanes == CHROMA_WORD_POSITIONS and number > 0:
+            target, before = chroma_targets[number], chroma_targets[number - 1]
+            if target is not None and before is not None and target != before:
+                wait += 1
 
         flags = 0
         if number > 0 and shares_bank(chroma_targets[number], chroma_targets[number - 1]):
@@ -837,20 +850,28 @@ def generate(name):
 
     folder = CASES_DIR / name
     folder.mkdir(parents=True, exist_ok=True)
-    latency = list(latency_entries(stream, result.trace)) if with_latency else []
+    latency = {lanes: list(latency_entries(stream, result.trace, lanes)) if with_latency else []
+               for lanes in LANE_COUNTS}
     counts = [len(stream.descriptors), len(stream.pixels), len(result.beats),
-              result.cause, result.error_count, result.ctu_count, len(latency),
-              stream.ctus]
+              result.cause, result.error_count, result.ctu_count, len(latency[4]),
+              stream.ctus, len(latency[2]), len(latency[8])]
     write_hex(folder / "counts.hex", counts, 8)
     write_hex(folder / "desc.hex", stream.descriptors, 16)
     write_hex(folder / "pix.hex", stream.pixels, 8)
     write_hex(folder / "smp.hex", [tag << 64 | data for tag, data in result.beats], 20)
-    latency_path = folder / "latency.hex"
-    if with_latency:
-        write_hex(latency_path, latency, 32)
-    elif latency_path.exists():
-        latency_path.unlink()
+    for lanes in LANE_COUNTS:
+        latency_path = folder / latency_name(lanes)
+        if with_latency:
+            write_hex(latency_path, latency[lanes], 32)
+        elif latency_path.exists():
+            latency_path.unlink()
     return counts
+
+
+def latency_name(lanes):
+    # The four-lane records keep their original name, which the bench reads
+    # at the signed-off lane count.
+    return "latency.hex" if lanes == 4 else f"latency_{lanes}.hex"
 
 
 def main():
@@ -863,17 +884,20 @@ def main():
     committed = CASES_DIR
     if check:
         CASES_DIR = Path(tempfile.mkdtemp())
-    print(f"{'case':<10}{'desc':>7}{'pix':>7}{'beats':>7}{'ctus':>6}{'errors':>8}"
-          f"{'latency':>9}  causes")
+    print(f"{'case':<12}{'desc':>7}{'pix':>7}{'beats':>7}{'ctus':>6}{'errors':>8}"
+          f"{'lat 2':>8}{'lat 4':>8}{'lat 8':>8}  causes")
     for name in names:
         counts = generate(name)
         causes = ",".join(CAUSE_NAMES[bit] for bit in range(8) if counts[3] >> bit & 1)
-        print(f"{name:<10}{counts[0]:>7}{counts[1]:>7}{counts[2]:>7}{counts[7]:>6}"
-              f"{counts[4]:>8}{counts[6]:>9}  {causes or '-'}")
+        print(f"{name:<12}{counts[0]:>7}{counts[1]:>7}{counts[2]:>7}{counts[7]:>6}"
+              f"{counts[4]:>8}{counts[8]:>8}{counts[6]:>8}{counts[9]:>8}  {causes or '-'}")
     if check:
-        stale = [str(path.relative_to(CASES_DIR)) for path in sorted(CASES_DIR.rglob("*.hex"))
-                 if not (committed / path.relative_to(CASES_DIR)).exists()
-                 or (committed / path.relative_to(CASES_DIR)).read_bytes() != path.read_bytes()]
+        written = {path.relative_to(CASES_DIR) for path in CASES_DIR.rglob("*.hex")}
+        kept = {path.relative_to(committed) for name in names
+                for path in (committed / name).glob("*.hex")}
+        stale = [str(path) for path in sorted(written | kept)
+                 if path not in written or path not in kept
+                 or (committed / path).read_bytes() != (CASES_DIR / path).read_bytes()]
         shutil.rmtree(CASES_DIR)
         if stale:
             sys.exit("stale case vectors: " + ", ".join(stale))

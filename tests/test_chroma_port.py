@@ -6,32 +6,56 @@ import functools
 import itertools
 import random
 
-LANES = 4
+import pytest
+
+LANE_COUNTS = (2, 4, 8)
+CHROMA_WORD_POSITIONS = 8
 
 
 # ============================================================================
 # Issue cycles of one chroma row
 # ============================================================================
 
-def row_cycles(patterns):
+def row_cycles(patterns, lanes):
     """Chroma word of each issue cycle, or None for a cycle without chroma.
 
-    Each window pattern is the set of positions 0 to 3 at which a string or
-    unmatched pixel starts. A window takes one issue cycle for each start,
-    and at least one, and a tail at position 0 shares the cycle of the
-    first start. Chroma samples sit at positions 0 and 2 of a window, and
-    two windows make one chroma word.
+    Each window pattern is the set of positions 0 to lanes - 1 at which a
+    string or unmatched pixel starts. A window takes one issue cycle for
+    each start, and at least one, and a tail at position 0 shares the cycle
+    of the first start. Chroma samples sit at the even positions of a
+    window, and a chroma word spans 8 positions.
     """
     words = []
     for window, starts in enumerate(patterns):
         cuts = sorted(starts)
         if 0 not in starts:
             cuts = cuts[1:]
-        bounds = [0] + [cut for cut in cuts if cut > 0] + [LANES]
+        bounds = [0] + [cut for cut in cuts if cut > 0] + [lanes]
         for first, last in zip(bounds, bounds[1:]):
             chroma = any(position % 2 == 0 for position in range(first, last))
-            words.append(window // 2 if chroma else None)
+            words.append(window * lanes // CHROMA_WORD_POSITIONS if chroma else None)
     return words
+
+
+def paced(words, lanes, due, number):
+    """Deadline of an issue cycle after the chroma pacing at eight lanes.
+
+    A window of eight lanes writes a whole chroma word, so an issue cycle
+    that writes another word than the cycle before it is due two cycles
+    after it.
+    """
+    if (lanes == CHROMA_WORD_POSITIONS and number > 0 and words[number] is not None
+            and words[number - 1] is not None and words[number] != words[number - 1]):
+        return max(due, 2)
+    return due
+
+
+def full_rate(words, lanes):
+    deadlines = []
+    for number in range(len(words)):
+        step = paced(words, lanes, 1, number)
+        deadlines.append(deadlines[-1] + step if deadlines else 0)
+    return deadlines
 
 
 def shared_allowance(words, deadlines):
@@ -108,38 +132,45 @@ def earliest_deadline_port(words, deadlines, allowance):
 # Tests
 # ============================================================================
 
-PATTERNS = [frozenset(starts) for size in range(5)
-            for starts in itertools.combinations(range(LANES), size)]
+def patterns(lanes):
+    return [frozenset(starts) for size in range(lanes + 1)
+            for starts in itertools.combinations(range(lanes), size)]
 
 
-def test_rule_met_on_every_short_row():
-    # Every start pattern of two chroma words (four windows) at the full rate
-    for patterns in itertools.product(PATTERNS, repeat=4):
-        words = row_cycles(patterns)
-        deadlines = list(range(len(words)))
+@pytest.mark.parametrize("lanes", LANE_COUNTS)
+def test_rule_met_on_every_short_row(lanes):
+    # Every start pattern of two chroma words at the full rate
+    windows = 2 * CHROMA_WORD_POSITIONS // lanes
+    for row in itertools.product(patterns(lanes), repeat=windows):
+        words = row_cycles(row, lanes)
+        deadlines = full_rate(words, lanes)
         allowance = shared_allowance(words, deadlines)
-        assert port_meets(words, deadlines, allowance), patterns
-        assert earliest_deadline_port(words, deadlines, allowance), patterns
+        assert port_meets(words, deadlines, allowance), row
+        assert earliest_deadline_port(words, deadlines, allowance), row
 
 
-def test_rule_met_on_random_rows():
+@pytest.mark.parametrize("lanes", LANE_COUNTS)
+def test_rule_met_on_random_rows(lanes):
     rng = random.Random(7)
+    choices = patterns(lanes)
     for _ in range(400):
-        patterns = [rng.choice(PATTERNS) for _ in range(rng.choice([2, 4, 8, 16]))]
-        words = row_cycles(patterns)
+        row = [rng.choice(choices) for _ in range(rng.choice([2, 4, 8, 16]))]
+        words = row_cycles(row, lanes)
         deadlines = []
         due = 0
         for number in range(len(words)):
-            due += 1 + (rng.choice([0, 0, 0, 1, 2]) if number else 0)
+            step = 1 + (rng.choice([0, 0, 0, 1, 2]) if number else 0)
+            due += paced(words, lanes, step, number) if number else step
             deadlines.append(due)
         allowance = shared_allowance(words, deadlines)
-        assert port_meets(words, deadlines, allowance), (patterns, deadlines)
-        assert earliest_deadline_port(words, deadlines, allowance), (patterns, deadlines)
+        assert port_meets(words, deadlines, allowance), (row, deadlines)
+        assert earliest_deadline_port(words, deadlines, allowance), (row, deadlines)
 
 
-def test_port_misses_without_allowance():
-    # Two windows of one word and two of the next, at the full rate
-    words = row_cycles([frozenset({0})] * 4)
+@pytest.mark.parametrize("lanes", (2, 4))
+def test_port_misses_without_allowance(lanes):
+    # Two chroma words at the full rate, each window one string
+    words = row_cycles([frozenset({0})] * (2 * CHROMA_WORD_POSITIONS // lanes), lanes)
     deadlines = list(range(len(words)))
     assert not port_meets(words, deadlines, [0] * len(words))
 
@@ -151,3 +182,13 @@ def test_port_misses_with_next_neighbour_only():
     allowance = [1 if number + 1 < len(words) and words[number + 1] is not None and word is not None
                  else 0 for number, word in enumerate(words)]
     assert not port_meets(words, deadlines, allowance)
+
+
+def test_eight_lanes_need_pacing():
+    # Three windows of eight lanes, one a cycle, even with the one-cycle
+    # allowance on every window
+    words = row_cycles([frozenset({0})] * 3, 8)
+    deadlines = list(range(len(words)))
+    assert words == [0, 1, 2]
+    assert not port_meets(words, deadlines, shared_allowance(words, deadlines))
+    assert full_rate(words, 8) == [0, 2, 4]

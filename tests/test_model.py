@@ -4,13 +4,17 @@
 
 import sys
 from pathlib import Path
+from types import SimpleNamespace
 
-sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT / "tests"))
 
 from spr_model import (copy_above, encode_bad_kind, encode_ctu_end,  # noqa: E402
                        encode_ctu_start, encode_cu_header, encode_list,
                        encode_pixel, encode_strings, encode_unmatched,
                        equal_value, run_model)
+import gen_cases  # noqa: E402
 
 FILLER = 0x8080808080808080
 
@@ -279,3 +283,86 @@ def test_latency_words():
         (4, 8, 0x9A, 0xF, 0xCCCCCCCC),
         (5, 5, 0x25, 0xE, 0xAAAAAA00),
     ]
+
+
+# ============================================================================
+# Latency schedule at each lane count
+# ============================================================================
+
+def schedule(descriptors, lanes):
+    result = run_model(descriptors, [], record_words=True)
+    stream = SimpleNamespace(descriptors=descriptors)
+    records = list(gen_cases.latency_entries(stream, result.trace, lanes))
+    cycles = [record for record in records if record >> 124 == 1]
+    waits = {}
+    for record in cycles:
+        number = (record >> 108) & 0xFFFF
+        waits[number] = waits.get(number, 0) + ((record >> 56) & 0xFF)
+    return gen_cases.issue_cycles(result.trace, lanes), waits
+
+
+def test_issue_cycles_follow_lanes():
+    # Starts at positions 0, 3 and 9 of one 8x8 CU
+    descriptors = [
+        encode_ctu_start(1, 1, 1),
+        encode_cu_header(0, 0, 1, 1, 0, 1),
+        encode_list((1, 2, 3)),
+        encode_strings([equal_value(3, 0), equal_value(6, 0), equal_value(55, 0)]),
+    ]
+    spans = {}
+    for lanes in (2, 4, 8):
+        cycles, _ = schedule(descriptors, lanes)
+        spans[lanes] = [[write.position for write in cycle] for cycle in cycles]
+
+    assert [len(spans[lanes]) for lanes in (2, 4, 8)] == [32, 17, 9]
+    assert spans[2][:6] == [[0, 1], [2, 3], [4, 5], [6, 7], [8, 9], [10, 11]]
+    assert spans[4][:4] == [[0, 1, 2], [3], [4, 5, 6, 7], [8, 9, 10, 11]]
+    assert spans[8][:3] == [[0, 1, 2], [3, 4, 5, 6, 7], list(range(8, 16))]
+
+
+def test_chroma_pacing_at_eight_lanes():
+    # One 64x8 CU, one string a row, so each even-row window writes a new
+    # chroma word of one bank
+    descriptors = [encode_ctu_start(2, 8, 1), encode_cu_header(0, 0, 8, 1, 0, 1),
+                   encode_list((4, 5, 6))]
+    descriptors += [encode_strings([equal_value(64, 0)]) for _ in range(8)]
+
+    _, waits = schedule(descriptors, 8)
+    assert [number for number, wait in sorted(waits.items()) if wait] == [
+        number for row in range(0, 8, 2) for number in range(8 * row + 1, 8 * row + 8)]
+    assert set(waits.values()) == {0, 1}
+    for lanes in (2, 4):
+        _, waits = schedule(descriptors, lanes)
+        assert not any(waits.values())
+
+
+def test_fetch_waits_for_luma_queue_at_eight_lanes():
+    # Rows 16 to 23 replace row 7 in the staging buffer, so the CU at row 8
+    # fetches its row above behind the last row of the CU before
+    descriptors = [encode_ctu_start(3, 8, 3)]
+    for y in (0, 2, 1):
+        descriptors += [encode_cu_header(0, y, 8, 1, 0, 1), encode_list((7, 8, 9))]
+        descriptors += [encode_strings([equal_value(64, 0)]) for _ in range(8)]
+
+    starts = {}
+    for lanes in (2, 4, 8):
+        cycles, waits = schedule(descriptors, lanes)
+        first = next(number for number, cycle in enumerate(cycles) if cycle[0].cu.y == 8)
+        starts[lanes] = waits[first]
+    assert starts == {2: 27, 4: 27, 8: 35}
+
+
+def test_committed_counts_name_each_lane_count():
+    # Entries 6, 8 and 9 give the records of four, two and eight lanes
+    files = {6: "latency.hex", 8: "latency_2.hex", 9: "latency_8.hex"}
+    checked = 0
+    for folder in sorted((ROOT / "tests" / "cases").iterdir()):
+        counts = [int(line, 16) for line in (folder / "counts.hex").read_text().split("\n")[1:]
+                  if line]
+        assert len(counts) == 10, folder.name
+        for entry, name in files.items():
+            path = folder / name
+            lines = len(path.read_text().splitlines()) - 1 if path.exists() else 0
+            assert counts[entry] == lines, (folder.name, name)
+            checked += counts[entry] > 0
+    assert checked == 15
