@@ -785,7 +785,12 @@ def latency_entries(stream, trace, lanes):
             lists = sum(1 for i in range(header, first) if kinds[i] in (KIND_CU_HEADER, KIND_LIST))
             wait = LIST_SWITCH_CYCLES + max(0, lists - overlap)
             if cu.y > 0:
-                wait += LANDING_CYCLES
+                # Eight lanes overlap the list switch with the landing of
+                # the lane writes, which their throughput bound needs.
+                if lanes == CHROMA_WORD_POSITIONS:
+                    wait = max(wait, LANDING_CYCLES)
+                else:
+                    wait += LANDING_CYCLES
                 if not staging.holds_row_above(cu):
                     wait += cu.width // 4 + FETCH_BASE_CYCLES + luma_backlog(previous_cu, lanes)
         previous_cu = cu

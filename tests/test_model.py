@@ -336,9 +336,10 @@ def test_chroma_pacing_at_eight_lanes():
         assert not any(waits.values())
 
 
-def test_fetch_waits_for_luma_queue_at_eight_lanes():
-    # Rows 16 to 23 replace row 7 in the staging buffer, so the CU at row 8
-    # fetches its row above behind the last row of the CU before
+def test_cu_start_at_each_lane_count():
+    # The CU at row 16 holds its row above. Rows 16 to 23 replace row 7 in
+    # the staging buffer, so the CU at row 8 fetches its row above behind
+    # the last row of the CU before.
     descriptors = [encode_ctu_start(3, 8, 3)]
     for y in (0, 2, 1):
         descriptors += [encode_cu_header(0, y, 8, 1, 0, 1), encode_list((7, 8, 9))]
@@ -347,9 +348,9 @@ def test_fetch_waits_for_luma_queue_at_eight_lanes():
     starts = {}
     for lanes in (2, 4, 8):
         cycles, waits = schedule(descriptors, lanes)
-        first = next(number for number, cycle in enumerate(cycles) if cycle[0].cu.y == 8)
-        starts[lanes] = waits[first]
-    assert starts == {2: 27, 4: 27, 8: 35}
+        starts[lanes] = [waits[next(number for number, cycle in enumerate(cycles)
+                                    if cycle[0].cu.y == y)] for y in (16, 8)]
+    assert starts == {2: [5, 27], 4: [5, 27], 8: [3, 33]}
 
 
 def test_committed_counts_name_each_lane_count():
