@@ -25,23 +25,57 @@ requirements are the source of every target in this document.
 --------------------
 
 ``LANES`` sets the number of scan positions that the pixel lanes cover in one
-cycle. The customer accepts 2 to 8. A lane window never crosses a row of a
-coding unit, and the narrowest coding unit is 8 pixels wide, so ``LANES`` must
-divide 8. A window of 8 pixels would need two word writes a cycle into one
-luma bank, which a single-port 32-bit macro cannot take, so the values that
-the design supports are 2 and 4. The default and signed-off value is 4. The
-cell count at each value is recorded in section 1.2.
+cycle. A lane window never crosses a row of a coding unit, and the narrowest
+coding unit is 8 pixels wide, so ``LANES`` must divide 8. The supported
+values are 2, 4 and 8. The default and signed-off value is 4.
+
+A window lies in one row, so all its luma samples go to one luma bank. At 2
+and 4 lanes a window writes at most one luma word, and the bank takes it in
+the cycle after the write. A window of 8 pixels writes two luma words of one
+bank, which a single-port 32-bit macro cannot take in one cycle, so at 8
+lanes each luma bank has a commit queue of its own. The queues follow these
+rules:
+
+* A luma bank takes one commit a cycle, from the head of its queue. The four
+  banks commit in parallel, and a fetch waits until every queue is empty
+  (section 7.2), so a commit never waits for its bank.
+* An entry holds the bank, the address and the word itself, copied from the
+  staging buffer when it is queued. When the queue is empty the first word
+  goes straight to its bank.
+* Each queue holds eight words, and the luma queues never stop the
+  sequencer.
+
+The depth follows from the banking. A window split into k issue cycles
+writes at most k + 1 words, so a row of width w leaves at most w / 8 words
+waiting when it ends, which is 8 for a 64-wide row. The next row of that
+bank comes four rows later. Inside a CU the three rows between take at least
+3w / 8 cycles and empty the queue. Where a CU of width w' starts among
+them, those rows take at least 3w' / 8 cycles and its own row of the bank
+adds at most w' / 8 words, so at most 8 - 2w' / 8 words wait. Eight entries
+are therefore never exceeded at any issue rate.
+
+An entry carries its word because the address alone is not safe at 8
+lanes. A row of the same parity writes the same staging word two rows
+later. In an 8x8 CU that starts at row 32 below a 64x8 CU, row 35 queues
+its two words behind the last word of row 31, and row 37 writes the same
+staging words two cycles later, so a word read from the staging buffer as it
+leaves would carry bytes of row 37. The entries cost about 1,300 flops
+(4 banks of 8 entries of 41 bits).
+
+Besides waiting for descriptors and pixels, the sequencer stops issuing
+windows only for the chroma commit queue (section 7.2), at a CU start and
+during a fetch of a row above.
 
 1.2 Cell count and sizing
 -------------------------
 
-The customer plans about 48,000 placed instances. The first full-size
-syntheses give the counts in the following table. Most of the logic is the
-staging buffer, the two reference lists and the pass-through, whose size does
-not depend on ``LANES``, so the lane count moves the total by less than 1%.
-``LANES`` is set to 4, the planned value, which also carries the throughput
-bound at the customer's own string length. Nothing is padded or cut to reach
-the planned count.
+The customer plans about 48,000 placed instances. The following table gives
+the cell counts of the full-size syntheses at 2, 4 and 8 lanes. Most of the
+logic is the staging buffer, the two reference lists and the pass-through,
+whose size does not depend on ``LANES``, so 2 and 4 lanes differ by less
+than 1%, and 8 lanes add the luma commit queues. ``LANES`` is set to 4, the
+planned value, which also carries the throughput bound at the customer's
+own string length. Nothing is padded or cut to reach the planned count.
 
 =========================================== ========= ==============
 Synthesis                                   ``LANES`` Cells
@@ -283,37 +317,70 @@ can hold the tail of one string and the head of the next. Strings of
 ``LANES`` pixels or more then run at ``LANES`` pixels a cycle, one-pixel
 strings at one a cycle, and unmatched pixels at one a cycle.
 
-The customer's bound is 1,600 cycles a CTU at four lanes for strings of four
-pixels or more, scaled as 6,400 / ``LANES``. It is stated for strings of at
-least max(4, ``LANES``) pixels. The cycles of a CTU of 64 CUs of 8x8 are
-derived in the following table for four lanes.
+The customer's bound is ctu_cycles x ``LANES`` <= 6,400, which is 3,200,
+1,600 and 800 cycles a CTU at 2, 4 and 8 lanes, for strings of four pixels
+or more. One string starts a cycle, so a CTU of 1,024 four-pixel strings
+takes at least 1,024 cycles, and at 8 lanes the bound can hold only for
+strings of at least 8 pixels. The bound is therefore stated for strings of
+at least max(4, ``LANES``) pixels, which at 2 and 4 lanes is the customer's
+own condition. The cycles of a CTU of 64 CUs of 8x8 with such strings are
+derived in the following table.
 
-===================================================== ===========
-Item                                                  Cycles
-===================================================== ===========
-windows, 64 positions / 4 lanes x 64 CUs              1,024
-CU boundary: list switch and first string load, 2 a   128
-CU
-lane writes in flight that must land before a CU      168
-below another CU starts, 3 a CU for 56 CUs
-CTU start, pipeline fill and close                    about 20
-total                                                 about 1,340
-bound                                                 1,600
-===================================================== ===========
+============================================== ========== ========== ==========
+Item                                           2 lanes    4 lanes    8 lanes
+============================================== ========== ========== ==========
+windows, 4,096 positions / ``LANES``           2,048      1,024      512
+CU start, list switch and first string load,   128        128        128
+2 a CU
+CU start, lane writes landing below another    168        168        56
+CU, 3 for 56 CUs (1 beyond the list switch
+at 8 lanes)
+CTU start, pipeline fill and close             about 20   about 20   about 20
+total                                          about      about      about 716
+                                               2,364      1,340
+bound                                          3,200      1,600      800
+============================================== ========== ========== ==========
+
+At 8 lanes the list switch and the landing of the lane writes overlap, so
+that a CU below another waits 3 cycles and not 5. Added
+one after the other they would give about 828 cycles, above the bound.
+
+At 8 lanes a window of an even row writes a whole chroma word, whose Cb and
+Cr take two writes of one chroma bank, so a run of such windows is paced at
+two cycles a window (section 7.6). An even row of width w then takes
+w / 4 - 1 cycles, and a 64x64 CU takes 32 x (15 + 8) = 736 cycles, about
+756 with the CTU start, the slowest CTU at 8 lanes. In a CU 8 wide no two
+windows of a row write chroma, so the pacing costs nothing there.
 
 A CU whose row above is not held in the staging buffer also waits for the
-commits in flight and its fetch, up to w / 4 + 6 cycles. In z-order the row
-above is almost always held, because only a later CU at the same columns and
-row parity overwrites it.
+commits in flight and its fetch, up to w / 4 + 6 cycles, and at 8 lanes also
+for the w' / 8 words that the last row of the CU before, of width w', can
+leave in its luma queue. In z-order the row above is almost always held,
+because only a later CU at the same columns and row parity overwrites it.
 
 Headers and list descriptors are decoded into a second list while the
 current CU's windows run, so they add no cycles while the descriptor stream
-keeps up. The stream needs one header, up to 16 list descriptors and
-ceil(strings / 3) string descriptors a CU. For 16 four-pixel strings and 16
-new entries that is 1 + 8 + 6 = 15 beats a CU against 16 windows, so the
-stream is not the limit. A CU with 32 new entries needs 23 beats, which gives
-64 x 23 + 1 = 1,473 cycles, still within the bound. At two lanes the bound
-is 3,200 and the windows take 2,048 cycles.
+keeps up. The stream needs one header, ceil(new entries / 2) list
+descriptors and ceil(strings / 3) string descriptors a CU. For an 8x8 CU of
+strings of max(4, ``LANES``) pixels the beats and cycles are given in the
+following table.
+
+============================================== ========== ========== ==========
+Item                                           2 lanes    4 lanes    8 lanes
+============================================== ========== ========== ==========
+strings and string descriptors                 16, 6      16, 6      8, 3
+windows and CU start                           37         21         11
+beats with 16 new entries                      15         15         12
+beats with 32 new entries                      23         23         20
+CTU of 64 such CUs with 32 new entries         about      1,473      1,281
+                                               2,364
+============================================== ========== ========== ==========
+
+At 2 and 4 lanes every list fits within the bound. At 8 lanes the bound
+leaves 84 cycles a CTU for the beats that a CU sends beyond its 11 cycles,
+about 16 new entries a CU on average over 64 CUs. A CTU whose 64 CUs each
+bring 32 new entries takes 64 x 20 + 1 = 1,281 cycles, and the bound is not
+met, because the descriptor stream carries one beat a cycle.
 
 The bench's workload run prints ``FIGURE ctu_cycles N``, the largest number of
 cycles between the sequencer's issue stage taking a CTU start and the last
@@ -331,26 +398,27 @@ register CTU_CYCLES holds this figure.
 
 The latency from a descriptor's acceptance to the write of its first
 window's samples into the sample buffer is at most 11 cycles without
-contention. Each further window of the same descriptor is written one cycle
+contention, at every lane count. Each further window of the same descriptor is written one cycle
 after the one before, and a window of an unmatched run also waits for its
 pixel beat, so a run of n pixels that are already buffered ends n - 1 cycles
 later. The budget of the first window is given in the following table.
 
-================================ =======
-Stage                            Cycles
-================================ =======
-input register                   1
-descriptor FIFO bypass           1
-descriptor decode                1
-string register                  1
-string issue                     1
-window decode                    1
-lanes and staging write          1
-commit decision                  1
-SRAM input register              1
-SRAM write (Cb, Cr one later)    1 (2)
-total                            10 (11)
-================================ =======
+=========================================== =======
+Stage                                       Cycles
+=========================================== =======
+input register                              1
+descriptor FIFO bypass                      1
+descriptor decode                           1
+string register                             1
+string issue                                1
+window decode                               1
+lanes and staging write                     1
+commit decision                             1
+SRAM input register                         1
+SRAM write (Cr, and at 8 lanes a window's   1 (2)
+second luma word, one later)
+total                                       10 (11)
+=========================================== =======
 
 A word that a string leaves incomplete is written as it stands (section 7.2)
 and written again once complete. Every write stays a whole word, and the
@@ -377,18 +445,70 @@ buffer before the CU's first window. A fetch therefore never reads a word
 whose commit is pending. Words above an unclaimed block are not fetched,
 because their pixels take the defined value.
 
-A luma word is committed in the cycle after every write to it, which a luma
-bank can take because the lanes write at most one luma word a cycle. A
-chroma word is committed in the cycle after a write to it when the chroma
-queue is empty, and otherwise when the next window writes no chroma or
-another chroma word, so that the queue never holds more than one pending
-word at the full window rate. A string that ends inside a
-word is therefore written as it stands, and written again as later strings
-fill the word. The commit copies the word out of the staging buffer, so the
-buffer can be written again at once. Luma commits go straight to their
-bank. Cb and Cr commits share a chroma bank and pass a
-queue of eight entries, and the sequencer stops issuing windows while more
-than two entries wait.
+A luma word is committed after every write to it. At 2 and 4 lanes the
+commit goes straight to its bank in the cycle after the write, and at 8
+lanes it passes the queue of its bank (section 1.1). A string that ends
+inside a word is therefore written as it stands, and written again as later
+strings fill the word.
+
+The Cb and Cr words of all four chroma banks pass one commit queue of eight
+entries, which writes one word a cycle because commits go first at every
+bank. The queue follows these rules:
+
+* In the cycle after a lane write to a chroma word, its Cb and Cr words are
+  queued as bank, address and component. A word and component that already
+  waits is not queued again, so the queue never holds two entries of one
+  word and component.
+* An entry reads its word from the staging buffer in the cycle in which it
+  leaves, so it carries every byte written until then.
+* When the queue is empty, the Cb word goes straight to its bank and only
+  the Cr word is queued.
+* The sequencer stops issuing windows while more than two entries wait.
+
+Because an entry reads its word as it leaves, the rule relies on one order:
+a queued chroma word leaves before another chroma row of the same parity
+writes it. Stated as a property, whenever an entry of chroma row cy and
+column word j leaves, the staging word of parity cy mod 2 and column j was
+last written by chroma row cy of the entry's own CTU. A staging word takes a write at the end of
+its cycle, so an entry that leaves in the cycle of a later row's write
+still reads the earlier row. The order holds for the following reasons.
+
+* At most six entries wait. The sequencer issues only while at most two
+  wait, and when it stops, at most three issue cycles are past the issue
+  stage (window decode, lanes and staging write, commit decision). Each
+  queues at most two entries while one leaves a cycle. An entry therefore
+  leaves at most six cycles after it is queued, or seven after the write
+  that queued it, and the eight entries never fill.
+* Rows y and y + 4 of a CU of width w are the nearest rows of the same
+  chroma parity, and they run in the same direction. Between the last
+  window of row y that writes a chroma word and the first window of row
+  y + 4 that writes it lie (4w - 8) / ``LANES`` windows of at least one
+  cycle each. A CU below another, and the first CU of the next CTU, are
+  further away, by the rows that follow row y and the CU start.
+
+The distances at the full window rate are given in the following table
+for a CU 8 wide, the nearest case.
+
+======================================== ========== ========== ==========
+Item                                     2 lanes    4 lanes    8 lanes
+======================================== ========== ========== ==========
+windows between the two rows             12         6          3
+later write, cycles after the first      13         7          4
+latest leave by the six entries          7          7          7
+======================================== ========== ========== ==========
+
+At 2 lanes the order holds with 6 cycles to spare, and at 4 lanes the
+entry leaves at the latest in the cycle of the later write, which is
+enough. At 8 lanes the bound of six entries is not enough for a CU 8 wide,
+and the order rests on the rows. An even row of width w queues at most one
+entry a window more than leave, because a window writes one chroma word and
+takes at least a cycle, and the odd row after it takes at least w / 8
+cycles and writes no chroma. An even row therefore starts with at most one
+entry of earlier rows waiting, which leaves in the cycle in which the row
+queues its first word. In a CU 8 wide the row writes one chroma word, whose
+Cb and Cr leave at most three cycles after the write, before row y + 4
+writes it four cycles after. In wider CUs the distance is at least 7
+windows, more than the six entries.
 
 7.3 Sample buffer
 -----------------
@@ -453,7 +573,8 @@ and a few shared resources can hold a window back further. The rules below
 give the latest cycle by which the samples of each issue cycle must be in
 the sample buffer when descriptors and pixels arrive back to back. They are
 derived from the architecture and the figures of sections 6 and 7.1 to 7.3,
-and apply at four lanes.
+and apply at every lane count, with the values of the last table of this
+section.
 
 The sequencer issues windows in scan order. A window takes one issue cycle
 for each string or unmatched pixel that starts inside it, and at least one,
@@ -468,8 +589,11 @@ that takes an unmatched pixel is also due 11 cycles after the acceptance of
 that pixel beat, which passes an input register and the pixel buffer as a
 descriptor passes the input register and the descriptor FIFO. Finally, an
 issue cycle is never due earlier than one cycle after the issue cycle
-before it. Waiting behind earlier windows in this way is queueing and is not
-counted as contention.
+before it. At 8 lanes an issue cycle that writes another chroma word than
+the issue cycle before it, which also writes chroma, is never due earlier
+than two cycles after it, because the chroma bank takes the Cb and Cr
+writes of a whole word in two cycles. Waiting behind earlier windows in
+this way is queueing and is not counted as contention.
 
 Contention is a delay that a shared resource causes beyond these deadlines.
 The allowances are given in the following table. Any other delay breaks the
@@ -478,88 +602,102 @@ The allowances are given in the following table. Any other delay breaks the
 ==================== ====================== ============================================
 Resource             Delays                 Allowance
 ==================== ====================== ============================================
-CU start             first issue cycle of   2 cycles for the list switch and the first
-(sections 6 and 7.2) a CU, after the last   string load, plus 1 for each header and list
-                     issue cycle of the CU  descriptor of the CU beyond the issue cycles
-                     before                 of the last descriptor of the CU before,
-                                            plus 3 for the lane writes in flight when
-                                            the CU lies below another CU, plus w / 4 + 6
-                                            when its row above is not held
-Chroma bank port     Cb and Cr words of one 1 cycle, only where an issue cycle due one
-                     issue cycle            cycle earlier or later writes another word
-                                            of the same bank
+CU start             first issue cycle of   list, landing and fetch terms, combined as
+(sections 6 and 7.2) a CU, after the last   the last table of this section gives
+                     issue cycle of the CU
+                     before
+Chroma bank port     Cb and Cr words of one at 2 and 4 lanes 1 cycle, only where an
+                     issue cycle            issue cycle due one cycle earlier or later
+                                            writes another word of the same bank
+Luma bank port       luma words of one      the luma bank order below (it adds nothing
+                     issue cycle            at 2 and 4 lanes)
 Sample-buffer slot   first issue cycle of a due 11 cycles after the close of the
                      CTU                    previous CTU, and after the drain frees a
                                             slot (unbounded under output back-pressure)
 Pixel stream         windows of unmatched   none beyond the pixel beat's own deadline
                      runs
-Luma bank port,      none                   luma commits come at most one a cycle, and
-fetches, drain                              commits go first on every bank
+Fetches, drain       none                   commits go first on every bank
 ==================== ====================== ============================================
 
 The CU-start allowance moves the deadline of the CU's first issue cycle, and
 the issue cycles after it follow one a cycle from there. It applies only
 behind the issue cycles of an earlier CU, so a CU whose descriptors arrive
 after the block has gone idle is held to 11 cycles. Its terms come from the
-design. The list value of each string is read a cycle ahead, so the first
-string of a CU reads the new list one cycle after the switch. The header and
-list descriptors are decoded in order behind the last descriptor of the CU
-before, so they overlap only its issue cycles. The sequencer compares the
-row tags of the staging buffer, which the lane writes of the last two issue
-cycles and the staging write update, so a CU below another waits three
-cycles. A CU whose row above is not held fetches that row in full before its
-first window, at every lane count, and the commits in flight and the reads
-take w / 4 + 6 cycles. The architecture plans one gap cycle a CU and a fetch
-that runs ahead of the lanes at four lanes, so these terms are looser than
-it by up to four cycles, and by up to w / 4 + 6 cycles where a row is
+design. The list term is 2 + d cycles, where d is the number of header and
+list descriptors of the CU beyond the issue cycles of the last descriptor of
+the CU before. The list value of each string is read a cycle ahead, so the
+first string of a CU reads the new list one cycle after the switch, and the
+header and list descriptors are decoded in order behind the last descriptor
+of the CU before, so they overlap only its issue cycles. The landing term is
+3 cycles for a CU below another CU. The sequencer compares the row tags of
+the staging buffer, which the lane writes of the last two issue cycles and
+the staging write update, so such a CU waits three cycles. The list switch
+and the landing are independent. At 2 and 4 lanes the allowance adds them,
+which their bounds leave room for, and at 8 lanes the bound needs them to
+overlap (section 6). A CU whose row above is not held fetches that row in
+full before its first window, and the commits in flight and the reads take w
+/ 4 + 6 cycles. At 8 lanes the fetch reads bank 3, to which the last row of
+the CU before, of width w', can leave w' / 8 words in its luma queue, so the
+fetch term grows by w' / 8. The architecture plans one gap cycle a CU and a
+fetch that runs ahead of the lanes at four lanes, so these terms are looser
+than it by up to four cycles, and by up to the fetch term where a row is
 fetched.
 
 The chroma allowance follows from the bank. Cb and Cr share one single-port
 bank, and both words of an issue cycle are ready in the same cycle, which is
-why the budget of section 7.1 writes Cr one cycle after Cb. Two issue cycles
-due in consecutive cycles that write two words of one chroma bank need four
-writes in the three cycles from the first being ready to the second being
-due, and the port takes three. Where both write the same word, three writes
-cover them, so no allowance is needed. The allowance is added to the chroma
-words of that issue cycle only, and it does not move the deadlines of later
-issue cycles. A port that writes in
+why the budget of section 7.1 writes Cr one cycle after Cb. At 2 and 4 lanes
+a chroma word takes four or two windows. Two issue cycles due in
+consecutive cycles that write two words of one chroma bank need four writes
+in the three cycles from the first being ready to the second being due, and
+the port takes three. Where both write the same word, three writes cover
+them, so no allowance is needed. The allowance is added to the chroma words
+of that issue cycle only, and it does not move the deadlines of later issue
+cycles. At 8 lanes every window of an even row writes a whole word, so the
+port would fall one cycle further behind at each window, which no fixed
+allowance covers. The pacing of the deadlines spaces such issue cycles two
+cycles apart instead, and no chroma allowance arises. A port that writes in
 each cycle the waiting word and component due first, carrying the bytes of
-every issue cycle ready by then, meets these deadlines.
+every issue cycle ready by then, meets these deadlines at every lane count.
 tests/test_chroma_port.py checks this for every pattern of string starts
-over two chroma words (four windows) at the full rate, and for 400 random
-rows of up to 16 windows with gaps. A chroma word later than this, a late
-luma word and a window held back by the chroma queue are not contention.
-The commit rule of section 7.2 commits a word after every write while the
-queue is empty, and so spends writes that this port saves. On the first
-chroma row of a 16-wide CU at the full rate it needs six writes where the
-port has five cycles, so one chroma word misses even with the allowance.
-That rule therefore misses the bound.
+over two chroma words at the full rate (8, 4 and 2 windows at 2, 4 and 8
+lanes), and for 400 random rows of up to 16 windows with gaps, at each lane
+count.
 
-The latency cases each hold one CTU, so the sample-buffer slot is not
-exercised by them.
+The luma bank order gives the luma allowance. A luma bank writes one word a
+cycle, and a word is ready one cycle before the deadline of its issue cycle
+(section 7.1). The luma words of each bank are taken in issue order, and in
+scan order within an issue cycle, each written one cycle after the word
+before it in that order or when it is ready, whichever is later. The luma
+words of an issue cycle are due at the later of its deadline and the cycle
+in which its last luma word is written in this order. The allowance does not
+move the deadlines of later issue cycles. At 2 and 4 lanes an issue cycle
+writes one luma word and issue cycles are due at least a cycle apart, so the
+order adds nothing. At 8 lanes the two words of a window are due at its
+deadline, and on a 64-wide odd row at the full rate the words of the k-th
+window are due k cycles after its deadline, 7 cycles for the last.
 
-The 1.0 design misses these rules in three places, and the latency ECO
-changes all three. The sequencer joined the next string to the tail of a
-string only when that string ran past the window, and never joined the
-first pixel of an unmatched run, so such a window took an extra issue
-cycle. With the ECO, the next string or pixel is joined whatever its length.
-A CU's first string passed through the next-string register before it
-reached the current one, which cost a cycle at CU starts. With the ECO, a
-string is loaded straight into the current register when the next register
-is empty or its string ends in the window. Its list value is read in that
-cycle into the next register's value field, from which the string's first
-window takes it, and the current register a cycle later. The chroma commit rule of section
-7.2 is replaced as follows. Every chroma write is queued in the following
-cycle as bank, address and component, a word and component that already
-waits among the two newest entries is not queued again, and each entry
-reads its word from the staging buffer as it leaves. An entry therefore
-carries every byte written until it leaves, and the queue serves the words
-in the order in which they fall due. A waiting word must leave before
-another row of its parity writes the word. Such rows are at least six
-windows apart, and the sequencer stops while more than two entries wait,
-but the writes already in flight can still add entries, so this order is
-not proved. It rests on the testbench, whose latency and workload runs
-compare every sample.
+A chroma word later than these rules, a luma word later than the luma bank
+order and a window held back by the chroma queue beyond the pacing are not
+contention. The latency cases each hold one CTU, so the sample-buffer slot is
+not exercised by them.
+
+The values that differ between lane counts are given in the following
+table, where w is the width of the CU and w' that of the CU before.
+
+======================================== ============ ============ ==============
+Item                                     2 lanes      4 lanes      8 lanes
+======================================== ============ ============ ==============
+windows of a chroma word                 4            2            1
+luma words of a window                   1 (half)     1            2
+CU start, top row of the CTU             2 + d        2 + d        2 + d
+CU start, below another CU               5 + d        5 + d        max(2 + d, 3)
+fetch term, row above not held           w / 4 + 6    w / 4 + 6    w / 4 + 6 +
+                                                                   w' / 8
+due after an issue cycle of another      1            1            2
+chroma word
+chroma bank allowance                    1 cycle      1 cycle      none
+luma bank allowance                      none         none         up to w / 8 - 1
+======================================== ============ ============ ==============
 
 8. Registers and crossings
 ==========================
