@@ -463,52 +463,60 @@ bank. The queue follows these rules:
   leaves, so it carries every byte written until then.
 * When the queue is empty, the Cb word goes straight to its bank and only
   the Cr word is queued.
-* The sequencer stops issuing windows while more than two entries wait.
+* The sequencer stops issuing windows while more entries wait than the stop
+  limit, which is two at 2 and 4 lanes and four at 8 lanes.
+
+The entries of an issue cycle reach the queue three cycles after its issue
+(window decode, lanes and staging write, commit decision), so when the
+sequencer stops, up to three issue cycles are still in flight. Each queues
+at most two entries while one leaves a cycle, so at most the stop limit plus
+four entries wait, six at 2 and 4 lanes and eight at 8 lanes, and the queue
+never overflows.
+
+The stop limit is higher at 8 lanes because each window of an even row
+queues a whole word, and the deadlines pace such windows at two cycles
+(section 7.6). A sequencer that has run ahead of that pacing must still
+issue each window by its deadline, when the port has written all but the
+entries of the last three windows' queueing and the count that the
+sequencer reads is a cycle old, so three to four entries can still wait.
+With a limit of two, a 64-wide even row whose first window holds two
+string starts issues its last window a cycle after its deadline.
 
 Because an entry reads its word as it leaves, the rule relies on one order:
 a queued chroma word leaves before another chroma row of the same parity
 writes it. Stated as a property, whenever an entry of chroma row cy and
 column word j leaves, the staging word of parity cy mod 2 and column j was
-last written by chroma row cy of the entry's own CTU. A staging word takes a write at the end of
-its cycle, so an entry that leaves in the cycle of a later row's write
-still reads the earlier row. The order holds for the following reasons.
+last written by chroma row cy of the entry's own CTU. A staging word takes
+a write at the end of its cycle, so an entry that leaves in the cycle of a
+later row's write still reads the earlier row. Rows y and y + 4 of a CU of
+width w are the nearest rows of the same chroma parity, and they run in the
+same direction. Between the last window of row y that writes a chroma word
+and the first window of row y + 4 that writes it lie (4w - 8) / ``LANES``
+windows of at least one cycle each. A CU below another, and the first CU of
+the next CTU, are further away, by the rows that follow row y and the CU
+start. The distances in a CU 8 wide, the nearest case, are compared with
+the wait of an entry in the following table.
 
-* At most six entries wait. The sequencer issues only while at most two
-  wait, and when it stops, at most three issue cycles are past the issue
-  stage (window decode, lanes and staging write, commit decision). Each
-  queues at most two entries while one leaves a cycle. An entry therefore
-  leaves at most six cycles after it is queued, or seven after the write
-  that queued it, and the eight entries never fill.
-* Rows y and y + 4 of a CU of width w are the nearest rows of the same
-  chroma parity, and they run in the same direction. Between the last
-  window of row y that writes a chroma word and the first window of row
-  y + 4 that writes it lie (4w - 8) / ``LANES`` windows of at least one
-  cycle each. A CU below another, and the first CU of the next CTU, are
-  further away, by the rows that follow row y and the CU start.
+============================================ ========== ========== ==========
+Item                                         2 lanes    4 lanes    8 lanes
+============================================ ========== ========== ==========
+windows between the two rows                 12         6          3
+later write, cycles after the first          13         7          4
+latest leave by the entries that can wait,   7          7          9
+cycles after the first
+============================================ ========== ========== ==========
 
-The distances at the full window rate are given in the following table
-for a CU 8 wide, the nearest case.
-
-======================================== ========== ========== ==========
-Item                                     2 lanes    4 lanes    8 lanes
-======================================== ========== ========== ==========
-windows between the two rows             12         6          3
-later write, cycles after the first      13         7          4
-latest leave by the six entries          7          7          7
-======================================== ========== ========== ==========
-
-At 2 lanes the order holds with 6 cycles to spare, and at 4 lanes the
-entry leaves at the latest in the cycle of the later write, which is
-enough. At 8 lanes the bound of six entries is not enough for a CU 8 wide,
-and the order rests on the rows. An even row of width w queues at most one
-entry a window more than leave, because a window writes one chroma word and
-takes at least a cycle, and the odd row after it takes at least w / 8
-cycles and writes no chroma. An even row therefore starts with at most one
-entry of earlier rows waiting, which leaves in the cycle in which the row
-queues its first word. In a CU 8 wide the row writes one chroma word, whose
-Cb and Cr leave at most three cycles after the write, before row y + 4
-writes it four cycles after. In wider CUs the distance is at least 7
-windows, more than the six entries.
+At 2 lanes the order holds with 6 cycles to spare, and at 4 lanes the entry
+leaves at the latest in the cycle of the later write, which is enough. At 8
+lanes the count of entries is not enough, and the order rests on the rows.
+An even row of width w queues at most one entry a window more than leave,
+because a window writes one chroma word and takes at least a cycle, and the
+odd row after it, in the same CU, takes at least w / 8 cycles and writes no
+chroma. An even row therefore starts with at most one entry of earlier rows
+waiting, which leaves in the cycle in which the row queues its first word.
+The entries of its window j then leave at most j + 3 cycles after their
+write, while the next row of the same parity writes the word 4w / 8 cycles
+after it at the earliest. In a CU 8 wide that is 3 cycles against 4.
 
 7.3 Sample buffer
 -----------------
@@ -655,7 +663,8 @@ of that issue cycle only, and it does not move the deadlines of later issue
 cycles. At 8 lanes every window of an even row writes a whole word, so the
 port would fall one cycle further behind at each window, which no fixed
 allowance covers. The pacing of the deadlines spaces such issue cycles two
-cycles apart instead, and no chroma allowance arises. A port that writes in
+cycles apart instead, and no chroma allowance arises. The stop limit of
+four entries at 8 lanes (section 7.2) lets the sequencer keep this pace. A port that writes in
 each cycle the waiting word and component due first, carrying the bytes of
 every issue cycle ready by then, meets these deadlines at every lane count.
 tests/test_chroma_port.py checks this for every pattern of string starts
