@@ -342,15 +342,16 @@ bound                                          3,200      1,600      800
 ============================================== ========== ========== ==========
 
 At 8 lanes the list switch and the landing of the lane writes overlap, so
-that a CU below another waits 3 cycles and not 5. Added
-one after the other they would give about 828 cycles, above the bound.
+that a CU below another waits 3 cycles and not 5. Added one after the other
+they would give about 828 cycles, above the bound.
 
 At 8 lanes a window of an even row writes a whole chroma word, whose Cb and
 Cr take two writes of one chroma bank, so a run of such windows is paced at
 two cycles a window (section 7.6). An even row of width w then takes
 w / 4 - 1 cycles, and a 64x64 CU takes 32 x (15 + 8) = 736 cycles, about
-756 with the CTU start, the slowest CTU at 8 lanes. In a CU 8 wide no two
-windows of a row write chroma, so the pacing costs nothing there.
+756 with the CTU start, more than 64 CUs of 8x8 but within the bound. In a
+CU 8 wide no two windows of a row write chroma, so the pacing costs nothing
+there.
 
 A CU whose row above is not held in the staging buffer also waits for the
 commits in flight and its fetch, up to w / 4 + 6 cycles, and at 8 lanes also
@@ -398,10 +399,11 @@ register CTU_CYCLES holds this figure.
 
 The latency from a descriptor's acceptance to the write of its first
 window's samples into the sample buffer is at most 11 cycles without
-contention, at every lane count. Each further window of the same descriptor is written one cycle
-after the one before, and a window of an unmatched run also waits for its
-pixel beat, so a run of n pixels that are already buffered ends n - 1 cycles
-later. The budget of the first window is given in the following table.
+contention, at every lane count. Each further window of the same descriptor
+is written one cycle after the one before, and a window of an unmatched run
+also waits for its pixel beat, so a run of n pixels that are already
+buffered ends n - 1 cycles later. The budget of the first window is given in
+the following table.
 
 =========================================== =======
 Stage                                       Cycles
@@ -474,13 +476,14 @@ four entries wait, six at 2 and 4 lanes and eight at 8 lanes, and the queue
 never overflows.
 
 The stop limit is higher at 8 lanes because each window of an even row
-queues a whole word, and the deadlines pace such windows at two cycles
-(section 7.6). A sequencer that has run ahead of that pacing must still
-issue each window by its deadline, when the port has written all but the
-entries of the last three windows' queueing and the count that the
-sequencer reads is a cycle old, so three to four entries can still wait.
-With a limit of two, a 64-wide even row whose first window holds two
-string starts issues its last window a cycle after its deadline.
+queues a whole word, two entries, and the deadlines pace such windows at
+two cycles (section 7.6). When the sequencer has run ahead of that pacing,
+a window falls due while up to four entries still wait, because the
+entries of each window reach the queue three cycles after its issue and the
+sequencer sees the count of the cycle before. The sequencer must still be
+free to issue the window then. With a limit of two, a 64-wide even row whose
+first window holds two string starts issues its last window a cycle after
+its deadline.
 
 Because an entry reads its word as it leaves, the rule relies on one order:
 a queued chroma word leaves before another chroma row of the same parity
