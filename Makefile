@@ -30,7 +30,7 @@ PLACE_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/place.inputs flow/config
                   flow/scan_stitch.tcl)
 
 .PHONY: synth floorplan place report-place early check-floorplan ci-flow clean cts grt route eco final reports sizing sram-guard \
-        signoff scan-sim reset-sim
+        signoff scan-sim reset-sim bench-lanes
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -218,6 +218,17 @@ unit-regs:
 	  rtl/spr_regs.sv tests/unit/spr_regs_tb.sv >build/unit-regs.log 2>&1 || { cat build/unit-regs.log; exit 1; }
 	build/unit/regs/bench | tee build/unit-regs.run | tail -3
 	grep -q '^PASS' build/unit-regs.run
+
+# ------------------------------------------------------------------------------
+# Top-level bench at other lane counts
+# ------------------------------------------------------------------------------
+# The workload and latency runs at each count in BENCH_LANES. With
+# BENCH_LANES_FAULT=1 one word of the latency records falls due a cycle early,
+# and the target must then fail.
+BENCH_LANES ?= 2 8
+
+bench-lanes:
+	bash tests/lanes/run.sh $(if $(BENCH_LANES_FAULT),--fault) $(BENCH_LANES)
 
 # ------------------------------------------------------------------------------
 # Sign-off checks run in CI

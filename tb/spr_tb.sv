@@ -13,7 +13,7 @@ module spr_tb;
   localparam int MAX_DESC       = 65536;
   localparam int MAX_PIX        = 65536;
   localparam int MAX_SMP        = 65536;
-  localparam int MAX_LAT        = 16384;
+  localparam int MAX_LAT        = 32768;
   localparam int MAX_ISSUE      = 8192;
   localparam int BEATS_PER_CTU  = 768;
   localparam int PROGRESS_LIMIT = 6000;
@@ -252,7 +252,7 @@ module spr_tb;
   // Case vectors
   // ==========================================================================
 
-  logic [31:0] counts   [0:7];
+  logic [31:0] counts   [0:9];
   logic [63:0] desc_mem [0:MAX_DESC-1];
   logic [31:0] pix_mem  [0:MAX_PIX-1];
   logic [79:0] smp_mem  [0:MAX_SMP-1];
@@ -263,10 +263,13 @@ module spr_tb;
   int     pix_total = 0;
   int     smp_total = 0;
   int     lat_total = 0;
+  string  lat_file = "";
   int     lat_cycles = 0;
   int     lat_first [0:MAX_ISSUE-1];
   int     lat_count [0:MAX_ISSUE-1];
   int     max_ctu_positions = 0;
+  int     shortest_string = 0;
+  int     unmatched_runs = 0;
 
   function automatic int count_values(string path);
     int    fd;
@@ -311,19 +314,48 @@ module spr_tb;
   function automatic bit load_case(string name);
     string directory = {"tests/cases/", name};
     int    found;
+    int    record_entry;
 
     case_name = name;
     found = count_values({directory, "/counts.hex"});
-    if (found != 8) begin
-      fail($sformatf("case %s: counts.hex missing or not 8 values (%0d)", name, found));
+    if (found != 8 && found != 10) begin
+      fail($sformatf("case %s: counts.hex missing or not 8 or 10 values (%0d)", name, found));
       return 1'b0;
     end
+    foreach (counts[i]) counts[i] = '0;
     $readmemh({directory, "/counts.hex"}, counts);
 
     desc_total = int'(counts[0]);
     pix_total  = int'(counts[1]);
     smp_total  = int'(counts[2]);
-    lat_total  = int'(counts[6]);
+
+    // Latency records of the lane count in use
+    case (lanes)
+      2:       begin lat_file = "latency_2.hex"; record_entry = 8; end
+      4:       begin lat_file = "latency.hex";   record_entry = 6; end
+      8:       begin lat_file = "latency_8.hex"; record_entry = 9; end
+      default: begin
+        fail($sformatf("case %s: no latency records are defined for %0d lanes", name, lanes));
+        return 1'b0;
+      end
+    endcase
+    if (found == 10 && ((counts[6] == 0) != (counts[8] == 0) || (counts[6] == 0) != (counts[9] == 0))) begin
+      fail($sformatf("case %s: counts.hex gives %0d, %0d and %0d latency records at 4, 2 and 8 lanes",
+                     name, counts[6], counts[8], counts[9]));
+      return 1'b0;
+    end
+
+    // Eight entries give the records at 4 lanes only. A case without them
+    // has none at any lane count, and any other case cannot be checked.
+    if (record_entry < found) begin
+      lat_total = int'(counts[record_entry]);
+    end else if (counts[6] == 0) begin
+      lat_total = 0;
+    end else begin
+      fail($sformatf("case %s: counts.hex holds 8 entries, none for the %s records of %0d lanes",
+                     name, lat_file, lanes));
+      return 1'b0;
+    end
     if (desc_total > MAX_DESC || pix_total > MAX_PIX || smp_total > MAX_SMP ||
         lat_total > MAX_LAT) begin
       fail($sformatf("case %s: too large for the bench (%0d/%0d/%0d/%0d)",
@@ -334,7 +366,7 @@ module spr_tb;
     if (!load_vectors({directory, "/desc.hex"}, desc_total, "desc")) return 1'b0;
     if (!load_vectors({directory, "/pix.hex"}, pix_total, "pix")) return 1'b0;
     if (!load_vectors({directory, "/smp.hex"}, smp_total, "smp")) return 1'b0;
-    if (lat_total > 0 && !load_vectors({directory, "/latency.hex"}, lat_total, "latency"))
+    if (lat_total > 0 && !load_vectors({directory, "/", lat_file}, lat_total, "latency"))
       return 1'b0;
 
     // Latency records, grouped by issue cycle
@@ -375,6 +407,20 @@ module spr_tb;
         int positions = (int'(desc_mem[i][54:52]) + 1) * (int'(desc_mem[i][51:49]) + 1) * 64;
         if (positions > max_ctu_positions) max_ctu_positions = positions;
       end
+    end
+
+    // Shortest string and unmatched runs, which set the throughput bound
+    shortest_string = 0;
+    unmatched_runs = 0;
+    for (int i = 0; i < desc_total; i++) begin
+      if (desc_mem[i][63:60] == 4'd4) begin
+        for (int s = 0; s < int'(desc_mem[i][59:58]); s++) begin
+          logic [17:0] field = desc_mem[i][57 - 18 * s -: 18];
+          int length = int'(field[16:5]) + 1;
+          if (shortest_string == 0 || length < shortest_string) shortest_string = length;
+        end
+      end
+      if (desc_mem[i][63:60] == 4'd5) unmatched_runs++;
     end
     return 1'b1;
   endfunction
@@ -1065,8 +1111,8 @@ module spr_tb;
     lanes = int'(value[7:0]);
     if (value[31:8] != 24'h5350_01)
       fail($sformatf("ID reads %h, expected 535001xx", value));
-    if (lanes != 2 && lanes != 4)
-      fail($sformatf("ID gives %0d lanes, the design supports 2 and 4", lanes));
+    if (lanes != 2 && lanes != 4 && lanes != 8)
+      fail($sformatf("ID gives %0d lanes, the bench takes 2, 4 and 8", lanes));
   endtask
 
   task automatic run_cases(gap_mode_t desc_gaps, gap_mode_t pix_gaps, ready_mode_t ready);
@@ -1092,7 +1138,14 @@ module spr_tb;
       $display("FIGURE lanes %0d", lanes);
       if (value[31:16] != 0) fail($sformatf("CTU_CYCLES upper bits set: %h", value));
       if (counts[5] != 0 && cycles == 0) fail("CTU_CYCLES reads zero after closed CTUs");
-      if (cycles * lanes > 6400)
+
+      // The bound holds for strings of at least max(4, LANES) pixels, because
+      // one string starts a cycle. A case of shorter strings cannot show it.
+      if (unmatched_runs > 0 || shortest_string < ((lanes > 4) ? lanes : 4))
+        fail($sformatf("throughput: case %s has strings of %0d pixels and %0d unmatched runs, so the 6400 / LANES bound at %0d lanes does not apply (%0d x %0d = %0d)",
+                       case_name, shortest_string, unmatched_runs, lanes, cycles, lanes,
+                       cycles * lanes));
+      else if (cycles * lanes > 6400)
         fail($sformatf("throughput: %0d cycles a CTU at %0d lanes exceeds 6400 / LANES",
                        cycles, lanes));
       if (counts[3] == 0 && cycles < max_ctu_positions / lanes)
@@ -1109,7 +1162,6 @@ module spr_tb;
   // pixels are buffered ahead of their runs.
   task automatic test_latency();
     default_cases("latency,b2b_strings,b2b_runs,b2b_words,b2b_chroma");
-    if (lanes != 4) fail($sformatf("latency schedules are written for 4 lanes, the design has %0d", lanes));
     foreach (case_list[i]) begin
       bit back_to_back = case_list[i].len() > 3 && case_list[i].substr(0, 3) == "b2b_";
       reset_between_cases();
@@ -1127,8 +1179,8 @@ module spr_tb;
       if (lat_words_checked == 0 || lat_checks_done != lat_cycles)
         fail($sformatf("case %s: latency of %0d issue cycles not settled (%0d checked)",
                        case_list[i], lat_cycles, lat_checks_done));
-      $display("case %s latency: %0d issue cycles, %0d words checked, %0d chroma words one cycle late on a shared bank",
-               case_list[i], lat_cycles, lat_words_checked, lat_chroma_late);
+      $display("case %s latency at %0d lanes (%s): %0d issue cycles, %0d words checked, %0d chroma words one cycle late on a shared bank",
+               case_list[i], lanes, lat_file, lat_cycles, lat_words_checked, lat_chroma_late);
       if (lat_missed_cycles > 0)
         fail($sformatf("case %s latency: %0d of %0d issue cycles miss their deadline, worst by %0d cycles at issue cycle %0d",
                        case_list[i], lat_missed_cycles, lat_cycles, lat_worst_late, lat_worst_cycle));

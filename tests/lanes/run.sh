@@ -1,0 +1,122 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# run.sh : top-level bench runs at other lane counts
+# ==============================================================================
+# Usage: run.sh [--fault] LANES...
+# The sign-off tool builds the bench with the default of LANES and the bench
+# overrides no parameter, so each lane count is built here from a copy of
+# rtl/spr.sv in build/ with only that default changed. A -G option would set
+# parameters of spr_tb alone, and a wrapper top would change what the bench
+# instantiates. With --fault the latency run reads a scratch copy of the case
+# vectors in which one word of b2b_runs is due two cycles earlier, and the
+# target must then fail.
+set -u
+cd "$(dirname "$0")/../.."
+
+fault=0
+if [ "${1:-}" = "--fault" ]; then
+  fault=1
+  shift
+fi
+[ $# -gt 0 ] || { echo "usage: $0 [--fault] LANES..."; exit 2; }
+
+work=build/lanes
+mkdir -p "$work"
+
+# Sources, run arguments and clock period from design.json
+read_design() {
+  python3 -c 'import json, sys; d = json.load(open("design.json")); print(eval(sys.argv[1]))' "$1"
+}
+rtl_files=$(read_design '" ".join(d["files"])')
+bench_files=$(read_design '" ".join(d["bench"]["files"])')
+period_ns=$(read_design 'd["clocks"][0]["period_ns"]')
+plusargs_of() {
+  read_design "[p for p in d['bench']['plusargs'] if p.split()[0] == '+test=$1'][0]"
+}
+workload_args=$(plusargs_of workload) || exit 1
+latency_args=$(plusargs_of latency) || exit 1
+
+# Scratch case vectors for the planted fault
+cases_root=.
+if [ $fault = 1 ]; then
+  cases_root=$work/fault
+  rm -rf "$cases_root"
+  mkdir -p "$cases_root/tests"
+  cp -r tests/cases "$cases_root/tests/"
+fi
+
+# The last word record of issue cycle 2 of b2b_runs, a Cr word, moves into
+# issue cycle 0, which falls due two cycles earlier. At four lanes every word
+# lands at least a cycle ahead of its deadline, so a shift of one cycle is not
+# seen, and this word lands one cycle before the deadline of cycle 2.
+plant_fault() {
+  local file=$cases_root/tests/cases/b2b_runs/$1
+  [ -f "$file" ] || { echo "fault: $file does not exist"; return 0; }
+  python3 - "$file" <<'PY'
+import sys
+path = sys.argv[1]
+lines = open(path).read().rstrip("\n").split("\n")
+number = lambda line: int(line, 16) >> 108 & 0xFFFF
+records = [n for n, line in enumerate(lines) if not line.startswith("/")]
+opening = next(n for n in records if lines[n][0] == "1" and number(lines[n]) == 1)
+word = [n for n in records if lines[n][0] == "2" and number(lines[n]) == 2][-1]
+moved = int(lines[word], 16) & ~(0xFFFF << 108)
+del lines[word]
+lines.insert(opening, f"{moved:032x}")
+open(path, "w").write("\n".join(lines) + "\n")
+print(f"fault: {path}, word record {moved:032x} moved from issue cycle 2 to 0")
+PY
+}
+
+status=0
+for lanes in "$@"; do
+  dir=$work/$lanes
+  rm -rf "$dir"
+  mkdir -p "$dir"
+
+  # Copy of the top level with the default changed
+  sed "s/^  parameter int LANES = 4\$/  parameter int LANES = $lanes/" rtl/spr.sv > "$dir/spr.sv"
+  changed=$(diff rtl/spr.sv "$dir/spr.sv" | grep -c '^>')
+  if ! grep -q "^  parameter int LANES = $lanes\$" "$dir/spr.sv" || [ "$changed" -gt 1 ] ||
+     { [ "$lanes" != 4 ] && [ "$changed" != 1 ]; }; then
+    echo "LANES $lanes: the default of LANES in rtl/spr.sv was not replaced"
+    status=1
+    continue
+  fi
+  files=$(echo " $rtl_files " | sed "s# rtl/spr.sv # $dir/spr.sv #")
+
+  echo "LANES $lanes: building"
+  if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+         -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --top-module spr_tb -Mdir "$dir/obj" -o bench \
+         tests/unit/icg_model.sv $files $bench_files >"$dir/build.log" 2>&1; then
+    tail -20 "$dir/build.log"
+    echo "LANES $lanes: build failed"
+    status=1
+    continue
+  fi
+
+  for run in workload latency; do
+    args=$workload_args
+    [ $run = latency ] && args=$latency_args
+    if [ $fault = 1 ] && [ $run = latency ]; then
+      records=latency_$lanes.hex
+      [ "$lanes" = 4 ] && records=latency.hex
+      plant_fault "$records" || { echo "fault: not planted in $records"; status=1; }
+    fi
+    log=$PWD/$dir/$run.log
+    bench=$PWD/$dir/obj/bench
+    # shellcheck disable=SC2086
+    (cd "$cases_root" && "$bench" $args +period_ns="$period_ns") >"$log" 2>&1
+    code=$?
+    last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1)
+    grep -h '^FIGURE' "$log" | sed "s/^/LANES $lanes $run: /"
+    grep -h 'latency at\|BENCH FAIL\|latency miss' "$log" | head -16 | sed "s/^/LANES $lanes $run: /"
+    if [ $code = 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+      echo "LANES $lanes $run: BENCH PASS"
+    else
+      echo "LANES $lanes $run: FAILED (exit $code, last line: $last)"
+      status=1
+    fi
+  done
+done
+exit $status
