@@ -688,6 +688,10 @@ module spr_tb;
   // after the pixel beat it takes. It is also due one cycle after the cycle
   // before, plus the CU-start wait that its first record carries. Deadlines
   // are settled in issue order, as descriptors and pixels are accepted.
+  // A word counts only when written after the acceptance of the cycle's
+  // first descriptor. The tail of a string can carry every byte of a word,
+  // as the chroma word of a two-lane window does, and the design may write
+  // it before the next descriptor arrives.
   longint  lat_deadline [0:MAX_ISSUE-1];
   realtime lat_accepted [0:MAX_ISSUE-1];
   bit      lat_known [0:MAX_ISSUE-1];
@@ -713,7 +717,7 @@ module spr_tb;
           deadline = pix_accept_cycle[pixel - 1] + LATENCY_LIMIT;
         if (c > 0 && previous + 1 + longint'(lat_mem[r][63:56]) > deadline)
           deadline = previous + 1 + longint'(lat_mem[r][63:56]);
-        if (desc_accept_time[index] > accepted) accepted = desc_accept_time[index];
+        if (r == lat_first[c]) accepted = desc_accept_time[index];
       end
       lat_deadline[c] = deadline;
       lat_accepted[c] = accepted;
