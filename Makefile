@@ -223,8 +223,8 @@ unit-regs:
 # Top-level bench at other lane counts
 # ------------------------------------------------------------------------------
 # The workload and latency runs at each count in BENCH_LANES. With
-# BENCH_LANES_FAULT=1 one word of the latency records falls due a cycle early,
-# and the target must then fail.
+# BENCH_LANES_FAULT=1 one word of the latency records falls due two cycles
+# early, and the target must then fail.
 BENCH_LANES ?= 2 8
 
 bench-lanes:
