@@ -51,7 +51,7 @@ waiting when it ends, which is 8 for a 64-wide row. The next row of that
 bank comes four rows later. Inside a CU the three rows between take at least
 3w / 8 cycles and empty the queue. Where a CU of width w' starts among
 them, those rows take at least 3w' / 8 cycles and its own row of the bank
-adds at most w' / 8 words, so at most 8 - 2w' / 8 words wait. Eight entries
+adds at most w' / 8 words, so at most max(w' / 8, 8 - 2w' / 8) words wait. Eight entries
 are therefore never exceeded at any issue rate.
 
 An entry carries its word because the address alone is not safe at 8
@@ -63,8 +63,9 @@ leaves would carry bytes of row 37. The entries cost about 1,300 flops
 (4 banks of 8 entries of 41 bits).
 
 Besides waiting for descriptors and pixels, the sequencer stops issuing
-windows only for the chroma commit queue (section 7.2), at a CU start and
-during a fetch of a row above.
+windows for the chroma commit queue (section 7.2), at a CU start, during a
+fetch of a row above, at a CTU start until a sample-buffer slot is free, and
+while the CTRL enable is clear (section 8).
 
 1.2 Cell count and sizing
 -------------------------
@@ -125,7 +126,7 @@ Reset         Outputs held low                              Minimum length
 The lengths are derived as follows. ``rst_n`` must clear the longest core
 pipeline (12 cycles) and must be seen by the register domain, whose
 synchronizer needs the level for at least three ``reg_clk`` edges, which is
-33.3 core cycles. It is rounded up to 40. The same register-domain view sets
+30 ns or 27 core cycles. It is rounded up to 40. The same register-domain view sets
 the fabric length, because the pass-through itself needs only 2 cycles.
 ``reg_rst_n`` must clear the register file and its two-flop synchronizers,
 which needs 3 edges, rounded up to 4.
@@ -458,9 +459,11 @@ entries, which writes one word a cycle because commits go first at every
 bank. The queue follows these rules:
 
 * In the cycle after a lane write to a chroma word, its Cb and Cr words are
-  queued as bank, address and component. A word and component that already
-  waits is not queued again, so the queue never holds two entries of one
-  word and component.
+  queued as bank, address and component. A word and component that waits
+  at the start of the cycle, the entry that leaves in that cycle included,
+  is not queued again, so the queue never holds two entries of one word and
+  component. The leaving entry reads the staging word after the lane write,
+  so it carries the new bytes.
 * An entry reads its word from the staging buffer in the cycle in which it
   leaves, so it carries every byte written until then.
 * When the queue is empty, the Cb word goes straight to its bank and only
@@ -639,7 +642,12 @@ list descriptors of the CU beyond the issue cycles of the last descriptor of
 the CU before. The list value of each string is read a cycle ahead, so the
 first string of a CU reads the new list one cycle after the switch, and the
 header and list descriptors are decoded in order behind the last descriptor
-of the CU before, so they overlap only its issue cycles. The landing term is
+of the CU before, so they overlap at least its issue cycles. The term is a
+bound for the latency check and not a throughput figure. The sequencer's
+queue of four decoded items lets the decoder take the next CU's header and
+lists while earlier strings still wait to issue, and the bench's workload
+run, with 16 new entries a CU, takes 1,276 cycles a CTU at 4 lanes, within
+the rate of section 6. The landing term is
 3 cycles for a CU below another CU. The sequencer compares the row tags of
 the staging buffer, which the lane writes of the last two issue cycles and
 the staging write update, so such a CU waits three cycles. The list switch
