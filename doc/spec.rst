@@ -39,7 +39,7 @@ rules:
 * A luma bank takes one commit a cycle, from the head of its queue. The four
   banks commit in parallel, and a fetch waits until every queue is empty
   (section 7.2), so a commit never waits for its bank.
-* An entry holds the bank, the address and the word itself, copied from the
+* An entry holds the sample-buffer slot, the address and the word itself, copied from the
   staging buffer when it is queued. When the queue is empty the first word
   goes straight to its bank.
 * Each queue holds eight words, and the luma queues never stop the
@@ -549,8 +549,11 @@ every cycle: commits first, fetches second, the drain third.
 ---------
 
 The drain reads two rows in two banks each cycle, one word of each, and forms
-two beats every two cycles. A luma bank of the draining slot has no other
-user. A chroma bank is taken by the writer for its commits and fetches, and
+two beats every two cycles. At 2 and 4 lanes a luma bank of the draining
+slot has no other user. At 8 lanes the luma queues can still hold up to
+eight words of the CTU's last rows when the CTU closes, and those commits
+go first on their bank, a few cycles into the drain, long before the drain
+reads those rows. A chroma bank is taken by the writer for its commits and fetches, and
 the drain waits while either of its two banks is taken. The drain needs 768
 read cycles a CTU, plus the cycles that the writer takes from the chroma
 banks. It stops while its six-entry beat buffer cannot take two more beats.
@@ -718,6 +721,47 @@ chroma word
 chroma bank allowance                    1 cycle      1 cycle      none
 luma bank allowance                      none         none         up to w / 8 - 1
 ======================================== ============ ============ ==============
+
+7.7 SRAM timing guard band
+--------------------------
+
+The SRAM views of the PDK hold one typical corner (0.7 V, 25 C). Every
+macro has a flat 50 ps setup and hold check and a clock-to-output of 218 ps,
+and sign-off reads these figures at SS and FF as well. The figures at SS and
+FF are bounded from the PDK's own flip-flops (DFFHQN x1 to x3 and SDFH x1
+and x2, in the RVT, LVT, SLVT and SRAM threshold flavours), whose tables
+hold all three corners. For each arc the largest change from TT is taken
+over the table points with both slews up to 80 ps, which covers the slews
+at the macro pins, both as a difference and as a ratio (points of at least
+20 ps at TT). The guard band is the larger harm of the two. flow/sram_guard.py
+computes the following table.
+
+==================== ====== ======= ========== ===== ======
+Check                Corner Typical Difference Ratio Guard
+==================== ====== ======= ========== ===== ======
+hold into the macro  FF     50      +10.4      0.87  11
+hold into the macro  SS     50      +15.8      1.55  28
+setup into the macro SS     50      +25.5      1.78  40
+setup from the macro SS     218     +97.0      1.64  141
+hold from the macro  FF     218     -54.9      0.66  75
+==================== ====== ======= ========== ===== ======
+
+Times are in ps. For a hold check the guard is the largest growth of the
+requirement, and for a path from the macro the largest shrink or growth of
+the clock-to-output.
+
+The flow holds the guard of hold at FF. Its repairs after the clock tree,
+on routed parasitics and by Vt swap add 11 ps to the 8 ps hold uncertainty
+at the clock pin of each macro (flow/sram_guard.tcl), so a pin that reads
+hold slack of zero in the flow has 11 ps in sign-off. The flow times SS and
+FF in one session with one set of constraints, so it cannot hold a
+different guard at each corner. ``make sram-guard`` (flow/sram_slack.tcl) checks all five guards on the
+routed database. It times each corner in a session of its own from the
+project SDC, as sign-off does and without the flow's added uncertainty, and
+fails on any slack below its guard. On the
+database of release 1.1 (run R1) it read, in ps: hold into the macros 59.4
+at SS and 0.4 at FF, setup into them 119.6 and from them 368.4 at SS, and
+hold from them 172.2 at FF, so only hold at FF fell short of its guard.
 
 8. Registers and crossings
 ==========================
