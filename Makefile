@@ -325,7 +325,8 @@ $(VIEWS)/spr.gds: $(RESULTS)/6_final.gds
 sram-guard: $(call view_seq,SS) $(call view_seq,FF)
 	mkdir -p $(VIEWS_WORK)
 	python3 flow/sram_guard.py --tcl $(VIEWS_WORK)/sram_guards.tcl
-	$(if $(SRAM_GUARD_FAULT),sed -i 's/ \([0-9]*\)$$/ 1\1000/' $(VIEWS_WORK)/sram_guards.tcl)
+	$(if $(SRAM_GUARD_FAULT),awk '/^dict/ { $$NF += 1000 } { print }' $(VIEWS_WORK)/sram_guards.tcl >$(VIEWS_WORK)/sram_guards.fault && \
+	  mv $(VIEWS_WORK)/sram_guards.fault $(VIEWS_WORK)/sram_guards.tcl)
 	status=0; for corner in SS FF; do \
 	  libs="$(call view_libs,SS)"; test $$corner = FF && libs="$(call view_libs,FF)"; \
 	  SPR_GUARD_CORNER=$$corner SPR_GUARD_LIBS="$$libs" SPR_GUARD_ODB=$(VIEW_ODB) SPR_GUARD_SPEF=$(VIEW_SPEF_SS) \
