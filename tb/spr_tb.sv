@@ -751,7 +751,9 @@ module spr_tb;
 
   // A chroma word may land one cycle late where an issue cycle due one
   // cycle before or after writes the same chroma bank, because Cb and Cr
-  // then need more writes than the single port takes. A word
+  // then need more writes than the single port takes. The luma words of an
+  // issue cycle are due later by the bank-order allowance of its records,
+  // and its chroma words and the deadlines after it are not. A word
   // that misses is followed until it lands, so that each case reports its
   // misses in full and fails once.
   localparam int LATE_SEARCH = 64;
@@ -761,11 +763,14 @@ module spr_tb;
   int lat_checks_done = 0;
   int lat_worst_late = 0;
   int lat_worst_cycle = -1;
+  int lat_luma_allowed = 0;
   bit lat_cycle_missed [0:MAX_ISSUE-1];
 
   task automatic check_issue_cycle(int c);
     bit    shares_before = 1'b0;
     bit    shares_after = 1'b0;
+    int    luma_allowance = 0;
+    int    held [$];
     int    late [$];
     int    waited = 0;
     string found;
@@ -774,6 +779,7 @@ module spr_tb;
       if (lat_mem[r][127:124] != 4'd1) continue;
       shares_before |= lat_mem[r][55];
       shares_after |= lat_mem[r][54];
+      if (int'(lat_mem[r][53:46]) > luma_allowance) luma_allowance = int'(lat_mem[r][53:46]);
     end
     lat_cycle_missed[c] = 1'b0;
     while (cycle_count < lat_deadline[c] && !core_abort) clk_next();
@@ -782,10 +788,16 @@ module spr_tb;
     for (int r = lat_first[c]; r < lat_first[c] + lat_count[c]; r++) begin
       if (lat_mem[r][127:124] != 4'd2) continue;
       lat_words_checked++;
-      if (!latency_word_ok(r, lat_accepted[c], found)) late.push_back(r);
+      if (luma_allowance > 0 && lat_mem[r][47:44] < 4'd8) begin
+        held.push_back(r);
+        lat_luma_allowed++;
+      end else if (!latency_word_ok(r, lat_accepted[c], found)) begin
+        late.push_back(r);
+      end
     end
 
-    while (late.size() > 0 && waited < LATE_SEARCH && !core_abort) begin
+    while ((late.size() > 0 || held.size() > 0) && waited < luma_allowance + LATE_SEARCH &&
+           !core_abort) begin
       bit shared;
       int still [$];
       clk_next();
@@ -795,24 +807,32 @@ module spr_tb;
                 lat_deadline[c + 1] == lat_deadline[c] + 1);
       foreach (late[i]) begin
         bit chroma = lat_mem[late[i]][47:44] >= 4'd8;
+        int due = chroma ? 0 : luma_allowance;
         if (!latency_word_ok(late[i], lat_accepted[c], found)) begin
           still.push_back(late[i]);
         end else if (waited == 1 && chroma && shared) begin
           lat_chroma_late++;
         end else begin
-          latency_miss(c, late[i], waited, "landed");
+          latency_miss(c, late[i], due, waited - due, "landed");
         end
+      end
+      if (waited == luma_allowance) begin
+        foreach (held[i])
+          if (!latency_word_ok(held[i], lat_accepted[c], found)) still.push_back(held[i]);
+        held.delete();
       end
       late = still;
     end
     foreach (late[i]) begin
+      int due = (lat_mem[late[i]][47:44] >= 4'd8) ? 0 : luma_allowance;
       void'(latency_word_ok(late[i], lat_accepted[c], found));
-      latency_miss(c, late[i], waited, found);
+      latency_miss(c, late[i], due, waited - due, found);
     end
     lat_checks_done++;
   endtask
 
-  function automatic void latency_miss(int c, int record, int cycles_late, string found);
+  function automatic void latency_miss(int c, int record, int allowance, int cycles_late,
+                                       string found);
     if (!lat_cycle_missed[c]) begin
       lat_cycle_missed[c] = 1'b1;
       lat_missed_cycles++;
@@ -822,9 +842,9 @@ module spr_tb;
       lat_worst_cycle = c;
     end
     if (lat_missed_cycles <= MISSES_SHOWN)
-      $display("latency miss: case %s issue cycle %0d due at cycle %0d, macro %0d word %h %0d cycles late (%s)",
-               case_name, c, lat_deadline[c], lat_mem[record][47:44], lat_mem[record][43:36],
-               cycles_late, found);
+      $display("latency miss: case %s issue cycle %0d due at cycle %0d + %0d, macro %0d word %h %0d cycles late (%s)",
+               case_name, c, lat_deadline[c], allowance, lat_mem[record][47:44],
+               lat_mem[record][43:36], cycles_late, found);
   endfunction
 
   // ==========================================================================
@@ -1165,7 +1185,7 @@ module spr_tb;
   // The back-to-back cases send descriptors and pixels with no gap, so that
   // pixels are buffered ahead of their runs.
   task automatic test_latency();
-    default_cases("latency,b2b_strings,b2b_runs,b2b_words,b2b_chroma");
+    default_cases("latency,b2b_strings,b2b_runs,b2b_words,b2b_chroma,b2b_banks");
     foreach (case_list[i]) begin
       bit back_to_back = case_list[i].len() > 3 && case_list[i].substr(0, 3) == "b2b_";
       reset_between_cases();
@@ -1175,6 +1195,7 @@ module spr_tb;
       lat_checks_done = 0;
       lat_worst_late = 0;
       lat_worst_cycle = -1;
+      lat_luma_allowed = 0;
       start_case(case_list[i], back_to_back ? GAP_NONE : GAP_UNIFORM,
                  back_to_back ? GAP_NONE : GAP_RANDOM, READY_ALWAYS);
       if (lat_cycles == 0) fail($sformatf("case %s has no latency records", case_list[i]));
@@ -1183,8 +1204,9 @@ module spr_tb;
       if (lat_words_checked == 0 || lat_checks_done != lat_cycles)
         fail($sformatf("case %s: latency of %0d issue cycles not settled (%0d checked)",
                        case_list[i], lat_cycles, lat_checks_done));
-      $display("case %s latency at %0d lanes (%s): %0d issue cycles, %0d words checked, %0d chroma words one cycle late on a shared bank",
-               case_list[i], lanes, lat_file, lat_cycles, lat_words_checked, lat_chroma_late);
+      $display("case %s latency at %0d lanes (%s): %0d issue cycles, %0d words checked, %0d chroma words one cycle late on a shared bank, %0d luma words under a bank-order allowance",
+               case_list[i], lanes, lat_file, lat_cycles, lat_words_checked, lat_chroma_late,
+               lat_luma_allowed);
       if (lat_missed_cycles > 0)
         fail($sformatf("case %s latency: %0d of %0d issue cycles miss their deadline, worst by %0d cycles at issue cycle %0d",
                        case_list[i], lat_missed_cycles, lat_cycles, lat_worst_late, lat_worst_cycle));

@@ -292,6 +292,25 @@ def build_workload():
     return stream
 
 
+def build_workload_long():
+    # Eight-pixel strings, for the throughput bound at eight lanes
+    stream = Stream(0x5A09)
+    for tag in range(8):
+        stream.ctu_start(tag)
+        for x, y, width, height in z_order(1):
+            entries = [stream.entry() for _ in range(16)]
+            stream.header(x, y, width, height, 0, entries)
+            strings = []
+            for number in range(8):
+                if y > 0 and number == 0:
+                    strings.append(copy_above(8))
+                else:
+                    strings.append(equal_value(8, stream.rng.randrange(16)))
+            for first in range(0, 8, 3):
+                stream.strings(strings[first:first + 3])
+    return stream
+
+
 def build_r1_split():
     stream = Stream(0x5A03)
     horizontal = [(0, 0, 2, 2), (2, 0, 2, 2), (0, 2, 2, 1), (0, 3, 2, 1), (2, 2, 2, 2),
@@ -426,6 +445,25 @@ def build_b2b_chroma():
 
     for y in range(8):
         back_to_back_cu(stream, (0, y, 8, 1), pieces)
+    return stream
+
+
+def build_b2b_banks():
+    # Every row at the full rate, one string to a row or two. The 8x8 CU at
+    # (0, 32) starts three cycles after the 64x8 CU above it, whose row 31
+    # still fills luma bank 3 at eight lanes when row 35 falls due.
+    stream = Stream(0x5A14)
+    stream.ctu_start(7)
+    rng = stream.rng
+    top = [(0, 0, 8, 2), (0, 2, 8, 1), (0, 3, 8, 1)]
+    corner = [(0, 4, 1, 1), (1, 4, 1, 1), (0, 5, 1, 1), (1, 5, 1, 1)]
+    rest = [(2, 4, 2, 2), (0, 6, 2, 2), (2, 6, 2, 2), (4, 4, 4, 4)]
+
+    def pieces(position, cu):
+        return rng.choice("eec"), rng.choice([1, 1, 2]) * cu[2] - position % cu[2]
+
+    for cu in top + corner + rest:
+        back_to_back_cu(stream, cu, pieces, max_new=2)
     return stream
 
 
@@ -654,6 +692,7 @@ def build_errors():
 CASES = {
     "traffic":  (build_traffic,  False, False),
     "workload": (build_workload, False, False),
+    "workload_long": (build_workload_long, False, False),
     "r1_split": (build_r1_split, False, False),
     "errors":   (build_errors,   False, True),
     "edge":     (build_edge,     False, False),
@@ -665,6 +704,7 @@ CASES = {
     "b2b_runs":    (build_b2b_runs,    True, False),
     "b2b_words":   (build_b2b_words,   True, False),
     "b2b_chroma":  (build_b2b_chroma,  True, False),
+    "b2b_banks":   (build_b2b_banks,   True, False),
 }
 
 
@@ -677,6 +717,26 @@ def write_hex(path, values, digits):
 # Latency schedule
 # ============================================================================
 
+# Each latency record is 128 bits. An issue cycle opens with one record of
+# kind 1 for each descriptor whose samples it writes, followed by one record
+# of kind 2 for each word that it writes.
+#
+#   Bits      Kind 1, issue cycle                        Kind 2, word
+#   127:124   1                                          2
+#   123:108   issue cycle                                issue cycle
+#   107:92    descriptor                                 -
+#   91:80     earlier issue cycles of the descriptor     -
+#   79:64     pixel beat + 1, or 0                       -
+#   63:56     wait beyond one cycle after the cycle      -
+#             before, first record of the cycle only
+#   55:54     chroma bank shared with the cycle          -
+#             before, after
+#   53:46     luma bank-order allowance                  -
+#   47:44     -                                          macro
+#   43:36     -                                          address
+#   35:32     -                                          byte mask
+#   31:0      -                                          data
+
 LANE_COUNTS = (2, 4, 8)
 LATENCY_RECORD_CYCLE = 1
 LATENCY_RECORD_WORD = 2
@@ -684,6 +744,7 @@ LIST_SWITCH_CYCLES = 2
 LANDING_CYCLES = 3
 CHROMA_WORD_POSITIONS = 8
 FETCH_BASE_CYCLES = 6
+LUMA_MACROS = 8
 
 
 class StagingRows:
@@ -759,6 +820,31 @@ def luma_backlog(cu, lanes):
     return max(0, cu.width // 4 - cu.width // lanes)
 
 
+class LumaBanks:
+    """Luma bank order of section 7.6 on the chain of nominal deadlines.
+
+    Each bank writes one word a cycle, in issue order and in scan order
+    within an issue cycle, and a word is ready one cycle before its
+    deadline. The deadlines are taken one a cycle plus the waits, the
+    earliest that the bench can settle. A later deadline is never moved
+    back, so the allowance found here is never below the one of the
+    deadlines that the bench settles.
+    """
+
+    def __init__(self):
+        self.written = {}
+        self.deadline = None
+
+    def allowance(self, wait, macros):
+        self.deadline = 0 if self.deadline is None else self.deadline + 1 + wait
+        last = self.deadline
+        for macro in macros:
+            cycle = max(self.deadline - 1, self.written.get(macro, self.deadline - 2) + 1)
+            self.written[macro] = cycle
+            last = max(last, cycle)
+        return last - self.deadline
+
+
 def latency_entries(stream, trace, lanes):
     """Records of the section 7.1 deadlines, one issue cycle after another."""
     kinds = [descriptor >> 60 for descriptor in stream.descriptors]
@@ -767,6 +853,7 @@ def latency_entries(stream, trace, lanes):
     cycles = issue_cycles(trace, lanes)
     chroma_targets = [chroma_target(cycle) for cycle in cycles]
     staging = StagingRows()
+    banks = LumaBanks()
     offsets = {}
     previous_cu = None
     for number, cycle in enumerate(cycles):
@@ -810,19 +897,6 @@ def latency_entries(stream, trace, lanes):
         if number + 1 < len(cycles) and shares_bank(chroma_targets[number], chroma_targets[number + 1]):
             flags |= 1
 
-        indices = sorted({write.index for write in cycle})
-        for index in indices:
-            kind = kinds[index]
-            if kind not in (KIND_STRINGS, KIND_UNMATCHED):
-                raise AssertionError(f"descriptor {index} of kind {kind} writes samples")
-            pixels = [w.pixel for w in cycle if w.index == index and w.pixel is not None]
-            pixel = pixels[0] + 1 if pixels else 0
-            offset = offsets.get(index, 0)
-            offsets[index] = offset + 1
-            yield (LATENCY_RECORD_CYCLE << 124 | number << 108 | index << 92 | offset << 80 |
-                   pixel << 64 | wait << 56 | flags << 54)
-            wait = 0
-
         words = {}
         for write in cycle:
             luma, cb, cr = write.entry
@@ -834,6 +908,25 @@ def latency_entries(stream, trace, lanes):
             for word, byte, value in targets:
                 mask, data = words.get(word, (0, 0))
                 words[word] = (mask | 1 << byte, data | value << (8 * byte))
+
+        luma_macros = [macro for macro, _ in words if macro < LUMA_MACROS]
+        allowance = banks.allowance(wait, luma_macros)
+        if allowance and lanes != CHROMA_WORD_POSITIONS:
+            raise AssertionError(f"issue cycle {number} has a luma allowance at {lanes} lanes")
+
+        indices = sorted({write.index for write in cycle})
+        for index in indices:
+            kind = kinds[index]
+            if kind not in (KIND_STRINGS, KIND_UNMATCHED):
+                raise AssertionError(f"descriptor {index} of kind {kind} writes samples")
+            pixels = [w.pixel for w in cycle if w.index == index and w.pixel is not None]
+            pixel = pixels[0] + 1 if pixels else 0
+            offset = offsets.get(index, 0)
+            offsets[index] = offset + 1
+            yield (LATENCY_RECORD_CYCLE << 124 | number << 108 | index << 92 | offset << 80 |
+                   pixel << 64 | wait << 56 | flags << 54 | allowance << 46)
+            wait = 0
+
         for (macro, address), (mask, data) in words.items():
             yield (LATENCY_RECORD_WORD << 124 | number << 108 | macro << 44 | address << 36 |
                    mask << 32 | data)

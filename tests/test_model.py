@@ -289,7 +289,7 @@ def test_latency_words():
 # Latency schedule at each lane count
 # ============================================================================
 
-def schedule(descriptors, lanes):
+def schedule(descriptors, lanes, field=56):
     result = run_model(descriptors, [], record_words=True)
     stream = SimpleNamespace(descriptors=descriptors)
     records = list(gen_cases.latency_entries(stream, result.trace, lanes))
@@ -297,7 +297,7 @@ def schedule(descriptors, lanes):
     waits = {}
     for record in cycles:
         number = (record >> 108) & 0xFFFF
-        waits[number] = waits.get(number, 0) + ((record >> 56) & 0xFF)
+        waits[number] = waits.get(number, 0) + ((record >> field) & 0xFF)
     return gen_cases.issue_cycles(result.trace, lanes), waits
 
 
@@ -353,6 +353,32 @@ def test_cu_start_at_each_lane_count():
     assert starts == {2: [5, 27], 4: [5, 27], 8: [3, 33]}
 
 
+def test_luma_bank_order_after_a_wider_cu():
+    # Row 31 of the 64x8 CU leaves bank 3 writing until 7 cycles after its
+    # last deadline. The 8x8 CU at (0, 32) starts 3 cycles later, and its
+    # row 35 is due 3 cycles after that, while bank 3 still takes two words.
+    descriptors = [encode_ctu_start(4, 8, 5)]
+    for x, y, width in ((0, 0, 8), (0, 2, 8), (0, 3, 8), (0, 4, 1)):
+        height = 2 if y == 0 else 1
+        descriptors += [encode_cu_header(x, y, width, height, 0, 2),
+                        encode_list((1, 2, 3), (4, 5, 6))]
+        descriptors += [encode_strings([equal_value(8 * width, row % 2)])
+                        for row in range(8 * height)]
+
+    cycles, allowances = schedule(descriptors, 8, field=46)
+    _, waits = schedule(descriptors, 8)
+    rows = {}
+    for number, cycle in enumerate(cycles):
+        rows.setdefault(cycle[0].y, []).append(number)
+    assert [allowances[number] for number in rows[31]] == list(range(8))
+    assert waits[rows[32][0]] == 3
+    assert [allowances[rows[row][0]] for row in range(32, 40)] == [0, 0, 0, 2, 0, 0, 0, 0]
+    assert max(allowances.values()) == 7
+    for lanes in (2, 4):
+        _, allowances = schedule(descriptors, lanes, field=46)
+        assert not any(allowances.values())
+
+
 def test_committed_counts_name_each_lane_count():
     # Entries 6, 8 and 9 give the records of four, two and eight lanes
     files = {6: "latency.hex", 8: "latency_2.hex", 9: "latency_8.hex"}
@@ -366,4 +392,4 @@ def test_committed_counts_name_each_lane_count():
             lines = len(path.read_text().splitlines()) - 1 if path.exists() else 0
             assert counts[entry] == lines, (folder.name, name)
             checked += counts[entry] > 0
-    assert checked == 15
+    assert checked == 18

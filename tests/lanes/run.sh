@@ -98,6 +98,9 @@ for lanes in "$@"; do
   for run in workload latency; do
     args=$workload_args
     [ $run = latency ] && args=$latency_args
+
+    # The throughput bound at eight lanes holds for strings of eight pixels
+    [ $run = workload ] && [ "$lanes" = 8 ] && args="$args +cases=workload_long"
     if [ $fault = 1 ] && [ $run = latency ]; then
       records=latency_$lanes.hex
       [ "$lanes" = 4 ] && records=latency.hex
