@@ -697,7 +697,29 @@ move the deadlines of later issue cycles. At 2 and 4 lanes an issue cycle
 writes one luma word and issue cycles are due at least a cycle apart, so the
 order adds nothing. At 8 lanes the two words of a window are due at its
 deadline, and on a 64-wide odd row at the full rate the words of the k-th
-window are due k cycles after its deadline, 7 cycles for the last.
+window are due k cycles after its deadline, 7 cycles for the last. Inside a
+CU the three rows between two rows of one bank take at least 3w / 8 cycles,
+so each row finds its bank empty and its windows take up to w / 8 - 1.
+
+The order also carries over from the CU before. Its last row and the fourth
+row of the next CU (row y0 + 3) are both in bank 3. At the full rate the last
+row of a CU of width w' keeps bank 3 busy until w' / 8 - 1 cycles after the
+deadline of its last window. The first issue cycle of the next CU is due at
+the earliest s + 1 cycles after that deadline, where s is its CU-start
+allowance, and the fourth row follows at least 3w / 8 cycles later. The
+windows of the fourth row therefore take up to
+w / 8 - 1 + max(0, w' / 8 - 3w / 8 - s). For example, a 64x8 CU at rows 24
+to 31 has row 31 due at cycles D to D + 7 and keeps bank 3 busy until D + 14. An 8x8 CU at (0, 32) with s = 3
+has row 35 due at D + 14, and its two words are written at D + 15 and D + 16,
+so its allowance is 2. Below another CU s is at least 3 at 8 lanes, so only an
+8-wide CU behind a 64-wide one gains, by up to 2 cycles. At the top of the CTU
+the CU before is at most 32 wide and nothing is gained. The earlier rows of
+the CU before leave their banks empty before its last deadline, and its last
+row starts with bank 3 empty, so no bank carries more than this. The latency
+records give the allowance of each issue cycle from this order with every
+issue cycle due one cycle after the one before plus its waits. Deadlines later
+than these move each write by no more than they move, so the recorded
+allowance is never below the one that the deadlines of a run give.
 
 A chroma word later than these rules, a luma word later than the luma bank
 order and a window held back by the chroma queue beyond the pacing are not
@@ -705,7 +727,8 @@ contention. The latency cases each hold one CTU, so the sample-buffer slot is
 not exercised by them.
 
 The values that differ between lane counts are given in the following
-table, where w is the width of the CU and w' that of the CU before.
+table, where w is the width of the CU, w' that of the CU before and s the
+CU-start allowance.
 
 ======================================== ============ ============ ==============
 Item                                     2 lanes      4 lanes      8 lanes
@@ -719,7 +742,10 @@ fetch term, row above not held           w / 4 + 6    w / 4 + 6    w / 4 + 6 +
 due after an issue cycle of another      1            1            2
 chroma word
 chroma bank allowance                    1 cycle      1 cycle      none
-luma bank allowance                      none         none         up to w / 8 - 1
+luma bank allowance                      none         none         up to w / 8 - 1, and in
+                                                                   row y0 + 3 up to
+                                                                   w / 8 - 1 + max(0,
+                                                                   w' / 8 - 3w / 8 - s)
 ======================================== ============ ============ ==============
 
 7.7 SRAM timing guard band
