@@ -8,8 +8,8 @@
 # rtl/spr.sv in build/ with only that default changed. A -G option would set
 # parameters of spr_tb alone, and a wrapper top would change what the bench
 # instantiates. With --fault the latency run reads a scratch copy of the case
-# vectors in which one word of b2b_runs is due two cycles earlier, and the
-# target must then fail.
+# vectors in which one word of b2b_runs is due two cycles earlier (four at
+# two lanes), and the target must then fail.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -48,23 +48,25 @@ fi
 # The last word record of issue cycle 2 of b2b_runs, a Cr word, moves into
 # issue cycle 0, which falls due two cycles earlier. At four lanes every word
 # lands at least a cycle ahead of its deadline, so a shift of one cycle is not
-# seen, and this word lands one cycle before the deadline of cycle 2.
+# seen, and this word lands one cycle before the deadline of cycle 2. At two
+# lanes the last words of issue cycles 2 and 3 still land by the deadline of
+# cycle 0, so the word of issue cycle 4 moves there.
 plant_fault() {
   local file=$cases_root/tests/cases/b2b_runs/$1
   [ -f "$file" ] || { echo "fault: $file does not exist"; return 0; }
-  python3 - "$file" <<'PY'
+  python3 - "$file" "$2" <<'PY'
 import sys
-path = sys.argv[1]
+path, source = sys.argv[1], int(sys.argv[2])
 lines = open(path).read().rstrip("\n").split("\n")
 number = lambda line: int(line, 16) >> 108 & 0xFFFF
 records = [n for n, line in enumerate(lines) if not line.startswith("/")]
 opening = next(n for n in records if lines[n][0] == "1" and number(lines[n]) == 1)
-word = [n for n in records if lines[n][0] == "2" and number(lines[n]) == 2][-1]
+word = [n for n in records if lines[n][0] == "2" and number(lines[n]) == source][-1]
 moved = int(lines[word], 16) & ~(0xFFFF << 108)
 del lines[word]
 lines.insert(opening, f"{moved:032x}")
 open(path, "w").write("\n".join(lines) + "\n")
-print(f"fault: {path}, word record {moved:032x} moved from issue cycle 2 to 0")
+print(f"fault: {path}, word record {moved:032x} moved from issue cycle {source} to 0")
 PY
 }
 
@@ -104,7 +106,9 @@ for lanes in "$@"; do
     if [ $fault = 1 ] && [ $run = latency ]; then
       records=latency_$lanes.hex
       [ "$lanes" = 4 ] && records=latency.hex
-      plant_fault "$records" || { echo "fault: not planted in $records"; status=1; }
+      source=2
+      [ "$lanes" = 2 ] && source=4
+      plant_fault "$records" $source || { echo "fault: not planted in $records"; status=1; }
     fi
     log=$PWD/$dir/$run.log
     bench=$PWD/$dir/obj/bench
