@@ -3,7 +3,9 @@
 // ============================================================================
 
 module spr #(
-  parameter int LANES = 4
+  parameter  int LANES      = 4,
+  localparam int COUNT_BITS = (LANES > 4) ? 4 : 3,
+  localparam int LUMA_BYTES = (LANES > 4) ? 8 : 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -134,8 +136,8 @@ module spr #(
   logic        window_top_row;
   logic [7:0]  window_above_ok;
   logic [5:0]  window_column;
-  logic [2:0]  window_a_count;
-  logic [2:0]  window_b_count;
+  logic [COUNT_BITS-1:0] window_a_count;
+  logic [COUNT_BITS-1:0] window_b_count;
   logic [1:0]  window_a_kind;
   logic [1:0]  window_b_kind;
   logic [23:0] window_a_value;
@@ -243,9 +245,9 @@ module spr #(
   logic        luma_slot;
   logic [5:0]  luma_row;
   logic [15:0] luma_word;
-  logic [3:0]  luma_enable;
-  logic [3:0]  luma_above;
-  logic [31:0] luma_value;
+  logic [LUMA_BYTES-1:0]   luma_enable;
+  logic [LUMA_BYTES-1:0]   luma_above;
+  logic [LUMA_BYTES*8-1:0] luma_value;
   logic [7:0]  chroma_word;
   logic [3:0]  chroma_enable;
   logic [3:0]  chroma_above;
@@ -314,8 +316,14 @@ module spr #(
   logic [1:0]  chroma_fetch_bank;
   logic [7:0]  chroma_fetch_address;
   logic [31:0] chroma_fetch_data;
+  logic [3:0]  bank_commit_valid;
+  logic [3:0]  bank_commit_slot;
+  logic [7:0]  bank_commit_address [4];
+  logic [31:0] bank_commit_data [4];
 
-  spr_staging u_staging (
+  spr_staging #(
+    .LANES(LANES)
+  ) u_staging (
     .clk                  (clk),
     .rst_n                (rst_n),
     .scan_en              (scan_en),
@@ -359,6 +367,10 @@ module spr #(
     .chroma_fetch_bank    (chroma_fetch_bank),
     .chroma_fetch_address (chroma_fetch_address),
     .chroma_fetch_data    (chroma_fetch_data),
+    .bank_commit_valid    (bank_commit_valid),
+    .bank_commit_slot     (bank_commit_slot),
+    .bank_commit_address  (bank_commit_address),
+    .bank_commit_data     (bank_commit_data),
     .busy                 (staging_busy),
     .commit_backlog       (commit_backlog)
   );
@@ -377,7 +389,9 @@ module spr #(
   logic [31:0] drain_upper_data;
   logic [31:0] drain_lower_data;
 
-  spr_sample_buffer u_sample_buffer (
+  spr_sample_buffer #(
+    .LANES(LANES)
+  ) u_sample_buffer (
     .clk                  (clk),
     .rst_n                (rst_n),
     .luma_commit_valid    (luma_commit_valid),
@@ -389,6 +403,10 @@ module spr #(
     .chroma_commit_bank   (chroma_commit_bank),
     .chroma_commit_address(chroma_commit_address),
     .chroma_commit_data   (chroma_commit_data),
+    .bank_commit_valid    (bank_commit_valid),
+    .bank_commit_slot     (bank_commit_slot),
+    .bank_commit_address  (bank_commit_address),
+    .bank_commit_data     (bank_commit_data),
     .luma_fetch_valid     (luma_fetch_valid),
     .luma_fetch_slot      (luma_fetch_slot),
     .luma_fetch_bank      (luma_fetch_bank),

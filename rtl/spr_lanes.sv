@@ -3,7 +3,9 @@
 // ============================================================================
 
 module spr_lanes #(
-  parameter int LANES = 4
+  parameter  int LANES      = 4,
+  localparam int COUNT_BITS = (LANES > 4) ? 4 : 3,
+  localparam int LUMA_BYTES = (LANES > 4) ? 8 : 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,8 +20,8 @@ module spr_lanes #(
   input  logic        window_top_row,
   input  logic [7:0]  window_above_ok,
   input  logic [5:0]  window_column,
-  input  logic [2:0]  window_a_count,
-  input  logic [2:0]  window_b_count,
+  input  logic [COUNT_BITS-1:0] window_a_count,
+  input  logic [COUNT_BITS-1:0] window_b_count,
   input  logic [1:0]  window_a_kind,
   input  logic [1:0]  window_b_kind,
   input  logic [23:0] window_a_value,
@@ -35,9 +37,9 @@ module spr_lanes #(
   output logic        luma_slot,
   output logic [5:0]  luma_row,
   output logic [15:0] luma_word,
-  output logic [3:0]  luma_enable,
-  output logic [3:0]  luma_above,
-  output logic [31:0] luma_value,
+  output logic [LUMA_BYTES-1:0]   luma_enable,
+  output logic [LUMA_BYTES-1:0]   luma_above,
+  output logic [LUMA_BYTES*8-1:0] luma_value,
 
   // chroma write, even rows only
   output logic        chroma_valid,
@@ -58,6 +60,7 @@ module spr_lanes #(
   localparam logic [1:0] STRING_FILL  = 2'd3;
   localparam logic [7:0] DEFINED_VALUE = 8'h80;
   localparam int LANE_BITS = $clog2(LANES);
+  localparam int BYTE_BITS = $clog2(LUMA_BYTES);
 
   // Plain truncation, because Yosys's Verilog reader read ~6'(LANES - 1) as 3
   localparam logic [5:0] LANE_MASK = LANES - 1;
@@ -81,9 +84,9 @@ module spr_lanes #(
 
   // Lane membership and sources
   logic [LANE_BITS-1:0] first_lane;
-  logic [3:0]           lane_a;
-  logic [3:0]           lane_b;
-  logic [1:0]           lane_byte [LANES];
+  logic [LUMA_BYTES-1:0] lane_a;
+  logic [LUMA_BYTES-1:0] lane_b;
+  logic [BYTE_BITS-1:0]  lane_byte [LANES];
 
   assign first_lane = window_column[LANE_BITS-1:0];
 
@@ -91,9 +94,10 @@ module spr_lanes #(
     for (int lane = 0; lane < LANES; lane++) begin
       lane_a[lane] = lane >= first_lane && lane < first_lane + window_a_count;
       lane_b[lane] = lane >= first_lane + window_a_count && lane < first_lane + window_a_count + window_b_count;
-      lane_byte[lane] = odd_row ? 2'(word_x[1:0] - 2'(lane)) : 2'(word_x[1:0] + 2'(lane));
+      lane_byte[lane] = odd_row ? BYTE_BITS'(word_x[BYTE_BITS-1:0] - BYTE_BITS'(lane))
+                                : BYTE_BITS'(word_x[BYTE_BITS-1:0] + BYTE_BITS'(lane));
     end
-    for (int lane = LANES; lane < 4; lane++) begin
+    for (int lane = LANES; lane < LUMA_BYTES; lane++) begin
       lane_a[lane] = 1'b0;
       lane_b[lane] = 1'b0;
     end
@@ -116,22 +120,22 @@ module spr_lanes #(
   assign b_copy = window_b_kind == STRING_COPY && !reference_missing;
 
   // Luma bytes
-  logic [3:0]  next_luma_enable;
-  logic [3:0]  next_luma_above;
-  logic [31:0] next_luma_value;
+  logic [LUMA_BYTES-1:0]   next_luma_enable;
+  logic [LUMA_BYTES-1:0]   next_luma_above;
+  logic [LUMA_BYTES*8-1:0] next_luma_value;
 
   always_comb begin
-    next_luma_enable = 4'd0;
-    next_luma_above = 4'd0;
-    next_luma_value = {4{DEFINED_VALUE}};
-    for (int byte_index = 0; byte_index < 4; byte_index++) begin
+    next_luma_enable = '0;
+    next_luma_above = '0;
+    next_luma_value = {LUMA_BYTES{DEFINED_VALUE}};
+    for (int byte_index = 0; byte_index < LUMA_BYTES; byte_index++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (lane_byte[lane] == 2'(byte_index) && lane_a[lane]) begin
+        if (lane_byte[lane] == BYTE_BITS'(byte_index) && lane_a[lane]) begin
           next_luma_enable[byte_index] = 1'b1;
           next_luma_above[byte_index] = a_copy;
           next_luma_value[byte_index * 8 +: 8] = segment_value(window_a_kind, window_a_value, window_pixel, 16);
         end
-        if (lane_byte[lane] == 2'(byte_index) && lane_b[lane]) begin
+        if (lane_byte[lane] == BYTE_BITS'(byte_index) && lane_b[lane]) begin
           next_luma_enable[byte_index] = 1'b1;
           next_luma_above[byte_index] = b_copy;
           next_luma_value[byte_index * 8 +: 8] = segment_value(window_b_kind, window_b_value, window_pixel, 16);
@@ -173,6 +177,15 @@ module spr_lanes #(
     end
   end
 
+  // A window of eight lanes covers the two luma words of one 8-pixel column
+  logic [15:0] next_luma_word;
+
+  if (LANES > 4) begin : g_word_pair
+    assign next_luma_word = 16'd3 << {word_x[5:3], 1'b0};
+  end else begin : g_word_single
+    assign next_luma_word = 16'd1 << word_x[5:2];
+  end
+
   // Staging command register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -187,7 +200,7 @@ module spr_lanes #(
   always_ff @(posedge clk) begin
     luma_slot <= window_slot;
     luma_row <= window_row;
-    luma_word <= 16'd1 << word_x[5:2];
+    luma_word <= next_luma_word;
     luma_enable <= next_luma_enable;
     luma_above <= next_luma_above;
     luma_value <= next_luma_value;

@@ -2,7 +2,9 @@
 // spr_sample_buffer.sv : twelve sample macros and their bank arbitration
 // ============================================================================
 
-module spr_sample_buffer (
+module spr_sample_buffer #(
+  parameter int LANES = 4
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -16,6 +18,12 @@ module spr_sample_buffer (
   input  logic [1:0]  chroma_commit_bank,
   input  logic [7:0]  chroma_commit_address,
   input  logic [31:0] chroma_commit_data,
+
+  // one luma commit port a bank, eight lanes only
+  input  logic [3:0]  bank_commit_valid,
+  input  logic [3:0]  bank_commit_slot,
+  input  logic [7:0]  bank_commit_address [4],
+  input  logic [31:0] bank_commit_data [4],
 
   // first-row fetch
   input  logic        luma_fetch_valid,
@@ -76,37 +84,74 @@ module spr_sample_buffer (
   logic        next_chroma_we [4];
   logic [7:0]  next_chroma_address [4];
 
-  always_comb begin
-    for (int slot = 0; slot < 2; slot++) begin
+  if (LANES > 4) begin : g_bank_requests
+    always_comb begin
+      for (int slot = 0; slot < 2; slot++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          next_luma_ce[slot][bank] = 1'b0;
+          next_luma_we[slot][bank] = 1'b0;
+          next_luma_address[slot][bank] = drain_luma_address;
+          if (bank_commit_valid[bank] && bank_commit_slot[bank] == 1'(slot)) begin
+            next_luma_ce[slot][bank] = 1'b1;
+            next_luma_we[slot][bank] = 1'b1;
+            next_luma_address[slot][bank] = bank_commit_address[bank];
+          end else if (luma_fetch_valid && luma_fetch_slot == 1'(slot) && luma_fetch_bank == 2'(bank)) begin
+            next_luma_ce[slot][bank] = 1'b1;
+            next_luma_address[slot][bank] = luma_fetch_address;
+          end else if (drain_luma_valid && drain_slot == 1'(slot) && drain_banks[bank]) begin
+            next_luma_ce[slot][bank] = 1'b1;
+          end
+        end
+      end
       for (int bank = 0; bank < 4; bank++) begin
-        next_luma_ce[slot][bank] = 1'b0;
-        next_luma_we[slot][bank] = 1'b0;
-        next_luma_address[slot][bank] = drain_luma_address;
-        if (luma_commit_valid && luma_commit_slot == 1'(slot) && luma_commit_bank == 2'(bank)) begin
-          next_luma_ce[slot][bank] = 1'b1;
-          next_luma_we[slot][bank] = 1'b1;
-          next_luma_address[slot][bank] = luma_commit_address;
-        end else if (luma_fetch_valid && luma_fetch_slot == 1'(slot) && luma_fetch_bank == 2'(bank)) begin
-          next_luma_ce[slot][bank] = 1'b1;
-          next_luma_address[slot][bank] = luma_fetch_address;
-        end else if (drain_luma_valid && drain_slot == 1'(slot) && drain_banks[bank]) begin
-          next_luma_ce[slot][bank] = 1'b1;
+        next_chroma_ce[bank] = 1'b0;
+        next_chroma_we[bank] = 1'b0;
+        next_chroma_address[bank] = drain_chroma_address;
+        if (chroma_commit_valid && chroma_commit_bank == 2'(bank)) begin
+          next_chroma_ce[bank] = 1'b1;
+          next_chroma_we[bank] = 1'b1;
+          next_chroma_address[bank] = chroma_commit_address;
+        end else if (chroma_fetch_valid && chroma_fetch_bank == 2'(bank)) begin
+          next_chroma_ce[bank] = 1'b1;
+          next_chroma_address[bank] = chroma_fetch_address;
+        end else if (drain_chroma_grant && drain_banks[bank]) begin
+          next_chroma_ce[bank] = 1'b1;
         end
       end
     end
-    for (int bank = 0; bank < 4; bank++) begin
-      next_chroma_ce[bank] = 1'b0;
-      next_chroma_we[bank] = 1'b0;
-      next_chroma_address[bank] = drain_chroma_address;
-      if (chroma_commit_valid && chroma_commit_bank == 2'(bank)) begin
-        next_chroma_ce[bank] = 1'b1;
-        next_chroma_we[bank] = 1'b1;
-        next_chroma_address[bank] = chroma_commit_address;
-      end else if (chroma_fetch_valid && chroma_fetch_bank == 2'(bank)) begin
-        next_chroma_ce[bank] = 1'b1;
-        next_chroma_address[bank] = chroma_fetch_address;
-      end else if (drain_chroma_grant && drain_banks[bank]) begin
-        next_chroma_ce[bank] = 1'b1;
+  end else begin : g_shared_requests
+    always_comb begin
+      for (int slot = 0; slot < 2; slot++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          next_luma_ce[slot][bank] = 1'b0;
+          next_luma_we[slot][bank] = 1'b0;
+          next_luma_address[slot][bank] = drain_luma_address;
+          if (luma_commit_valid && luma_commit_slot == 1'(slot) && luma_commit_bank == 2'(bank)) begin
+            next_luma_ce[slot][bank] = 1'b1;
+            next_luma_we[slot][bank] = 1'b1;
+            next_luma_address[slot][bank] = luma_commit_address;
+          end else if (luma_fetch_valid && luma_fetch_slot == 1'(slot) && luma_fetch_bank == 2'(bank)) begin
+            next_luma_ce[slot][bank] = 1'b1;
+            next_luma_address[slot][bank] = luma_fetch_address;
+          end else if (drain_luma_valid && drain_slot == 1'(slot) && drain_banks[bank]) begin
+            next_luma_ce[slot][bank] = 1'b1;
+          end
+        end
+      end
+      for (int bank = 0; bank < 4; bank++) begin
+        next_chroma_ce[bank] = 1'b0;
+        next_chroma_we[bank] = 1'b0;
+        next_chroma_address[bank] = drain_chroma_address;
+        if (chroma_commit_valid && chroma_commit_bank == 2'(bank)) begin
+          next_chroma_ce[bank] = 1'b1;
+          next_chroma_we[bank] = 1'b1;
+          next_chroma_address[bank] = chroma_commit_address;
+        end else if (chroma_fetch_valid && chroma_fetch_bank == 2'(bank)) begin
+          next_chroma_ce[bank] = 1'b1;
+          next_chroma_address[bank] = chroma_fetch_address;
+        end else if (drain_chroma_grant && drain_banks[bank]) begin
+          next_chroma_ce[bank] = 1'b1;
+        end
       end
     end
   end
@@ -134,18 +179,35 @@ module spr_sample_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 2; slot++) begin
+  if (LANES > 4) begin : g_bank_data
+    always_ff @(posedge clk) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          luma_we[slot][bank] <= next_luma_we[slot][bank];
+          luma_address[slot][bank] <= next_luma_address[slot][bank];
+          luma_wdata[slot][bank] <= bank_commit_data[bank];
+        end
+      end
       for (int bank = 0; bank < 4; bank++) begin
-        luma_we[slot][bank] <= next_luma_we[slot][bank];
-        luma_address[slot][bank] <= next_luma_address[slot][bank];
-        luma_wdata[slot][bank] <= luma_commit_data;
+        chroma_we[bank] <= next_chroma_we[bank];
+        chroma_address[bank] <= next_chroma_address[bank];
+        chroma_wdata[bank] <= chroma_commit_data;
       end
     end
-    for (int bank = 0; bank < 4; bank++) begin
-      chroma_we[bank] <= next_chroma_we[bank];
-      chroma_address[bank] <= next_chroma_address[bank];
-      chroma_wdata[bank] <= chroma_commit_data;
+  end else begin : g_shared_data
+    always_ff @(posedge clk) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          luma_we[slot][bank] <= next_luma_we[slot][bank];
+          luma_address[slot][bank] <= next_luma_address[slot][bank];
+          luma_wdata[slot][bank] <= luma_commit_data;
+        end
+      end
+      for (int bank = 0; bank < 4; bank++) begin
+        chroma_we[bank] <= next_chroma_we[bank];
+        chroma_address[bank] <= next_chroma_address[bank];
+        chroma_wdata[bank] <= chroma_commit_data;
+      end
     end
   end
 

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module spr_sequencer #(
-  parameter int LANES = 4
+  parameter  int LANES      = 4,
+  localparam int COUNT_BITS = (LANES > 4) ? 4 : 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -41,8 +42,8 @@ module spr_sequencer #(
   output logic        window_top_row,
   output logic [7:0]  window_above_ok,
   output logic [5:0]  window_column,
-  output logic [2:0]  window_a_count,
-  output logic [2:0]  window_b_count,
+  output logic [COUNT_BITS-1:0] window_a_count,
+  output logic [COUNT_BITS-1:0] window_b_count,
   output logic [1:0]  window_a_kind,
   output logic [1:0]  window_b_kind,
   output logic [23:0] window_a_value,
@@ -567,11 +568,11 @@ module spr_sequencer #(
   logic        fetch_wait;
 
   logic [LANE_BITS-1:0] column_offset;
-  logic [2:0]  window_space;
+  logic [COUNT_BITS-1:0] window_space;
 
   assign cu_width = 7'(({4'd0, cu_width_blocks_m1} + 7'd1) << 3);
   assign column_offset = cu_column[LANE_BITS-1:0];
-  assign window_space = 3'(LANES) - {{(3 - LANE_BITS){1'b0}}, column_offset};
+  assign window_space = COUNT_BITS'(LANES) - {{(COUNT_BITS - LANE_BITS){1'b0}}, column_offset};
 
   // ==========================================================================
   // Window issue
@@ -579,8 +580,8 @@ module spr_sequencer #(
 
   logic        stall;
   logic        issue;
-  logic [2:0]  count_a;
-  logic [2:0]  count_b;
+  logic [COUNT_BITS-1:0] count_a;
+  logic [COUNT_BITS-1:0] count_b;
   logic        a_done;
   logic        a_cut;
   logic        b_used;
@@ -602,25 +603,25 @@ module spr_sequencer #(
   logic cu_last_window;
   logic current_small;
   logic next_small;
-  logic [2:0] room_b;
+  logic [COUNT_BITS-1:0] room_b;
 
-  assign cu_last_window = cu_left[12:3] == 10'd0 && cu_left[2:0] == window_space;
-  assign current_small = current_left[12:3] == 10'd0;
-  assign next_small = next_length[12:3] == 10'd0;
+  assign cu_last_window = cu_left[12:COUNT_BITS] == '0 && cu_left[COUNT_BITS-1:0] == window_space;
+  assign current_small = current_left[12:COUNT_BITS] == '0;
+  assign next_small = next_length[12:COUNT_BITS] == '0;
 
   always_comb begin
-    count_b = 3'd0;
+    count_b = '0;
     b_used = 1'b0;
     b_cut = 1'b0;
     b_done = 1'b0;
     if (current_kind == STRING_RUN) begin
-      count_a = 3'd1;
-    end else if (current_small && current_left[2:0] <= window_space) begin
-      count_a = current_left[2:0];
+      count_a = COUNT_BITS'(1);
+    end else if (current_small && current_left[COUNT_BITS-1:0] <= window_space) begin
+      count_a = current_left[COUNT_BITS-1:0];
     end else begin
       count_a = window_space;
     end
-    a_done = current_small && current_left[2:0] == count_a;
+    a_done = current_small && current_left[COUNT_BITS-1:0] == count_a;
     a_cut = !a_done && cu_last_window && count_a == window_space;
     left_after_a = cu_left - 13'(count_a);
     room_b = window_space - count_a;
@@ -628,13 +629,13 @@ module spr_sequencer #(
         && next_valid && (next_kind != STRING_RUN || pix_valid)) begin
       b_used = 1'b1;
       if (next_kind == STRING_RUN) begin
-        count_b = 3'd1;
-      end else if (next_small && next_length[2:0] <= room_b) begin
-        count_b = next_length[2:0];
+        count_b = COUNT_BITS'(1);
+      end else if (next_small && next_length[COUNT_BITS-1:0] <= room_b) begin
+        count_b = next_length[COUNT_BITS-1:0];
       end else begin
         count_b = room_b;
       end
-      b_done = next_small && next_length[2:0] == count_b;
+      b_done = next_small && next_length[COUNT_BITS-1:0] == count_b;
       b_cut = cu_last_window && !b_done && count_b == room_b;
     end
   end
@@ -649,8 +650,8 @@ module spr_sequencer #(
   logic row_last_window;
 
   assign window_full = count_a == window_space
-                       || (b_used && (next_kind == STRING_RUN ? room_b == 3'd1
-                                                               : !(next_small && next_length[2:0] < room_b)));
+                       || (b_used && (next_kind == STRING_RUN ? room_b == COUNT_BITS'(1)
+                                                               : !(next_small && next_length[COUNT_BITS-1:0] < room_b)));
   assign row_last_window = 7'(cu_column) + 7'(window_space) == cu_width;
 
   // What the current string does this cycle
@@ -709,8 +710,8 @@ module spr_sequencer #(
 
   // Whether the entering string comes from the feed follows from registers
   // alone: current_from_next already holds !stall, under which b_taken is
-  // current_in_window && b_used. The late current_from_next so selects
-  // between the entering string and the held one, as in 1.0.
+  // current_in_window && b_used. The late current_from_next then only
+  // selects between the entering string and the held one, at the last mux.
   assign next_free = !next_valid || current_from_next;
   assign feed_take = feed_valid && next_free && !boundary_ready;
   assign enter_from_feed = !next_valid || (current_in_window && b_used && b_done);
@@ -787,7 +788,7 @@ module spr_sequencer #(
   // A string fed straight into the current register leaves its list value
   // in next_value, which takes feed_value in the same cycle, and
   // current_value copies it a cycle later. The list read and the choice of
-  // source so stay off current_value, whose select is as in 1.0 but for
+  // source so stay off current_value_now, whose only select is
   // current_fresh, a register.
   logic current_fresh;
 
@@ -984,7 +985,7 @@ module spr_sequencer #(
     window_above_ok <= cu_above;
     window_column <= cu_column;
     window_a_count <= count_a;
-    window_b_count <= b_taken ? count_b : 3'd0;
+    window_b_count <= b_taken ? count_b : '0;
     window_a_kind <= current_kind;
     window_b_kind <= next_kind;
     window_a_value <= current_value_now;
