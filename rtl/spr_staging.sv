@@ -418,7 +418,8 @@ module spr_staging #(
   // A luma word is committed in the cycle after every write, so a string
   // that ends inside a word is written as it stands even while an unmatched
   // run goes on in the same word. A luma bank takes one write a cycle, which
-  // is all the lanes can produce.
+  // is all that four lanes can produce. Eight lanes commit through the bank
+  // queues below.
   logic       last_luma_valid;
   logic       last_luma_slot;
   logic       last_luma_parity;
