@@ -3,9 +3,7 @@
 // ============================================================================
 
 module spr #(
-  parameter  int LANES      = 4,
-  localparam int COUNT_BITS = (LANES > 4) ? 4 : 3,
-  localparam int LUMA_BYTES = (LANES > 4) ? 8 : 4
+  parameter int LANES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -51,6 +49,10 @@ module spr #(
   input  logic [16:0]  scan_in,
   output logic [16:0]  scan_out
 );
+
+  // Window counts and luma bytes of a window
+  localparam int COUNT_BITS = (LANES > 4) ? 4 : 3;
+  localparam int LUMA_BYTES = (LANES > 4) ? 8 : 4;
 
   // Chains are stitched after placement
   assign scan_out = 17'd0;
@@ -316,10 +318,10 @@ module spr #(
   logic [1:0]  chroma_fetch_bank;
   logic [7:0]  chroma_fetch_address;
   logic [31:0] chroma_fetch_data;
-  logic [3:0]  bank_commit_valid;
-  logic [3:0]  bank_commit_slot;
-  logic [7:0]  bank_commit_address [4];
-  logic [31:0] bank_commit_data [4];
+  logic [3:0]   bank_commit_valid;
+  logic [3:0]   bank_commit_slot;
+  logic [31:0]  bank_commit_address;
+  logic [127:0] bank_commit_data;
 
   spr_staging #(
     .LANES(LANES)

@@ -22,8 +22,8 @@ module spr_sample_buffer #(
   // one luma commit port a bank, eight lanes only
   input  logic [3:0]  bank_commit_valid,
   input  logic [3:0]  bank_commit_slot,
-  input  logic [7:0]  bank_commit_address [4],
-  input  logic [31:0] bank_commit_data [4],
+  input  logic [31:0]  bank_commit_address,
+  input  logic [127:0] bank_commit_data,
 
   // first-row fetch
   input  logic        luma_fetch_valid,
@@ -94,7 +94,7 @@ module spr_sample_buffer #(
           if (bank_commit_valid[bank] && bank_commit_slot[bank] == 1'(slot)) begin
             next_luma_ce[slot][bank] = 1'b1;
             next_luma_we[slot][bank] = 1'b1;
-            next_luma_address[slot][bank] = bank_commit_address[bank];
+            next_luma_address[slot][bank] = bank_commit_address[bank * 8 +: 8];
           end else if (luma_fetch_valid && luma_fetch_slot == 1'(slot) && luma_fetch_bank == 2'(bank)) begin
             next_luma_ce[slot][bank] = 1'b1;
             next_luma_address[slot][bank] = luma_fetch_address;
@@ -185,7 +185,7 @@ module spr_sample_buffer #(
         for (int bank = 0; bank < 4; bank++) begin
           luma_we[slot][bank] <= next_luma_we[slot][bank];
           luma_address[slot][bank] <= next_luma_address[slot][bank];
-          luma_wdata[slot][bank] <= bank_commit_data[bank];
+          luma_wdata[slot][bank] <= bank_commit_data[bank * 32 +: 32];
         end
       end
       for (int bank = 0; bank < 4; bank++) begin

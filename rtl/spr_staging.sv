@@ -57,10 +57,10 @@ module spr_staging #(
   input  logic [31:0] chroma_fetch_data,
 
   // one luma commit port a bank, eight lanes only
-  output logic [3:0]  bank_commit_valid,
-  output logic [3:0]  bank_commit_slot,
-  output logic [7:0]  bank_commit_address [4],
-  output logic [31:0] bank_commit_data [4],
+  output logic [3:0]   bank_commit_valid,
+  output logic [3:0]   bank_commit_slot,
+  output logic [31:0]  bank_commit_address,
+  output logic [127:0] bank_commit_data,
 
   output logic        busy,
   output logic        commit_backlog
@@ -459,16 +459,14 @@ module spr_staging #(
     end
   end
 
-  // Per-bank luma queues for two-word windows. Both words of a window fall
-  // in one bank, which takes one write a cycle, and the rows that follow use
-  // the other banks, so each bank drains its words while the next rows run.
-  // Entries hold slot and address only and read their word as they leave,
-  // as the chroma queue does. A bank's staging parity is its low bit.
-  localparam int BANK_QUEUE_DEPTH = 16;
-  localparam int BANK_BACKLOG     = 8;
+  // Luma bank queues of eight lanes. Both words of a window fall in one
+  // bank, which takes one write a cycle, and the next rows use the other
+  // banks, so each bank drains while they run. An entry keeps a copy of its
+  // word, because a row of the same parity in a narrower CU below can write
+  // the staging word again while the entry still waits.
+  localparam int BANK_DEPTH = 8;
 
   logic [3:0] bank_busy;
-  logic [3:0] bank_backlog;
 
   if (LANES > 4) begin : g_bank_queues
     logic [1:0] last_luma_halves;
@@ -479,112 +477,106 @@ module spr_staging #(
       end
     end
 
-    // Scan order within the pair: odd rows run right to left
-    logic [3:0] first_word;
-    logic [3:0] second_word;
-    logic       first_used;
-    logic       second_used;
+    // Scan order within the pair, odd rows run right to left
+    logic [3:0]  first_word;
+    logic [3:0]  second_word;
+    logic        first_used;
+    logic        second_used;
+    logic [31:0] first_data;
+    logic [31:0] second_data;
 
     assign first_word = {last_luma_word[3:1], last_luma_row[0]};
     assign second_word = {last_luma_word[3:1], !last_luma_row[0]};
     assign first_used = last_luma_row[0] ? last_luma_halves[1] : last_luma_halves[0];
     assign second_used = last_luma_row[0] ? last_luma_halves[0] : last_luma_halves[1];
+    assign first_data = luma_buffer[last_luma_parity][first_word];
+    assign second_data = luma_buffer[last_luma_parity][second_word];
 
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-      logic [8:0] bank_entry [BANK_QUEUE_DEPTH];
-      logic [3:0] bank_write;
-      logic [3:0] bank_read;
-      logic [4:0] bank_count;
-      logic [8:0] first_entry;
-      logic [8:0] second_entry;
-      logic       bank_hit;
+      logic [40:0] bank_entry [BANK_DEPTH];
+      logic [2:0]  bank_write;
+      logic [2:0]  bank_read;
+      logic [3:0]  bank_count;
+      logic        bank_hit;
+      logic [40:0] first_entry;
+      logic [40:0] second_entry;
 
       assign bank_hit = last_luma_valid && last_luma_row[1:0] == 2'(bank);
-      assign first_entry = {last_luma_slot, last_luma_row[5:2], first_word};
-      assign second_entry = {last_luma_slot, last_luma_row[5:2], second_word};
-
-      // Only the newest two entries can hold a word of the window just written
-      logic first_waiting;
-      logic second_waiting;
-
-      assign first_waiting = (bank_count >= 5'd1 && bank_entry[bank_write - 4'd1] == first_entry)
-                             || (bank_count >= 5'd2 && bank_entry[bank_write - 4'd2] == first_entry);
-      assign second_waiting = (bank_count >= 5'd1 && bank_entry[bank_write - 4'd1] == second_entry)
-                              || (bank_count >= 5'd2 && bank_entry[bank_write - 4'd2] == second_entry);
+      assign first_entry = {last_luma_slot, last_luma_row[5:2], first_word, first_data};
+      assign second_entry = {last_luma_slot, last_luma_row[5:2], second_word, second_data};
 
       // An empty queue passes the first word straight to the bank
-      logic       first_needed;
-      logic       second_needed;
-      logic       bank_bypass;
-      logic [8:0] bypass_entry;
-      logic       push_first;
-      logic       push_second;
+      logic        first_needed;
+      logic        second_needed;
+      logic        bank_bypass;
+      logic        bank_pop;
+      logic        push_first;
+      logic        push_second;
+      logic [40:0] leaving_entry;
 
-      assign first_needed = bank_hit && first_used && !first_waiting;
-      assign second_needed = bank_hit && second_used && !second_waiting;
-      assign bank_bypass = bank_count == 5'd0 && (first_needed || second_needed);
-      assign bypass_entry = first_needed ? first_entry : second_entry;
-      assign push_first = first_needed && bank_count != 5'd0;
-      assign push_second = second_needed && (bank_count != 5'd0 || first_needed);
+      assign first_needed = bank_hit && first_used;
+      assign second_needed = bank_hit && second_used;
+      assign bank_bypass = bank_count == 4'd0 && (first_needed || second_needed);
+      assign bank_pop = bank_count != 4'd0;
+      assign push_first = first_needed && bank_count != 4'd0;
+      assign push_second = second_needed && (bank_count != 4'd0 || first_needed);
 
       always_ff @(posedge clk) begin
         if (push_first) begin
           bank_entry[bank_write] <= first_entry;
         end
         if (push_second) begin
-          bank_entry[bank_write + 4'(push_first)] <= second_entry;
+          bank_entry[bank_write + 3'(push_first)] <= second_entry;
         end
       end
 
-      logic [8:0] leaving_entry;
-
-      assign leaving_entry = bank_bypass ? bypass_entry : bank_entry[bank_read];
-      assign bank_commit_valid[bank] = bank_count != 5'd0 || bank_bypass;
-      assign bank_commit_slot[bank] = leaving_entry[8];
-      assign bank_commit_address[bank] = leaving_entry[7:0];
-      assign bank_commit_data[bank] = luma_buffer[bank % 2][leaving_entry[3:0]];
+      assign leaving_entry = bank_bypass ? (first_needed ? first_entry : second_entry) : bank_entry[bank_read];
+      assign bank_commit_valid[bank] = bank_pop || bank_bypass;
+      assign bank_commit_slot[bank] = leaving_entry[40];
+      assign bank_commit_address[bank * 8 +: 8] = leaving_entry[39:32];
+      assign bank_commit_data[bank * 32 +: 32] = leaving_entry[31:0];
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          bank_write <= 4'd0;
-          bank_read <= 4'd0;
-          bank_count <= 5'd0;
+          bank_write <= 3'd0;
+          bank_read <= 3'd0;
+          bank_count <= 4'd0;
         end else begin
-          bank_write <= bank_write + 4'(push_first) + 4'(push_second);
-          if (bank_count != 5'd0) begin
-            bank_read <= bank_read + 4'd1;
+          bank_write <= bank_write + 3'(push_first) + 3'(push_second);
+          if (bank_pop) begin
+            bank_read <= bank_read + 3'd1;
           end
-          bank_count <= bank_count + 5'(push_first) + 5'(push_second) - 5'(bank_count != 5'd0);
+          bank_count <= bank_count + 4'(push_first) + 4'(push_second) - 4'(bank_pop);
         end
       end
 
-      assign bank_busy[bank] = bank_count != 5'd0;
-      assign bank_backlog[bank] = bank_count > 5'(BANK_BACKLOG);
+      // Overflow check
+`ifndef SYNTHESIS
+      always @(posedge clk) begin
+        if (rst_n) begin
+          assert (5'(bank_count) + 5'(push_first) + 5'(push_second) - 5'(bank_pop) <= 5'(BANK_DEPTH))
+            else $error("luma bank %0d queue overflow", bank);
+        end
+      end
+`endif
+
+      assign bank_busy[bank] = bank_count != 4'd0;
     end
   end else begin : g_shared_commit
     assign bank_commit_valid = 4'd0;
     assign bank_commit_slot = 4'd0;
+    assign bank_commit_address = 32'd0;
+    assign bank_commit_data = 128'd0;
     assign bank_busy = 4'd0;
-    assign bank_backlog = 4'd0;
-
-    for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-      assign bank_commit_address[bank] = 8'd0;
-      assign bank_commit_data[bank] = 32'd0;
-    end
   end
 
-  // Chroma commits pass a short queue, since Cb and Cr share a bank. A
-  // window of eight lanes writes a whole chroma word, Cb and Cr, so that
-  // queue is deeper and stops the sequencer later.
-  localparam int QUEUE_DEPTH = (LANES > 4) ? 16 : 8;
-  localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
-
+  // Chroma commits pass a short queue, since Cb and Cr share a bank
   logic       last_chroma_valid;
   logic       last_chroma_slot;
   logic [2:0] last_chroma_word;
   logic [4:0] last_chroma_row;
   logic [2:0] chroma_word_index;
-  logic [QUEUE_BITS:0] queue_count;
+  logic [3:0] queue_count;
 
   always_comb begin
     chroma_word_index = 3'd0;
@@ -614,12 +606,15 @@ module spr_staging #(
   // The queue holds only bank and address. A word is read from the staging
   // buffer as it leaves, so it carries every byte written until then, and a
   // word that already waits is not queued again. A waiting word must leave
-  // before another row of its parity writes it. Such rows are at least six
-  // windows apart, longer than an entry waits, because the sequencer stops
-  // above two waiting entries.
+  // before another row of its parity writes it, which the stop limit keeps
+  // true at 2 and 4 lanes and the row order at 8 lanes. The limit is higher
+  // at 8 lanes because a window there queues a whole word.
+  localparam int QUEUE_DEPTH = 8;
+  localparam logic [3:0] STOP_LIMIT = (LANES > 4) ? 4'd4 : 4'd2;
+
   logic [9:0] queue_entry [QUEUE_DEPTH];
-  logic [QUEUE_BITS-1:0] queue_write;
-  logic [QUEUE_BITS-1:0] queue_read;
+  logic [2:0] queue_write;
+  logic [2:0] queue_read;
   logic [9:0] cb_entry;
   logic [9:0] cr_entry;
 
@@ -631,10 +626,10 @@ module spr_staging #(
   logic cb_waiting;
   logic cr_waiting;
 
-  assign cb_waiting = (queue_count >= (QUEUE_BITS + 1)'(1) && queue_entry[queue_write - QUEUE_BITS'(1)] == cb_entry)
-                      || (queue_count >= (QUEUE_BITS + 1)'(2) && queue_entry[queue_write - QUEUE_BITS'(2)] == cb_entry);
-  assign cr_waiting = (queue_count >= (QUEUE_BITS + 1)'(1) && queue_entry[queue_write - QUEUE_BITS'(1)] == cr_entry)
-                      || (queue_count >= (QUEUE_BITS + 1)'(2) && queue_entry[queue_write - QUEUE_BITS'(2)] == cr_entry);
+  assign cb_waiting = (queue_count >= 4'd1 && queue_entry[queue_write - 3'd1] == cb_entry)
+                      || (queue_count >= 4'd2 && queue_entry[queue_write - 3'd2] == cb_entry);
+  assign cr_waiting = (queue_count >= 4'd1 && queue_entry[queue_write - 3'd1] == cr_entry)
+                      || (queue_count >= 4'd2 && queue_entry[queue_write - 3'd2] == cr_entry);
 
   // An empty queue passes the Cb word straight to its bank and keeps only
   // the Cr word, so that both land within the latency budget.
@@ -642,8 +637,8 @@ module spr_staging #(
   logic push_cb;
   logic push_cr;
 
-  assign queue_bypass = last_chroma_valid && queue_count == '0;
-  assign push_cb = last_chroma_valid && queue_count != '0 && !cb_waiting;
+  assign queue_bypass = last_chroma_valid && queue_count == 4'd0;
+  assign push_cb = last_chroma_valid && queue_count != 4'd0 && !cb_waiting;
   assign push_cr = last_chroma_valid && !cr_waiting;
 
   always_ff @(posedge clk) begin
@@ -651,14 +646,14 @@ module spr_staging #(
       queue_entry[queue_write] <= cb_entry;
     end
     if (push_cr) begin
-      queue_entry[queue_write + QUEUE_BITS'(push_cb)] <= cr_entry;
+      queue_entry[queue_write + 3'(push_cb)] <= cr_entry;
     end
   end
 
   logic [9:0] commit_entry;
 
   assign commit_entry = queue_bypass ? cb_entry : queue_entry[queue_read];
-  assign chroma_commit_valid = queue_count != '0 || queue_bypass;
+  assign chroma_commit_valid = queue_count != 4'd0 || queue_bypass;
   assign chroma_commit_bank = commit_entry[9:8];
   assign chroma_commit_address = commit_entry[7:0];
   assign chroma_commit_data = commit_entry[3] ? cr_buffer[commit_entry[8]][commit_entry[2:0]]
@@ -666,28 +661,38 @@ module spr_staging #(
 
   logic queue_pop;
 
-  assign queue_pop = queue_count != '0;
+  assign queue_pop = queue_count != 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_write <= '0;
-      queue_read <= '0;
-      queue_count <= '0;
+      queue_write <= 3'd0;
+      queue_read <= 3'd0;
+      queue_count <= 4'd0;
     end else begin
-      queue_write <= queue_write + QUEUE_BITS'(push_cb) + QUEUE_BITS'(push_cr);
+      queue_write <= queue_write + 3'(push_cb) + 3'(push_cr);
       if (queue_pop) begin
-        queue_read <= queue_read + QUEUE_BITS'(1);
+        queue_read <= queue_read + 3'd1;
       end
-      queue_count <= queue_count + (QUEUE_BITS + 1)'(push_cb) + (QUEUE_BITS + 1)'(push_cr) - {{QUEUE_BITS{1'b0}}, queue_pop};
+      queue_count <= queue_count + 4'(push_cb) + 4'(push_cr) - {3'd0, queue_pop};
     end
   end
 
+  assign commit_backlog = queue_count > STOP_LIMIT;
+
   if (LANES > 4) begin : g_wide_status
-    assign commit_backlog = queue_count > 5'd8 || |bank_backlog;
-    assign busy = luma_valid || chroma_valid || last_luma_valid || last_chroma_valid || queue_count != '0
+    assign busy = luma_valid || chroma_valid || last_luma_valid || last_chroma_valid || queue_count != 4'd0
                   || |bank_busy || fetch_active;
+
+    // Overflow check
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+      if (rst_n) begin
+        assert (5'(queue_count) + 5'(push_cb) + 5'(push_cr) - 5'(queue_pop) <= 5'(QUEUE_DEPTH))
+          else $error("chroma queue overflow");
+      end
+    end
+`endif
   end else begin : g_narrow_status
-    assign commit_backlog = queue_count > 4'd2;
     assign busy = luma_valid || chroma_valid || last_luma_valid || last_chroma_valid || queue_count != 4'd0
                   || fetch_active;
   end
