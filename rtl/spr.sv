@@ -161,6 +161,7 @@ module spr #(
   logic [7:0]  fetch_above_ok;
   logic        fetch_done;
   logic        probe_held;
+  logic        lanes_busy;
   logic        ctu_open;
   logic        writer_slot;
   logic        close_valid;
@@ -225,7 +226,7 @@ module spr #(
     .fetch_above_ok    (fetch_above_ok),
     .fetch_done        (fetch_done),
     .probe_held        (probe_held),
-    .lanes_busy        (window_valid || luma_valid || chroma_valid),
+    .lanes_busy        (lanes_busy),
     .ctu_open          (ctu_open),
     .writer_slot       (writer_slot),
     .close_valid       (close_valid),
@@ -322,6 +323,14 @@ module spr #(
   logic [3:0]   bank_commit_slot;
   logic [31:0]  bank_commit_address;
   logic [127:0] bank_commit_data;
+
+  // A CU below another starts when the lanes hold no window. Eight lanes
+  // do not wait for the last staging write, whose tags the probe counts.
+  if (LANES > 4) begin : g_lanes_busy_ahead
+    assign lanes_busy = window_valid;
+  end else begin : g_lanes_busy
+    assign lanes_busy = window_valid || luma_valid || chroma_valid;
+  end
 
   spr_staging #(
     .LANES(LANES)

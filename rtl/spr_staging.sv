@@ -208,7 +208,47 @@ module spr_staging #(
   logic [7:0]  chroma_missing;
 
   assign {chroma_missing, luma_missing} = missing_words(request_row, request_x0, request_width, request_above_ok);
-  assign probe_held = missing_words(fetch_row, fetch_x0, fetch_width, fetch_above_ok) == 24'd0;
+
+  // Probe with the staging write in flight, as its tags will read after it
+  function automatic logic [23:0] missing_ahead(input logic [5:0] row, input logic [2:0] x0, input logic [2:0] width,
+                                                input logic [7:0] above_ok);
+    logic [5:0] luma_row_above;
+    logic [4:0] chroma_row_above;
+    logic [3:0] block;
+    logic       held;
+
+    luma_row_above = row - 6'd1;
+    chroma_row_above = row[5:1] - 5'd1;
+    for (int word = 0; word < 16; word++) begin
+      block = 4'(word >> 1);
+      if (luma_valid && luma_parity == luma_row_above[0] && luma_word[word]) begin
+        held = luma_row == luma_row_above;
+      end else begin
+        held = luma_tag_valid[luma_row_above[0]][word] && luma_tag_row[luma_row_above[0]][word] == luma_row_above;
+      end
+      missing_ahead[word] = block >= {1'b0, x0} && block <= {1'b0, x0} + {1'b0, width}
+                            && above_ok[3'(block - {1'b0, x0})] && !held;
+    end
+    for (int word = 0; word < 8; word++) begin
+      block = 4'(word);
+      if (chroma_valid && chroma_parity == chroma_row_above[0] && chroma_word[word]) begin
+        held = chroma_row == chroma_row_above;
+      end else begin
+        held = chroma_tag_valid[chroma_row_above[0]][word]
+               && chroma_tag_row[chroma_row_above[0]][word] == chroma_row_above;
+      end
+      missing_ahead[16 + word] = block >= {1'b0, x0} && block <= {1'b0, x0} + {1'b0, width}
+                                 && above_ok[3'(block - {1'b0, x0})] && !held;
+    end
+  endfunction
+
+  // Eight lanes probe a cycle earlier, while the last lane write of the CU
+  // before is still in flight, so that the landing overlaps the list switch
+  if (LANES > 4) begin : g_probe_ahead
+    assign probe_held = missing_ahead(fetch_row, fetch_x0, fetch_width, fetch_above_ok) == 24'd0;
+  end else begin : g_probe
+    assign probe_held = missing_words(fetch_row, fetch_x0, fetch_width, fetch_above_ok) == 24'd0;
+  end
 
   logic [3:0] luma_pick;
   logic [2:0] chroma_pick;
