@@ -20,8 +20,8 @@ module spr_sample_buffer #(
   input  logic [31:0] chroma_commit_data,
 
   // one luma commit port a bank, eight lanes only
-  input  logic [3:0]  bank_commit_valid,
-  input  logic [3:0]  bank_commit_slot,
+  input  logic [3:0]   bank_commit_valid,
+  input  logic [3:0]   bank_commit_slot,
   input  logic [31:0]  bank_commit_address,
   input  logic [127:0] bank_commit_data,
 
@@ -77,6 +77,26 @@ module spr_sample_buffer #(
 
   assign drain_chroma_grant = drain_chroma_valid && !(|(chroma_taken & drain_banks));
 
+  // Luma commit of each bank. Two and four lanes share one commit.
+  logic [3:0]   commit_valid;
+  logic [3:0]   commit_slot;
+  logic [31:0]  commit_address;
+  logic [127:0] commit_data;
+
+  if (LANES > 4) begin : g_bank_commits
+    assign commit_valid = bank_commit_valid;
+    assign commit_slot = bank_commit_slot;
+    assign commit_address = bank_commit_address;
+    assign commit_data = bank_commit_data;
+  end else begin : g_shared_commit
+    for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+      assign commit_valid[bank] = luma_commit_valid && luma_commit_bank == 2'(bank);
+      assign commit_slot[bank] = luma_commit_slot;
+      assign commit_address[bank * 8 +: 8] = luma_commit_address;
+      assign commit_data[bank * 32 +: 32] = luma_commit_data;
+    end
+  end
+
   logic        next_luma_ce [2][4];
   logic        next_luma_we [2][4];
   logic [7:0]  next_luma_address [2][4];
@@ -84,74 +104,37 @@ module spr_sample_buffer #(
   logic        next_chroma_we [4];
   logic [7:0]  next_chroma_address [4];
 
-  if (LANES > 4) begin : g_bank_requests
-    always_comb begin
-      for (int slot = 0; slot < 2; slot++) begin
-        for (int bank = 0; bank < 4; bank++) begin
-          next_luma_ce[slot][bank] = 1'b0;
-          next_luma_we[slot][bank] = 1'b0;
-          next_luma_address[slot][bank] = drain_luma_address;
-          if (bank_commit_valid[bank] && bank_commit_slot[bank] == 1'(slot)) begin
-            next_luma_ce[slot][bank] = 1'b1;
-            next_luma_we[slot][bank] = 1'b1;
-            next_luma_address[slot][bank] = bank_commit_address[bank * 8 +: 8];
-          end else if (luma_fetch_valid && luma_fetch_slot == 1'(slot) && luma_fetch_bank == 2'(bank)) begin
-            next_luma_ce[slot][bank] = 1'b1;
-            next_luma_address[slot][bank] = luma_fetch_address;
-          end else if (drain_luma_valid && drain_slot == 1'(slot) && drain_banks[bank]) begin
-            next_luma_ce[slot][bank] = 1'b1;
-          end
-        end
-      end
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
       for (int bank = 0; bank < 4; bank++) begin
-        next_chroma_ce[bank] = 1'b0;
-        next_chroma_we[bank] = 1'b0;
-        next_chroma_address[bank] = drain_chroma_address;
-        if (chroma_commit_valid && chroma_commit_bank == 2'(bank)) begin
-          next_chroma_ce[bank] = 1'b1;
-          next_chroma_we[bank] = 1'b1;
-          next_chroma_address[bank] = chroma_commit_address;
-        end else if (chroma_fetch_valid && chroma_fetch_bank == 2'(bank)) begin
-          next_chroma_ce[bank] = 1'b1;
-          next_chroma_address[bank] = chroma_fetch_address;
-        end else if (drain_chroma_grant && drain_banks[bank]) begin
-          next_chroma_ce[bank] = 1'b1;
+        next_luma_ce[slot][bank] = 1'b0;
+        next_luma_we[slot][bank] = 1'b0;
+        next_luma_address[slot][bank] = drain_luma_address;
+        if (commit_valid[bank] && commit_slot[bank] == 1'(slot)) begin
+          next_luma_ce[slot][bank] = 1'b1;
+          next_luma_we[slot][bank] = 1'b1;
+          next_luma_address[slot][bank] = commit_address[bank * 8 +: 8];
+        end else if (luma_fetch_valid && luma_fetch_slot == 1'(slot) && luma_fetch_bank == 2'(bank)) begin
+          next_luma_ce[slot][bank] = 1'b1;
+          next_luma_address[slot][bank] = luma_fetch_address;
+        end else if (drain_luma_valid && drain_slot == 1'(slot) && drain_banks[bank]) begin
+          next_luma_ce[slot][bank] = 1'b1;
         end
       end
     end
-  end else begin : g_shared_requests
-    always_comb begin
-      for (int slot = 0; slot < 2; slot++) begin
-        for (int bank = 0; bank < 4; bank++) begin
-          next_luma_ce[slot][bank] = 1'b0;
-          next_luma_we[slot][bank] = 1'b0;
-          next_luma_address[slot][bank] = drain_luma_address;
-          if (luma_commit_valid && luma_commit_slot == 1'(slot) && luma_commit_bank == 2'(bank)) begin
-            next_luma_ce[slot][bank] = 1'b1;
-            next_luma_we[slot][bank] = 1'b1;
-            next_luma_address[slot][bank] = luma_commit_address;
-          end else if (luma_fetch_valid && luma_fetch_slot == 1'(slot) && luma_fetch_bank == 2'(bank)) begin
-            next_luma_ce[slot][bank] = 1'b1;
-            next_luma_address[slot][bank] = luma_fetch_address;
-          end else if (drain_luma_valid && drain_slot == 1'(slot) && drain_banks[bank]) begin
-            next_luma_ce[slot][bank] = 1'b1;
-          end
-        end
-      end
-      for (int bank = 0; bank < 4; bank++) begin
-        next_chroma_ce[bank] = 1'b0;
-        next_chroma_we[bank] = 1'b0;
-        next_chroma_address[bank] = drain_chroma_address;
-        if (chroma_commit_valid && chroma_commit_bank == 2'(bank)) begin
-          next_chroma_ce[bank] = 1'b1;
-          next_chroma_we[bank] = 1'b1;
-          next_chroma_address[bank] = chroma_commit_address;
-        end else if (chroma_fetch_valid && chroma_fetch_bank == 2'(bank)) begin
-          next_chroma_ce[bank] = 1'b1;
-          next_chroma_address[bank] = chroma_fetch_address;
-        end else if (drain_chroma_grant && drain_banks[bank]) begin
-          next_chroma_ce[bank] = 1'b1;
-        end
+    for (int bank = 0; bank < 4; bank++) begin
+      next_chroma_ce[bank] = 1'b0;
+      next_chroma_we[bank] = 1'b0;
+      next_chroma_address[bank] = drain_chroma_address;
+      if (chroma_commit_valid && chroma_commit_bank == 2'(bank)) begin
+        next_chroma_ce[bank] = 1'b1;
+        next_chroma_we[bank] = 1'b1;
+        next_chroma_address[bank] = chroma_commit_address;
+      end else if (chroma_fetch_valid && chroma_fetch_bank == 2'(bank)) begin
+        next_chroma_ce[bank] = 1'b1;
+        next_chroma_address[bank] = chroma_fetch_address;
+      end else if (drain_chroma_grant && drain_banks[bank]) begin
+        next_chroma_ce[bank] = 1'b1;
       end
     end
   end
@@ -179,35 +162,18 @@ module spr_sample_buffer #(
     end
   end
 
-  if (LANES > 4) begin : g_bank_data
-    always_ff @(posedge clk) begin
-      for (int slot = 0; slot < 2; slot++) begin
-        for (int bank = 0; bank < 4; bank++) begin
-          luma_we[slot][bank] <= next_luma_we[slot][bank];
-          luma_address[slot][bank] <= next_luma_address[slot][bank];
-          luma_wdata[slot][bank] <= bank_commit_data[bank * 32 +: 32];
-        end
-      end
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
       for (int bank = 0; bank < 4; bank++) begin
-        chroma_we[bank] <= next_chroma_we[bank];
-        chroma_address[bank] <= next_chroma_address[bank];
-        chroma_wdata[bank] <= chroma_commit_data;
+        luma_we[slot][bank] <= next_luma_we[slot][bank];
+        luma_address[slot][bank] <= next_luma_address[slot][bank];
+        luma_wdata[slot][bank] <= commit_data[bank * 32 +: 32];
       end
     end
-  end else begin : g_shared_data
-    always_ff @(posedge clk) begin
-      for (int slot = 0; slot < 2; slot++) begin
-        for (int bank = 0; bank < 4; bank++) begin
-          luma_we[slot][bank] <= next_luma_we[slot][bank];
-          luma_address[slot][bank] <= next_luma_address[slot][bank];
-          luma_wdata[slot][bank] <= luma_commit_data;
-        end
-      end
-      for (int bank = 0; bank < 4; bank++) begin
-        chroma_we[bank] <= next_chroma_we[bank];
-        chroma_address[bank] <= next_chroma_address[bank];
-        chroma_wdata[bank] <= chroma_commit_data;
-      end
+    for (int bank = 0; bank < 4; bank++) begin
+      chroma_we[bank] <= next_chroma_we[bank];
+      chroma_address[bank] <= next_chroma_address[bank];
+      chroma_wdata[bank] <= chroma_commit_data;
     end
   end
 
