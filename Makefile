@@ -30,7 +30,7 @@ PLACE_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/place.inputs flow/config
                   flow/scan_stitch.tcl)
 
 .PHONY: synth floorplan place report-place early check-floorplan ci-flow clean cts grt route eco final reports sizing sram-guard \
-        signoff scan-sim reset-sim bench-lanes
+        signoff scan-sim reset-sim bench-lanes formal formal-fault
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -230,6 +230,23 @@ BENCH_LANES ?= 2 8
 
 bench-lanes:
 	bash tests/lanes/run.sh $(if $(BENCH_LANES_FAULT),--fault) $(BENCH_LANES)
+
+# ------------------------------------------------------------------------------
+# Formal proof of the chroma queue order
+# ------------------------------------------------------------------------------
+# formal proves the order by k-induction and fails unless sby passes.
+# formal-fault runs the same proof on a copy of spr_staging.sv with a planted
+# fault and passes only when the proof fails there on the order assertion.
+FORMAL_WORK := $(ROOT)/build/formal
+
+formal:
+	mkdir -p $(FORMAL_WORK)
+	cd tests/formal && sby -f staging_order.sby -d $(FORMAL_WORK)/prove >$(FORMAL_WORK)/prove.log 2>&1 || \
+	  { tail -20 $(FORMAL_WORK)/prove.log; exit 1; }
+	grep -E "summary|DONE" $(FORMAL_WORK)/prove.log
+
+formal-fault:
+	bash tests/formal/fault.sh $(FORMAL_WORK)/fault
 
 # ------------------------------------------------------------------------------
 # Sign-off checks run in CI

@@ -737,4 +737,25 @@ module spr_staging #(
                   || fetch_active;
   end
 
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // A waiting chroma entry must still own its staging word, that is, no other
+  // row of its parity may have written the word since. The tag row of the word
+  // is compared with the row of every entry on each edge out of reset. The
+  // proof under tests/formal proves this block.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (queue_count <= 4'(QUEUE_DEPTH));
+      assert (queue_write - queue_read == queue_count[2:0]);
+      for (int index = 0; index < QUEUE_DEPTH; index++) begin
+        if (4'(index) < queue_count) begin
+          assert (chroma_tag_row[queue_entry[queue_read + 3'(index)][8]][queue_entry[queue_read + 3'(index)][2:0]]
+                  == {queue_entry[queue_read + 3'(index)][6:4], queue_entry[queue_read + 3'(index)][9:8]});
+        end
+      end
+    end
+  end
+
 endmodule
