@@ -37,11 +37,12 @@ lanes each luma bank has a commit queue of its own. The queues follow these
 rules:
 
 * A luma bank takes one commit a cycle, from the head of its queue. The four
-  banks commit in parallel, and a fetch waits until every queue is empty
-  (section 7.2), so a commit never waits for its bank.
-* An entry holds the sample-buffer slot, the address and the word itself, copied from the
-  staging buffer when it is queued. When the queue is empty the first word
-  goes straight to its bank.
+  banks commit in parallel, and a fetch (section 7.2) and the close of a
+  CTU wait until every queue is empty, so a commit never waits for its
+  bank.
+* An entry holds the sample-buffer slot, the address and the word itself,
+  41 bits, copied from the staging buffer when it is queued. When the queue
+  is empty the first word goes straight to its bank.
 * Each queue holds eight words, and the luma queues never stop the
   sequencer.
 
@@ -549,11 +550,8 @@ every cycle: commits first, fetches second, the drain third.
 ---------
 
 The drain reads two rows in two banks each cycle, one word of each, and forms
-two beats every two cycles. At 2 and 4 lanes a luma bank of the draining
-slot has no other user. At 8 lanes the luma queues can still hold up to
-eight words of the CTU's last rows when the CTU closes, and those commits
-go first on their bank, a few cycles into the drain, long before the drain
-reads those rows. A chroma bank is taken by the writer for its commits and fetches, and
+two beats every two cycles. A luma bank of the draining slot has no other
+user, because at 8 lanes a CTU closes only once every luma queue is empty. A chroma bank is taken by the writer for its commits and fetches, and
 the drain waits while either of its two banks is taken. The drain needs 768
 read cycles a CTU, plus the cycles that the writer takes from the chroma
 banks. It stops while its six-entry beat buffer cannot take two more beats.
@@ -656,7 +654,9 @@ the staging buffer, which the lane writes of the last two issue cycles and
 the staging write update, so such a CU waits three cycles. The list switch
 and the landing are independent. At 2 and 4 lanes the allowance adds them,
 which their bounds leave room for, and at 8 lanes the bound needs them to
-overlap (section 6). A CU whose row above is not held fetches that row in
+overlap (section 6). At 8 lanes the tag compare therefore counts the
+staging write still in flight, so that the landing takes no cycle beyond
+the list switch. A CU whose row above is not held fetches that row in
 full before its first window, and the commits in flight and the reads take w
 / 4 + 6 cycles. At 8 lanes the fetch reads bank 3, to which the last row of
 the CU before, of width w', can leave w' / 8 words in its luma queue, so the

@@ -591,14 +591,11 @@ module spr_staging #(
       end
 
       // Overflow check
-`ifndef SYNTHESIS
       always @(posedge clk) begin
         if (rst_n) begin
-          assert (5'(bank_count) + 5'(push_first) + 5'(push_second) - 5'(bank_pop) <= 5'(BANK_DEPTH))
-            else $error("luma bank %0d queue overflow", bank);
+          assert (5'(bank_count) + 5'(push_first) + 5'(push_second) - 5'(bank_pop) <= 5'(BANK_DEPTH));
         end
       end
-`endif
 
       assign bank_busy[bank] = bank_count != 4'd0;
     end
@@ -724,14 +721,11 @@ module spr_staging #(
                   || |bank_busy || fetch_active;
 
     // Overflow check
-`ifndef SYNTHESIS
     always @(posedge clk) begin
       if (rst_n) begin
-        assert (5'(queue_count) + 5'(push_cb) + 5'(push_cr) - 5'(queue_pop) <= 5'(QUEUE_DEPTH))
-          else $error("chroma queue overflow");
+        assert (5'(queue_count) + 5'(push_cb) + 5'(push_cr) - 5'(queue_pop) <= 5'(QUEUE_DEPTH));
       end
     end
-`endif
   end else begin : g_narrow_status
     assign busy = luma_valid || chroma_valid || last_luma_valid || last_chroma_valid || queue_count != 4'd0
                   || fetch_active;

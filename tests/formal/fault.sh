@@ -13,7 +13,7 @@ work=$(cd "$work" && pwd)
 # stopped only above four, so an entry outlives the rows between it and the
 # next row of its parity.
 sed -e "s/assign queue_pop = queue_count != 4'd0;/assign queue_pop = queue_count > 4'd4;/" \
-    -e "s/assign commit_backlog = queue_count > 4'd2;/assign commit_backlog = queue_count > 4'd4;/" \
+    -e "s/assign commit_backlog = queue_count > STOP_LIMIT;/assign commit_backlog = queue_count > 4'd4;/" \
     ../../rtl/spr_staging.sv >"$work/spr_staging.sv"
 changed=$(diff ../../rtl/spr_staging.sv "$work/spr_staging.sv" | grep -c '^>')
 if [ "$changed" != 2 ]; then

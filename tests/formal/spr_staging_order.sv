@@ -50,6 +50,10 @@ module spr_staging_order #(
   logic        chroma_fetch_valid;
   logic [1:0]  chroma_fetch_bank;
   logic [7:0]  chroma_fetch_address;
+  logic [3:0]   bank_commit_valid;
+  logic [3:0]   bank_commit_slot;
+  logic [31:0]  bank_commit_address;
+  logic [127:0] bank_commit_data;
   logic        busy;
   logic        commit_backlog;
 
