@@ -13,15 +13,19 @@ The plan of ``spr`` was checked against the customer's requirements. Each
 finding is given with a case that fails without its fix, a severity, the fix
 or the reason why there is none, and the test or run that covers it. Findings
 R1 to R8 come from the first pass over the plan, S1 to S6 are the cases of a
-second pass, and F1 and F2 were found while the block was designed. L1 to L9
+second pass, and F1 to F7 were found while the block was designed. L1 to L9
 come from a reading of the latency rules under load (specification,
 section 7.6) by a reader who had no part in them. That reading used the
 requirements, the plan and the specification, not the RTL or the
-testbench.
+testbench. M1 to M10 come from a reading of the specification as changed
+for the latency fix, the lane counts 2, 4 and 8 and the SRAM guard band,
+by a reader who had no part in the change and who had only the
+specification and the change to it.
 
 A high severity marks wrong samples, a hang or a lost beat. A medium severity
 marks a missed target or a limit on the configurations that the block
-supports.
+supports. A low severity marks a statement of the specification that is
+wrong or unclear and leaves the design as it is.
 
 Bench runs are selected with ``+test=NAME`` on ``tb/spr_tb.sv``, and each run
 compares every sample beat and tag with the reference model. The findings are
@@ -55,7 +59,8 @@ listed in the following table.
        and the design supports ``LANES`` 2 and 4 only (F1).
      - Bench run test=workload checks ctu_cycles x lanes against 6,400, and
        the sign-off goal ctu_lane_cycles in signoff/spr.limits.toml holds
-       the same limit. No run at ``LANES`` 2 is defined yet.
+       the same limit. ``make bench-lanes`` runs the workload at ``LANES`` 2
+       and, on a case of 8-pixel strings, at ``LANES`` 8.
    * - R3
      - The throughput allowance left out the CTU start, the pipeline fill,
        one gap a CU for the list switch and the waits for first-row fetches.
@@ -161,10 +166,12 @@ listed in the following table.
        bank, which a single-port macro cannot take. A window also must not
        cross the 8-pixel minimum CU width, so ``LANES`` must divide 8.
      - medium
-     - No fix. The memory map of the plan gives one single-port macro a
-       luma bank, so the supported values are 2 and 4.
-     - Not yet covered. The RTL has no parameter check on ``LANES``. Each
-       bench run reads the ID register and fails at other lane counts.
+     - At ``LANES`` 8 each luma bank has a commit queue of its own, whose
+       entries carry the word, and the four banks commit in parallel
+       (specification, section 1.1).
+     - ``make bench-lanes``, workload and latency runs at ``LANES`` 8. Each
+       bench run reads the ID register and fails at lane counts other than
+       2, 4 and 8.
    * - F2
      - A sample beat needs 80 bits (64 data and 16 tag), but the 128x64
        output FIFO macros hold 64.
@@ -172,6 +179,50 @@ listed in the following table.
      - The tag is formed again at the FIFO output from the fixed beat order
        and a four-entry queue of CTU tags.
      - The tag comparison of every bench run.
+   * - F3
+     - At ``LANES`` 8 a CTU of 1,024 four-pixel strings needs 1,024 string
+       starts, one a cycle, against the bound of 800 cycles.
+     - medium
+     - No fix. The bound holds for strings of at least max(4, ``LANES``)
+       pixels (R2), as section 6 of the specification states.
+     - The bench's throughput check applies the bound only to such strings.
+       ``make bench-lanes`` runs the workload at ``LANES`` 8 on case
+       workload_long (8-pixel strings).
+   * - F4
+     - At ``LANES`` 8, 64 CUs of 8x8 that each bring 32 new list entries
+       send 20 descriptor beats a CU, 1,281 cycles a CTU at one beat a
+       cycle.
+     - medium
+     - No fix. Section 6 states that the bound at 8 lanes holds up to about
+       16 new entries a CU on average.
+     - Not exercised by a bench run.
+   * - F5
+     - At ``LANES`` 8 a CU start of 2 + 3 cycles (list switch, then the
+       landing of the lane writes) gives about 828 cycles for 64 CUs of
+       8x8.
+     - medium
+     - At 8 lanes the list switch and the landing overlap, max(2 + d, 3)
+       cycles (specification, section 7.6).
+     - Latency records at 8 lanes (latency_8.hex) in ``make bench-lanes``.
+   * - F6
+     - At ``LANES`` 8 an even-row window writes a Cb and a Cr word of one
+       chroma bank, which a one-cycle allowance cannot cover. With a stop
+       limit of two entries, a 64-wide even row whose first window holds two
+       string starts issues its last window a cycle late.
+     - medium
+     - An issue cycle that writes another chroma word than the one before
+       is due two cycles after it at 8 lanes, and the stop limit is four
+       entries of the eight-entry queue.
+     - tests/test_chroma_port.py at 8 lanes and ``make bench-lanes``.
+   * - F7
+     - Luma queues of address only, read from the staging buffer as they
+       leave, write bytes of a later row at 8 lanes: a 64x8 CU at rows 24 to
+       31, then an 8x8 CU at (0,32). Row 35 queues behind row 31's last
+       words, and row 37 writes the same staging words two cycles later.
+     - high
+     - Each luma entry carries the word, copied when it is queued
+       (specification, section 1.1).
+     - Bench run test=latency, case b2b_banks, in ``make bench-lanes``.
    * - L1
      - The chroma commit rule of section 7.2 commits a word after every
        write while its queue is empty. On the first chroma row of a 16-wide
@@ -179,9 +230,14 @@ listed in the following table.
        has five cycles, so the third window's Cr word lands two cycles after
        its deadline, one beyond the chroma allowance.
      - high
-     - No fix in the 1.0 configuration, which carries the miss. Section 7.6
-       names the port that meets the allowance (the waiting word due first).
-     - Bench run test=latency, cases b2b_chroma and b2b_words (listed miss).
+     - The chroma queue holds bank and address, reads the word from the
+       staging buffer as it leaves and queues no word twice (specification,
+       section 7.2). The 1.0 RTL carried the miss. The word is read when it
+       leaves, which is correct while it leaves before another row of its
+       parity writes it.
+     - Bench run test=latency, cases b2b_chroma and b2b_words. ``make
+       formal`` proves the order at 4 lanes by k-induction (depth 12), and
+       an assertion in the staging unit checks it in every bench run.
    * - L2
      - Two CTUs back to back: the next CTU start is taken only after the
        close, so its first window cannot follow the last window of the CTU
@@ -249,3 +305,90 @@ listed in the following table.
      - Section 7.6 states that the 11 cycles bound the first issue cycle and
        that each further one is due a cycle later.
      - Bench run test=latency.
+   * - M1
+     - At ``LANES`` 8 the drain, whose 768 read cycles a CTU wait while the
+       writer commits to their chroma banks, may set the CTU period above
+       the writer's 716 cycles on back-to-back CTUs.
+     - medium
+     - Open. The workload run at 8 lanes measures 779 cycles a CTU on case
+       workload_long, from the CTU start to the last sample written. The
+       period at which the drain sends back-to-back CTUs at 8 lanes is not
+       measured by any run.
+     - ``make bench-lanes`` (workload run at 8 lanes) measures the writer
+       only.
+   * - M2
+     - Section 6 counts no cycles for list descriptors while the stream
+       keeps up, whereas the CU-start term of section 7.6 counts those
+       beyond the last descriptor's issue cycles. Read as a throughput
+       figure, 64 CUs of 8x8 with 16 new entries each take about 1,724
+       cycles at 4 lanes.
+     - high
+     - Section 7.6 states the term as a bound of the latency check, not a
+       throughput figure, because the sequencer's queue of four items lets
+       the decoder take the next CU's lists while strings still wait.
+     - Bench run test=workload: 1,276 cycles a CTU at 4 lanes with 16 new
+       entries a CU. Lists of 32 entries a CU are not exercised.
+   * - M3
+     - The rule that a waiting word is not queued again did not say whether
+       an entry leaving in the same cycle counts. Read the other way, the
+       first chroma row of a 16-wide CU at the full rate writes a Cr word a
+       cycle late and stops the sequencer.
+     - high
+     - Section 7.2 states that the leaving entry counts. The staging unit
+       compares the word with the two newest entries at the start of the
+       cycle.
+     - Bench run test=latency, case b2b_chroma, at 2, 4 and 8 lanes.
+   * - M4
+     - The 8-lane luma allowance of w / 8 - 1 cycles is too small after a
+       wider CU. After a 64x8 CU, an 8x8 CU at (0,32) writes row 35 two
+       cycles after its deadline, because bank 3 still commits row 31.
+     - medium
+     - The fourth row of a CU takes up to w / 8 - 1 + max(0, w' / 8 - 3w / 8
+       - s) cycles, where w' is the width of the CU before and s its
+       CU-start allowance (specification, section 7.6). The latency records
+       carry the allowance of each issue cycle, found from the order of each
+       luma bank.
+     - Bench run test=latency, case b2b_banks (2 cycles on row 35 at 8
+       lanes), in ``make bench-lanes``; tests/test_model.py.
+   * - M5
+     - A luma entry named no sample-buffer slot, so at 8 lanes words of row
+       63 still queued when a CTU closes would go to the next CTU's slot.
+     - medium
+     - Each luma entry carries the slot, and at 8 lanes a CTU closes only
+       once every luma queue is empty (sections 1.1 and 7.4).
+     - Every sample beat of the workload and latency runs at 8 lanes in
+       ``make bench-lanes`` is compared with the model.
+   * - M6
+     - The depth bound of the luma queues, 8 - 2w' / 8 words after a CU of
+       width w', is negative for w' of 64.
+     - low
+     - The bound is max(w' / 8, 8 - 2w' / 8), and eight entries still
+       suffice.
+     - An assertion in the staging unit fails any bench run in which a
+       luma queue overflows.
+   * - M7
+     - The sequencer's stops left out the wait for a sample-buffer slot and
+       a clear enable.
+     - low
+     - Section 1.1 lists both.
+     - Bench runs test=workload and test=registers.
+   * - M8
+     - Section 1.2 named a synthesis at 8 lanes that its table did not
+       hold.
+     - low
+     - The table gives cells and synthesis slack at 2, 4 and 8 lanes
+       (``make sizing``).
+     - ``make sizing``.
+   * - M9
+     - Section 7.7 did not say how the hold slack of release 1.1 at FF was
+       read, nor that the guard of hold at FF is checked after routing.
+     - low
+     - The slack is read from the project SDC without the flow's added
+       uncertainty, and ``make sram-guard`` checks all five guards.
+     - ``make sram-guard``, which fails on release 1.1's database.
+   * - M10
+     - Three ``reg_clk`` edges were given as 33.3 core cycles; they are 30
+       ns, or 27 core cycles.
+     - low
+     - Corrected in section 2.1. The reset length of 40 cycles stands.
+     - Bench runs test=reset_minimum and test=reset_sweep.
