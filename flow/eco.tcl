@@ -162,13 +162,26 @@ set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbo
 
 # A routed block's ECO route can stop on a pin without an access point
 # (DRT-1231), on a net that was not touched. That instance's nets lose their
-# wires too and the route is run again.
+# wires too and the route is run again. The error returns only its number,
+# so the pin is read from the session's log, which ORFS writes as it runs.
+# In run S1 the pin was u_staging.g_parity[0].g_chroma[5].cb_data[12]/SE.
 # With nothing changed, the routed database is written as it is.
+set session_log $::env(LOG_DIR)/5_2_eco_$step.log
 for {set attempt 1} {[dict size $touched] > 0} {incr attempt} {
   if { ![catch { detailed_route {*}$route_arguments } message] } {
     break
   }
-  if { $attempt >= 3 || ![regexp {DRT-1231} $message] || ![regexp {([^\s/]+)/[^\s/]+\s*$} $message -> blocked] } {
+  set blocked ""
+  if { [regexp {DRT-1231} $message] && [file exists $session_log] } {
+    set log [open $session_log]
+    foreach line [split [read $log] "\n"] {
+      if { [regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $line -> name] } {
+        set blocked [string map {"\\\[" "\[" "\\\]" "\]"} $name]
+      }
+    }
+    close $log
+  }
+  if { $attempt >= 3 || $blocked == "" } {
     close $report
     error "eco: detailed route failed: $message"
   }
