@@ -19,7 +19,8 @@ timing misses with Vt swaps on the routed database, built the hand-off views
 and ran the sign-off command on it. Every check of the sign-off command
 passed on run P10. Section 10 lists the items that remain open in this
 release. Release 1.1 is this layout with the latency fix entered as a
-functional ECO, and section 11 gives what differs in it. Signal behaviour, formats and registers are given in the
+functional ECO, and section 11 gives what differs in it. Section 12 gives
+the state of release 2.0, which is not yet laid out. Signal behaviour, formats and registers are given in the
 Myrtlet-SPR integration interface.
 
 2. Ports
@@ -579,3 +580,29 @@ section 7.6 of the specification and rests on the testbench, not on a
 proof; and the ECO's detailed route changed the wires of nets that the ECO
 did not touch (runs/eco-latency.rst), so their parasitics differ from those
 of 1.0.
+
+12. Release 2.0 in preparation
+==============================
+
+Release 2.0 rolls the latency fix into the RTL and supports 2, 4 and 8
+pixel lanes, and the delivered block stays at four lanes. It keeps the
+outline, the pin sides and order and the macro placement of release 1.1,
+since the flow's outline, pin and macro scripts are unchanged. The ports,
+the clocks, the resets and the behaviour at the ports are those of release
+1.1, whose latency under load already met section 7.6 of the Myrtlet-SPR
+specification at four lanes.
+
+No layout of release 2.0 has reached sign-off yet, and its views have not
+been built. Its LEF abstract has therefore not been compared with that of
+release 1.1, and the list of differences from 1.1's abstract is still to
+be made. The views of release 1.1 are at hand for that comparison in a
+rebuild of commit 4656c22 (``make signoff``, then build/flow/views_latency).
+
+The flow of release 2.0 holds a guard band at the SRAM pins. The flow's
+repairs add 11 ps to the hold uncertainty at each SRAM clock pin, from the
+guard band of hold at FF that section 7.7 of the specification derives from
+the PDK's flip-flops, because the SRAM views are typical only. A top that
+times the block flat, or from its timing views, should allow the same
+margin at those pins. In release 1.1 the hold slack at FF at the
+write-data pin ``wd_in[14]`` of the chroma bank 3 macro was 0.4 ps, short
+of that guard band.

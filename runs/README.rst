@@ -29,6 +29,9 @@ P10 4ffa736 sign-off  +0.5 (worst)   0       +2.5 FF   0        0      54,192 cl
 P11 b362ea0 sign-off  +0.5 (worst)   0       +2.5 FF   0        0      54,192 rebuild-p11.rst
 E1  53d2f38 sign-off  +5.7 (worst)   0       +0.4 FF   0        0      53,370 eco-latency.rst
 R1  4656c22 sign-off  +5.7 (worst)   0       +0.4 FF   0        0      53,370 release-r1.rst
+Q1  8dec57c placement -13.4 / -60.7  -85.4   not built none     n/a    --     build-s1.rst
+S1  cd9c68e route     -18.8 (worst)  --      -3.9 FF   0        924    --     build-s1.rst
+Q2  acf367f grt       +0.6 (worst)   0       +6.0 FF   0        n/a    --     build-s1.rst
 === ======= ========= ============== ======= ========= ======== ====== ====== ======================
 
 Stage placement is global placement. P4 reached detailed routing, and its
@@ -58,3 +61,13 @@ is the release run of release 1.1: ``make signoff`` from a clean clone of
 and P11 and made the ECO with those of E1, and ``signoff run
 signoff/spr_eco.toml --release``, which ended in SIGNOFF PASS
 (release-r1.rst).
+Q1, S1 and Q2 lay out the RTL of release 2.0 with the flow changes since
+1.1 (build-s1.rst). Q1 is the RTL with the latency fix at four lanes,
+stopped after global placement, whose fabric figure is the unbuffered
+output path before the placement's repair. S1 is ``make signoff`` of the
+same RTL from an empty work area; its figures are the flow's after detailed
+routing, and its DRC figure the router's count when the routed repair's
+detailed route stopped on DRT-1231. Q2 is ``make signoff`` of the RTL with
+the eight-lane logic, stopped early in detailed routing; its figures are
+the flow's after global routing, with the SRAM guard band in the hold
+figure.
