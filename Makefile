@@ -224,7 +224,7 @@ unit-regs:
 # ------------------------------------------------------------------------------
 # The workload and latency runs at each count in BENCH_LANES, the workload
 # run on case workload_long at 8 lanes. With BENCH_LANES_FAULT=1 one word of
-# the latency records falls due two cycles early (four at 2 lanes), and the
+# the latency records falls due two cycles early (four at 2 and 8 lanes), and the
 # target must then fail.
 BENCH_LANES ?= 2 8
 

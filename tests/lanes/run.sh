@@ -49,8 +49,8 @@ fi
 # issue cycle 0, which falls due two cycles earlier. At four lanes every word
 # lands at least a cycle ahead of its deadline, so a shift of one cycle is not
 # seen, and this word lands one cycle before the deadline of cycle 2. At two
-# lanes the last words of issue cycles 2 and 3 still land by the deadline of
-# cycle 0, so the word of issue cycle 4 moves there.
+# and eight lanes the last words of issue cycles 2 and 3 still land by the
+# deadline of cycle 0, so the word of issue cycle 4 moves there.
 plant_fault() {
   local file=$cases_root/tests/cases/b2b_runs/$1
   [ -f "$file" ] || { echo "fault: $file does not exist"; return 0; }
@@ -107,7 +107,7 @@ for lanes in "$@"; do
       records=latency_$lanes.hex
       [ "$lanes" = 4 ] && records=latency.hex
       source=2
-      [ "$lanes" = 2 ] && source=4
+      [ "$lanes" != 4 ] && source=4
       plant_fault "$records" $source || { echo "fault: not planted in $records"; status=1; }
     fi
     log=$PWD/$dir/$run.log
