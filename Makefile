@@ -222,11 +222,13 @@ unit-regs:
 # ------------------------------------------------------------------------------
 # Top-level bench at other lane counts
 # ------------------------------------------------------------------------------
-# The workload and latency runs at each count in BENCH_LANES, the workload
-# run on case workload_long at 8 lanes. With BENCH_LANES_FAULT=1 one word of
-# the latency records falls due two cycles early (four at 2 and 8 lanes), and the
-# target must then fail.
-BENCH_LANES ?= 2 8
+# At each count in BENCH_LANES, a workload run on one-pixel strings (case
+# workload_single), and besides at counts other than 4, which the sign-off
+# bench covers, the workload run (on case workload_long at 8 lanes) and the
+# latency run. With BENCH_LANES_FAULT=1 one word of the latency records falls
+# due two cycles early (four at 2 and 8 lanes), and the target must then
+# fail.
+BENCH_LANES ?= 2 4 8
 
 bench-lanes:
 	bash tests/lanes/run.sh $(if $(BENCH_LANES_FAULT),--fault) $(BENCH_LANES)

@@ -269,7 +269,10 @@ module spr_tb;
   int     lat_count [0:MAX_ISSUE-1];
   int     max_ctu_positions = 0;
   int     shortest_string = 0;
+  int     longest_string = 0;
   int     unmatched_runs = 0;
+  int     most_cus = 0;
+  int     most_cus_below = 0;
 
   function automatic int count_values(string path);
     int    fd;
@@ -411,6 +414,7 @@ module spr_tb;
 
     // Shortest string and unmatched runs, which set the throughput bound
     shortest_string = 0;
+    longest_string = 0;
     unmatched_runs = 0;
     for (int i = 0; i < desc_total; i++) begin
       if (desc_mem[i][63:60] == 4'd4) begin
@@ -418,9 +422,33 @@ module spr_tb;
           logic [17:0] field = desc_mem[i][57 - 18 * s -: 18];
           int length = int'(field[16:5]) + 1;
           if (shortest_string == 0 || length < shortest_string) shortest_string = length;
+          if (length > longest_string) longest_string = length;
         end
       end
       if (desc_mem[i][63:60] == 4'd5) unmatched_runs++;
+    end
+
+    // CUs of the CTU with the most, and those of them below the top row, for
+    // the CU starts of the one-pixel rate
+    most_cus = 0;
+    most_cus_below = 0;
+    begin
+      int cus = 0;
+      int below = 0;
+      for (int i = 0; i < desc_total; i++) begin
+        if (desc_mem[i][63:60] == 4'd1) begin
+          cus = 0;
+          below = 0;
+        end
+        if (desc_mem[i][63:60] == 4'd2) begin
+          cus++;
+          if (desc_mem[i][56:54] != 3'd0) below++;
+        end
+        if (cus > most_cus) begin
+          most_cus = cus;
+          most_cus_below = below;
+        end
+      end
     end
     return 1'b1;
   endfunction
@@ -1165,7 +1193,17 @@ module spr_tb;
 
       // The bound holds for strings of at least max(4, LANES) pixels, because
       // one string starts a cycle. A case of shorter strings cannot show it.
-      if (unmatched_runs > 0 || shortest_string < ((lanes > 4) ? lanes : 4))
+      // One-pixel strings run at one pixel a cycle, plus the terms of
+      // section 6 of the specification: 2 cycles a CU start, 3 more below
+      // another CU (1 at 8 lanes), and 20 for the CTU start, fill and close.
+      if (unmatched_runs == 0 && longest_string == 1) begin
+        int bound = max_ctu_positions + 2 * most_cus + ((lanes > 4) ? 1 : 3) * most_cus_below + 20;
+        $display("one-pixel bound %0d cycles a CTU", bound);
+        if (cycles > bound)
+          fail($sformatf("throughput: %0d cycles a CTU of one-pixel strings at %0d lanes exceeds %0d positions, %0d CU starts (%0d below another CU) and the CTU start (%0d)",
+                         cycles, lanes, max_ctu_positions, most_cus, most_cus_below, bound));
+      end
+      else if (unmatched_runs > 0 || shortest_string < ((lanes > 4) ? lanes : 4))
         fail($sformatf("throughput: case %s has strings of %0d pixels and %0d unmatched runs, so the 6400 / LANES bound at %0d lanes does not apply (%0d x %0d = %0d)",
                        case_name, shortest_string, unmatched_runs, lanes, cycles, lanes,
                        cycles * lanes));

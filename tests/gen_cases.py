@@ -311,6 +311,25 @@ def build_workload_long():
     return stream
 
 
+def build_workload_single():
+    # One-pixel strings, which run at one pixel a cycle
+    stream = Stream(0x5A0A)
+    for tag in range(2):
+        stream.ctu_start(tag)
+        for x, y, width, height in z_order(1):
+            entries = [stream.entry() for _ in range(16)]
+            stream.header(x, y, width, height, 0, entries)
+            strings = []
+            for number in range(64):
+                if y > 0 and number < 8:
+                    strings.append(copy_above(1))
+                else:
+                    strings.append(equal_value(1, stream.rng.randrange(16)))
+            for first in range(0, 64, 3):
+                stream.strings(strings[first:first + 3])
+    return stream
+
+
 def build_r1_split():
     stream = Stream(0x5A03)
     horizontal = [(0, 0, 2, 2), (2, 0, 2, 2), (0, 2, 2, 1), (0, 3, 2, 1), (2, 2, 2, 2),
@@ -693,6 +712,7 @@ CASES = {
     "traffic":  (build_traffic,  False, False),
     "workload": (build_workload, False, False),
     "workload_long": (build_workload_long, False, False),
+    "workload_single": (build_workload_single, False, False),
     "r1_split": (build_r1_split, False, False),
     "errors":   (build_errors,   False, True),
     "edge":     (build_edge,     False, False),

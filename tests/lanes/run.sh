@@ -97,9 +97,15 @@ for lanes in "$@"; do
     continue
   fi
 
-  for run in workload latency; do
+  # At four lanes the sign-off bench runs the workload and the latency run,
+  # and only the run of one-pixel strings is added here
+  runs="workload latency single"
+  [ "$lanes" = 4 ] && runs=single
+  [ "$lanes" = 4 ] && [ $fault = 1 ] && runs="latency single"
+  for run in $runs; do
     args=$workload_args
     [ $run = latency ] && args=$latency_args
+    [ $run = single ] && args="$workload_args +cases=workload_single"
 
     # The throughput bound at eight lanes holds for strings of eight pixels
     [ $run = workload ] && [ "$lanes" = 8 ] && args="$args +cases=workload_long"
@@ -117,7 +123,7 @@ for lanes in "$@"; do
     code=$?
     last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1)
     grep -h '^FIGURE' "$log" | sed "s/^/LANES $lanes $run: /"
-    grep -h 'latency at\|BENCH FAIL\|latency miss' "$log" | head -16 | sed "s/^/LANES $lanes $run: /"
+    grep -h 'latency at\|BENCH FAIL\|latency miss\|one-pixel bound' "$log" | head -16 | sed "s/^/LANES $lanes $run: /"
     if [ $code = 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
       echo "LANES $lanes $run: BENCH PASS"
     else
