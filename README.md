@@ -128,6 +128,16 @@ at 4).
 | 4 | 49,251 | +135.1 ps | 1,276 | 1,600 |
 | 8 | 58,756 | +133.9 ps | 779 (case workload_long, 8-pixel strings) | 800 |
 
+A run of one-pixel strings (case workload_single, in `make bench-lanes` at
+2, 4 and 8 lanes) takes 4,348, 4,348 and 4,292 cycles a CTU, against
+bounds of 4,412, 4,412 and 4,300 that the bench derives from the terms of
+section 6 of the specification: one cycle a position, 2 cycles a CU start,
+3 more for a CU below another (1 at 8 lanes) and 20 for the CTU start, fill
+and close. The check failed on a copy of the RTL in which every CU waits
+for the pipeline to drain (4,425 cycles at 4 lanes), but not on one in
+which only the CUs below another wait so (4,404 cycles), because the bound
+leaves about 64 cycles, one a CU, that the design does not use.
+
 The latency records of the case vectors are written by tests/gen_cases.py
 for each lane count, and the latency run checks every issue cycle against
 its deadline at 2, 4 and 8 lanes. At 8 lanes the bound of 800 cycles holds
@@ -191,7 +201,7 @@ minutes at commit acf367f, beside a layout run on eight threads.
 | `make ci-flow` | all of the above |
 | `make unit` | unit testbenches of the macro FIFO and the register file |
 | `make test-signoff` | the sign-off groups that CI runs |
-| `make bench-lanes` | workload and latency runs at `BENCH_LANES` (default 2 8); `BENCH_LANES_FAULT=1` plants a late word and must fail |
+| `make bench-lanes` | workload and latency runs at 2 and 8 lanes and a workload run on one-pixel strings at each count of `BENCH_LANES` (default 2 4 8); `BENCH_LANES_FAULT=1` plants a late word and must fail |
 | `make formal` | the chroma order proof; `make formal-fault` passes only when the proof fails on its planted fault |
 | `make sizing` | the flow's synthesis at `SIZING_LANES` (default 2 4 8), cells and slack without wires |
 | `make cts grt route` | clock tree, global route (fails on overflow) and detailed route, each kept and redone only when its inputs change |
