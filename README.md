@@ -69,8 +69,9 @@ runs/README.rst holds the run table.
 | bench, coverage, mutants | BENCH PASS, 90%, mutant bars | pass (17 of 17 bench items); lines 100%, branches 99.4%; mutants 100%, control 90% | pass; lines 100%, branches 99.4%, mutants 96.7% |
 
 The figures of this branch's bench, coverage and mutants are those of
-`make test-signoff` at commit acf367f, whose RTL and bench are those of
-this branch.
+`make test-signoff` at commit 12a8519, whose RTL and bench are those of
+this branch; at acf367f, before the run of one-pixel strings joined the
+bench, they were the same.
 
 The flow takes three changes since release 1.1. The repair on routed
 parasitics (flow/eco.tcl) loads the database's global routes with
@@ -190,8 +191,8 @@ reset simulation (with its planted fault), `signoff run signoff/spr.toml
 --only lock,design,bench,coverage,mutants`, the bench at two and eight
 lanes and the order proof with its planted fault, and then the floorplan
 check, `signoff run --early` on the placed database and the floorplan fault
-tests. A dry run of it with an empty HOME and `NUM_CORES=4` took 15.5
-minutes at commit acf367f, beside a layout run on eight threads.
+tests. A dry run of it with an empty HOME and `NUM_CORES=4` took 16.7
+minutes at commit 12a8519, beside a layout run on eight threads.
 
 | target | what it does |
 |---|---|
