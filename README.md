@@ -52,7 +52,7 @@ runs/README.rst holds the run table.
 |---|---|---|---|
 | core clock `clk` setup | 900 MHz, slack >= 0 after routing | not yet routed; +0.6 ps after global routing in run Q2 (flow's estimate) | +5.7 ps (worst of both clocks, func, SS) |
 | fabric clock `fab_clk` setup | 1.0 GHz | within the worst above in Q2 | met (within the worst above) |
-| hold at FF | slack >= 0 | not yet routed; +0.1 ps after the clock tree in Q2 (flow's estimate, SRAM guard band included) | +0.4 ps, on an SRAM write-data pin |
+| hold at FF | slack >= 0 | not yet routed; +6.0 ps after global routing in Q2 (flow's estimate, SRAM guard band included) | +0.4 ps, on an SRAM write-data pin |
 | SRAM guard bands | specification, section 7.7 | not yet routed | hold into a macro at FF 0.4 ps against 11 (`make sram-guard` fails) |
 | shift mode | 100 MHz, both corners | not yet routed | setup +7,117 ps at SS |
 | throughput | ctu_cycles x lanes <= 6,400 | 1,276 x 4 = 5,104 (bench workload run) | 1,276 x 4 = 5,104 |
@@ -88,10 +88,10 @@ guard band of hold at FF (section SRAM guard bands below).
 The routed repair's detailed route takes the router over the whole die
 again. In S1 its first two iterations took about 20 minutes each and left
 988 and 924 violations, and 70% into the third it stopped on DRT-1231, a
-pin without an access point on a flop that the repair had not touched. The stage's retry
-for that error read the pin from the error message, which carries only the
-error's number, so it never matched; it now reads the pin from the
-session's log. The fixed stage has not yet finished on S1's database, and a
+pin without an access point on a flop that the repair had not touched.
+The stage's retry for that error read the pin from the error message,
+which carries only the error's number, so it never matched; it now reads
+the pin from the session's log. The fixed stage has not yet finished on S1's database, and a
 full build with it has not been run.
 
 ## SRAM guard bands
