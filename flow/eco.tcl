@@ -64,6 +64,31 @@ if { $step != "repair" } {
 spr_read_parasitics_and_sdc $spef
 
 # ------------------------------------------------------------------------------
+# Vt swaps first
+# ------------------------------------------------------------------------------
+# A Vt swap changes no wire. The repair below reroutes every worker of the
+# die once it has changed a cell: in run S1, 2 resized cells and 9 buffers
+# left 988 violations after the first pass and took about 20 minutes an
+# iteration. So the swaps of flow/vt_swaps.tcl go first, and when they meet
+# setup at the slow corner and hold at the fast one, with no slew or load
+# miss, the database is written with no repair and no routing.
+source [file join [file dirname [info script]] vt_swaps.tcl]
+set swapped [spr_vt_swaps 5e-12 2e-12]
+foreach swap $swapped {
+  puts $report [format "vt swap %-6s %-50s %s -> %s, slack %s -> %s ps" {*}$swap]
+}
+puts $report [spr_figures "swapped"]
+set met [expr { [spr_worst max] >= 0 && [spr_worst min] >= 0 \
+                && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 }]
+if { $met } {
+  puts $report "changed 0 cells (new or resized), [llength $swapped] Vt swaps, rerouted 0 nets"
+  close $report
+  utl::info FLW 979 "eco: [llength $swapped] Vt swaps met timing, no repair and no routing"
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  exit
+}
+
+# ------------------------------------------------------------------------------
 # Cells before the repair
 # ------------------------------------------------------------------------------
 set before [dict create]
@@ -164,6 +189,8 @@ set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbo
 # (DRT-1231), on a net that was not touched. That instance's nets lose their
 # wires too and the route is run again. The error returns only its number,
 # so the pin is read from the session's log, which ORFS writes as it runs.
+# The log gives the instance name as the database holds it, with its
+# brackets escaped, and findInst takes it so.
 # In run S1 the pin was u_staging.g_parity[0].g_chroma[5].cb_data[12]/SE.
 # With nothing changed, the routed database is written as it is.
 set session_log $::env(LOG_DIR)/5_2_eco_$step.log
@@ -176,7 +203,7 @@ for {set attempt 1} {[dict size $touched] > 0} {incr attempt} {
     set log [open $session_log]
     foreach line [split [read $log] "\n"] {
       if { [regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $line -> name] } {
-        set blocked [string map {"\\\[" "\[" "\\\]" "\]"} $name]
+        set blocked $name
       }
     }
     close $log
