@@ -5,8 +5,9 @@
 # changes any wire and by the last swaps (flow/vt_swap.tcl). A cell on a
 # failing path is swapped to a Vt twin, which has the same layout and pins,
 # so no wire changes: SLVT on a setup miss (logic only) and RVT on a hold
-# miss (flip-flops too, whose slower clock-to-output lengthens the path). A
-# swap stays only if its endpoint gains and the other check stays as it was.
+# miss (flip-flops too, the launching one for its slower clock-to-output and
+# the capturing one for its own hold time). A swap stays only if its
+# endpoint gains and the other check stays as it was.
 # Parasitics and constraints must be read, with scenes named slow and fast.
 
 # Paths are read before any swap, because a swap invalidates them. Slacks
@@ -46,7 +47,14 @@ proc spr_vt_swaps {setup_margin hold_margin} {
             lappend cells [sta::sta_to_db_inst [get_cells -of_objects $pin]]
           }
         }
-        lappend work [list [get_full_name [get_property [lindex $points end] pin]] $cells]
+        # On a hold miss the capturing flip-flop is tried last: in run S1 a
+        # shift path into an SI pin kept 1.5 ps of its 3.9 ps miss after the
+        # swaps on its data path.
+        set end_pin [get_property [lindex $points end] pin]
+        if { $kind == "min" && ![catch { get_cells -of_objects $end_pin } end_cell] && [llength $end_cell] == 1 } {
+          lappend cells [sta::sta_to_db_inst $end_cell]
+        }
+        lappend work [list [get_full_name $end_pin] $cells]
       }
       if { [llength $work] == 0 } {
         break
