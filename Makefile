@@ -225,13 +225,17 @@ unit-regs:
 # At each count in BENCH_LANES, a workload run on one-pixel strings (case
 # workload_single), and besides at counts other than 4, which the sign-off
 # bench covers, the workload run (on case workload_long at 8 lanes) and the
-# latency run. With BENCH_LANES_FAULT=1 one word of the latency records falls
-# due two cycles early (four at 2 and 8 lanes), and the target must then
+# latency run, and at every count the period run, which checks the cycles
+# between back-to-back CTUs at the sample stream against 6,400 / LANES. With
+# BENCH_LANES_FAULT=1 one word of the latency records falls due two cycles
+# early (four at 2 and 8 lanes), and with BENCH_LANES_FAULT=period only the
+# period runs are made, against a bound of 767 cycles. The target must then
 # fail.
 BENCH_LANES ?= 2 4 8
 
 bench-lanes:
-	bash tests/lanes/run.sh $(if $(BENCH_LANES_FAULT),--fault) $(BENCH_LANES)
+	bash tests/lanes/run.sh $(if $(filter period,$(BENCH_LANES_FAULT)),--fault-period,$(if $(BENCH_LANES_FAULT),--fault)) \
+	  $(BENCH_LANES)
 
 # ------------------------------------------------------------------------------
 # Formal proof of the chroma queue order

@@ -2,7 +2,7 @@
 # ==============================================================================
 # run.sh : top-level bench runs at other lane counts
 # ==============================================================================
-# Usage: run.sh [--fault] LANES...
+# Usage: run.sh [--fault | --fault-period] LANES...
 # The sign-off tool builds the bench with the default of LANES and the bench
 # overrides no parameter, so each lane count is built here from a copy of
 # rtl/spr.sv in build/ with only that default changed. A -G option would set
@@ -10,15 +10,23 @@
 # instantiates. With --fault the latency run reads a scratch copy of the case
 # vectors in which one word of b2b_runs is due two cycles earlier (four at
 # two lanes), and the target must then fail.
+#
+# The period run is the workload run with tests/lanes/spr_ctu_period.sv
+# bound into the bench, which checks the cycles between the first beats and
+# between the last beats of back-to-back CTUs against 6,400 / LANES. The
+# monitor is built into every lane count and stays idle in the other runs.
+# With --fault-period its bound is 767 cycles, below the 768 beats of a CTU
+# at one beat a cycle, and every period run must then fail.
 set -u
 cd "$(dirname "$0")/../.."
 
 fault=0
-if [ "${1:-}" = "--fault" ]; then
-  fault=1
-  shift
-fi
-[ $# -gt 0 ] || { echo "usage: $0 [--fault] LANES..."; exit 2; }
+period_fault=0
+case "${1:-}" in
+  --fault) fault=1; shift ;;
+  --fault-period) period_fault=1; shift ;;
+esac
+[ $# -gt 0 ] || { echo "usage: $0 [--fault | --fault-period] LANES..."; exit 2; }
 
 work=build/lanes
 mkdir -p "$work"
@@ -28,7 +36,7 @@ read_design() {
   python3 -c 'import json, sys; d = json.load(open("design.json")); print(eval(sys.argv[1]))' "$1"
 }
 rtl_files=$(read_design '" ".join(d["files"])')
-bench_files=$(read_design '" ".join(d["bench"]["files"])')
+bench_files="$(read_design '" ".join(d["bench"]["files"])') tests/lanes/spr_ctu_period.sv"
 period_ns=$(read_design 'd["clocks"][0]["period_ns"]')
 plusargs_of() {
   read_design "[p for p in d['bench']['plusargs'] if p.split()[0] == '+test=$1'][0]"
@@ -98,17 +106,22 @@ for lanes in "$@"; do
   fi
 
   # At four lanes the sign-off bench runs the workload and the latency run,
-  # and only the run of one-pixel strings is added here
-  runs="workload latency single"
-  [ "$lanes" = 4 ] && runs=single
-  [ "$lanes" = 4 ] && [ $fault = 1 ] && runs="latency single"
+  # and only the run of one-pixel strings and the period run are added here
+  runs="workload latency single period"
+  [ "$lanes" = 4 ] && runs="single period"
+  [ "$lanes" = 4 ] && [ $fault = 1 ] && runs="latency single period"
+  [ $period_fault = 1 ] && runs=period
   for run in $runs; do
     args=$workload_args
     [ $run = latency ] && args=$latency_args
     [ $run = single ] && args="$workload_args +cases=workload_single"
+    [ $run = period ] && args="$workload_args +ctu_period"
+    [ $run = period ] && [ $period_fault = 1 ] && args="$args +ctu_period_bound=767"
 
     # The throughput bound at eight lanes holds for strings of eight pixels
-    [ $run = workload ] && [ "$lanes" = 8 ] && args="$args +cases=workload_long"
+    case "$lanes $run" in
+      "8 workload" | "8 period") args="$args +cases=workload_long" ;;
+    esac
     if [ $fault = 1 ] && [ $run = latency ]; then
       records=latency_$lanes.hex
       [ "$lanes" = 4 ] && records=latency.hex
@@ -121,10 +134,14 @@ for lanes in "$@"; do
     # shellcheck disable=SC2086
     (cd "$cases_root" && "$bench" $args +period_ns="$period_ns") >"$log" 2>&1
     code=$?
-    last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1)
+    # The monitor reports after the bench's verdict
+    last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | grep -v '^ctu period at\|^FIGURE ctu_period' | tail -1)
     grep -h '^FIGURE' "$log" | sed "s/^/LANES $lanes $run: /"
-    grep -h 'latency at\|BENCH FAIL\|latency miss\|one-pixel bound' "$log" | head -16 | sed "s/^/LANES $lanes $run: /"
-    if [ $code = 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+    grep -h 'latency at\|BENCH FAIL\|latency miss\|one-pixel bound\|ctu period at' "$log" | head -16 |
+      sed "s/^/LANES $lanes $run: /"
+    measured=1
+    [ $run = period ] && ! grep -q '^FIGURE ctu_period' "$log" && measured=0
+    if [ $code = 0 ] && [ "$last" = "BENCH PASS" ] && [ $measured = 1 ] && ! grep -q 'BENCH FAIL' "$log"; then
       echo "LANES $lanes $run: BENCH PASS"
     else
       echo "LANES $lanes $run: FAILED (exit $code, last line: $last)"
