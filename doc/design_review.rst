@@ -310,12 +310,21 @@ listed in the following table.
        writer commits to their chroma banks, may set the CTU period above
        the writer's 716 cycles on back-to-back CTUs.
      - medium
-     - Open. The workload run at 8 lanes measures 779 cycles a CTU on case
-       workload_long, from the CTU start to the last sample written. The
-       period at which the drain sends back-to-back CTUs at 8 lanes is not
-       measured by any run.
-     - ``make bench-lanes`` (workload run at 8 lanes) measures the writer
-       only.
+     - Open, the bound is missed at 8 lanes. The period run of ``make
+       bench-lanes`` sends the eight CTUs of the workload case back to back
+       with the sample stream always ready. On the RTL of commit 369a4f3 it
+       measures 2,293, 1,269 and 853 cycles between the first beats, and
+       between the last beats, of consecutive CTUs at 2, 4 and 8 lanes (case
+       workload_long at 8), against bounds of 3,200, 1,600 and 800. At 8
+       lanes the writer takes 779 cycles a CTU, so the drain sets the
+       period, and 853 x 8 = 6,824 exceeds 6,400. A count of the drain's
+       read requests and chroma grants, taken once in a run of the same
+       case, gave 852 active cycles a CTU, 768 reads and 84 waits for a
+       chroma bank held by the writer. The last CTU, with no writer behind
+       it, leaves 769 cycles after the one before.
+     - ``make bench-lanes``, period run (tests/lanes/spr_ctu_period.sv),
+       which fails at 8 lanes. It failed at every lane count with its bound
+       lowered to 767 cycles (``BENCH_LANES_FAULT=period``).
    * - M2
      - Section 6 counts no cycles for list descriptors while the stream
        keeps up, whereas the CU-start term of section 7.6 counts those
