@@ -150,7 +150,8 @@ back-to-back CTUs at the sample stream against 6,400 / `LANES`. At 8 lanes
 the drain sets the period at 853 cycles, because its 768 reads of a CTU
 also wait for the chroma banks while the writer commits the next CTU, so
 the bound of 800 is missed and `make bench-lanes` fails on that run
-(design review M1, open). Only `LANES` 4 is laid out and signed off;
+(design review M1, open). The test command keeps the run as a listed miss
+(below). Only `LANES` 4 is laid out and signed off;
 gate-level simulation, timing and layout at 2 and 8 lanes were not run.
 
 ## Verification
@@ -199,10 +200,11 @@ reset simulation (with its planted fault), `signoff run signoff/spr.toml
 lanes and the order proof with its planted fault, and then the floorplan
 check, `signoff run --early` on the placed database and the floorplan fault
 tests. A dry run of it with an empty HOME and `NUM_CORES=4` took 16.7
-minutes at commit 12a8519, beside a layout run on eight threads. Since the
-period run joined `make bench-lanes`, the test command stops there with the
-miss of design review M1 at 8 lanes, and the order proof and the floorplan
-checks after it are not reached.
+minutes at commit 12a8519, beside a layout run on eight threads. The
+period run at 8 lanes is a listed miss of the test command (design review
+M1): `make bench-lanes` still fails on it, and the test command goes on
+only when that run is the one failure and the other nine runs pass, so
+that a new failure, or the listed run starting to pass, stops it.
 
 | target | what it does |
 |---|---|
