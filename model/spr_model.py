@@ -548,7 +548,10 @@ def luma_word(slot, x, y):
     return slot * 4 + y % 4, (y // 4) << 4 | x // 4
 
 
-def chroma_word(slot, component, cx, cy):
+def chroma_word(slot, component, cx, cy, lanes=4):
+    # At 8 lanes each slot has a macro pair of its own, by chroma row parity
+    if lanes > 4:
+        return 8 + 2 * slot + cy % 2, (cy // 2) << 4 | component << 3 | cx // 4
     return 8 + cy % 4, slot << 7 | (cy // 4) << 4 | component << 3 | cx // 4
 
 

@@ -68,14 +68,41 @@ module spr_sample_buffer #(
 
   assign drain_banks = drain_bank_high ? 4'b1100 : 4'b0011;
 
+  // Chroma macro and word of each request
+  logic [1:0]  commit_macro;
+  logic [7:0]  commit_word;
+  logic [1:0]  fetch_macro;
+  logic [7:0]  fetch_word;
+  logic [3:0]  drain_macros;
+  logic [7:0]  drain_word;
+
+  if (LANES > 4) begin : g_slot_chroma
+    // Each slot keeps its chroma in a macro pair of its own, chroma row
+    // parity selecting the macro, so the writer and the drain never meet
+    // on a chroma port.
+    assign commit_macro = {chroma_commit_address[7], chroma_commit_bank[0]};
+    assign commit_word = {chroma_commit_address[6:4], chroma_commit_bank[1], chroma_commit_address[3:0]};
+    assign fetch_macro = {chroma_fetch_address[7], chroma_fetch_bank[0]};
+    assign fetch_word = {chroma_fetch_address[6:4], chroma_fetch_bank[1], chroma_fetch_address[3:0]};
+    assign drain_macros = drain_slot ? 4'b1100 : 4'b0011;
+    assign drain_word = {drain_chroma_address[6:4], drain_bank_high, drain_chroma_address[3:0]};
+  end else begin : g_row_chroma
+    assign commit_macro = chroma_commit_bank;
+    assign commit_word = chroma_commit_address;
+    assign fetch_macro = chroma_fetch_bank;
+    assign fetch_word = chroma_fetch_address;
+    assign drain_macros = drain_banks;
+    assign drain_word = drain_chroma_address;
+  end
+
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      chroma_taken[bank] = (chroma_commit_valid && chroma_commit_bank == 2'(bank))
-                           || (chroma_fetch_valid && chroma_fetch_bank == 2'(bank));
+      chroma_taken[bank] = (chroma_commit_valid && commit_macro == 2'(bank))
+                           || (chroma_fetch_valid && fetch_macro == 2'(bank));
     end
   end
 
-  assign drain_chroma_grant = drain_chroma_valid && !(|(chroma_taken & drain_banks));
+  assign drain_chroma_grant = drain_chroma_valid && !(|(chroma_taken & drain_macros));
 
   // Luma commit of each bank. Two and four lanes share one commit.
   logic [3:0]   commit_valid;
@@ -125,15 +152,15 @@ module spr_sample_buffer #(
     for (int bank = 0; bank < 4; bank++) begin
       next_chroma_ce[bank] = 1'b0;
       next_chroma_we[bank] = 1'b0;
-      next_chroma_address[bank] = drain_chroma_address;
-      if (chroma_commit_valid && chroma_commit_bank == 2'(bank)) begin
+      next_chroma_address[bank] = drain_word;
+      if (chroma_commit_valid && commit_macro == 2'(bank)) begin
         next_chroma_ce[bank] = 1'b1;
         next_chroma_we[bank] = 1'b1;
-        next_chroma_address[bank] = chroma_commit_address;
-      end else if (chroma_fetch_valid && chroma_fetch_bank == 2'(bank)) begin
+        next_chroma_address[bank] = commit_word;
+      end else if (chroma_fetch_valid && fetch_macro == 2'(bank)) begin
         next_chroma_ce[bank] = 1'b1;
-        next_chroma_address[bank] = chroma_fetch_address;
-      end else if (drain_chroma_grant && drain_banks[bank]) begin
+        next_chroma_address[bank] = fetch_word;
+      end else if (drain_chroma_grant && drain_macros[bank]) begin
         next_chroma_ce[bank] = 1'b1;
       end
     end
@@ -283,7 +310,8 @@ module spr_sample_buffer #(
   // ==========================================================================
 
   // Read data follows the request by two cycles: the input flops, then the
-  // macro itself.
+  // macro itself. At 8 lanes chroma_fetch_bank_delay holds the macro number,
+  // and it keeps its name so that the four-lane netlist keeps its flops.
   logic       luma_fetch_slot_delay [2];
   logic [1:0] luma_fetch_bank_delay [2];
   logic [1:0] chroma_fetch_bank_delay [2];
@@ -296,7 +324,7 @@ module spr_sample_buffer #(
     luma_fetch_slot_delay[1] <= luma_fetch_slot_delay[0];
     luma_fetch_bank_delay[0] <= luma_fetch_bank;
     luma_fetch_bank_delay[1] <= luma_fetch_bank_delay[0];
-    chroma_fetch_bank_delay[0] <= chroma_fetch_bank;
+    chroma_fetch_bank_delay[0] <= fetch_macro;
     chroma_fetch_bank_delay[1] <= chroma_fetch_bank_delay[0];
     drain_slot_delay[0] <= drain_slot;
     drain_slot_delay[1] <= drain_slot_delay[0];
@@ -309,10 +337,18 @@ module spr_sample_buffer #(
   assign luma_fetch_data = luma_rdata[luma_fetch_slot_delay[1]][luma_fetch_bank_delay[1]];
   assign chroma_fetch_data = chroma_rdata[chroma_fetch_bank_delay[1]];
 
+  logic drain_macro_high;
+
+  if (LANES > 4) begin : g_slot_return
+    assign drain_macro_high = drain_slot_delay[1];
+  end else begin : g_row_return
+    assign drain_macro_high = drain_high_delay[1];
+  end
+
   always_comb begin
     if (drain_chroma_delay[1]) begin
-      drain_upper_data = chroma_rdata[{drain_high_delay[1], 1'b0}];
-      drain_lower_data = chroma_rdata[{drain_high_delay[1], 1'b1}];
+      drain_upper_data = chroma_rdata[{drain_macro_high, 1'b0}];
+      drain_lower_data = chroma_rdata[{drain_macro_high, 1'b1}];
     end else begin
       drain_upper_data = luma_rdata[drain_slot_delay[1]][{drain_high_delay[1], 1'b0}];
       drain_lower_data = luma_rdata[drain_slot_delay[1]][{drain_high_delay[1], 1'b1}];

@@ -821,9 +821,9 @@ def issue_cycles(trace, lanes):
     return cycles
 
 
-def chroma_target(cycle):
+def chroma_target(cycle, lanes):
     """Chroma bank and Cb word of an issue cycle, or None."""
-    targets = {chroma_word(w.slot, 0, w.x // 2, w.y // 2) for w in cycle
+    targets = {chroma_word(w.slot, 0, w.x // 2, w.y // 2, lanes) for w in cycle
                if w.x % 2 == 0 and w.y % 2 == 0}
     if len(targets) > 1:
         raise AssertionError("an issue cycle writes two chroma words")
@@ -871,7 +871,7 @@ def latency_entries(stream, trace, lanes):
     if kinds.count(KIND_CTU_START) != 1:
         raise AssertionError("a latency case holds exactly one CTU")
     cycles = issue_cycles(trace, lanes)
-    chroma_targets = [chroma_target(cycle) for cycle in cycles]
+    chroma_targets = [chroma_target(cycle, lanes) for cycle in cycles]
     staging = StagingRows()
     banks = LumaBanks()
     offsets = {}
@@ -923,8 +923,8 @@ def latency_entries(stream, trace, lanes):
             targets = [(luma_word(write.slot, write.x, write.y), write.x % 4, luma)]
             if write.x % 2 == 0 and write.y % 2 == 0:
                 cx, cy = write.x // 2, write.y // 2
-                targets.append((chroma_word(write.slot, 0, cx, cy), cx % 4, cb))
-                targets.append((chroma_word(write.slot, 1, cx, cy), cx % 4, cr))
+                targets.append((chroma_word(write.slot, 0, cx, cy, lanes), cx % 4, cb))
+                targets.append((chroma_word(write.slot, 1, cx, cy, lanes), cx % 4, cr))
             for word, byte, value in targets:
                 mask, data = words.get(word, (0, 0))
                 words[word] = (mask | 1 << byte, data | value << (8 * byte))
