@@ -310,21 +310,27 @@ listed in the following table.
        writer commits to their chroma banks, may set the CTU period above
        the writer's 716 cycles on back-to-back CTUs.
      - medium
-     - Open, the bound is missed at 8 lanes. The period run of ``make
-       bench-lanes`` sends the eight CTUs of the workload case back to back
-       with the sample stream always ready. On the RTL of commit 369a4f3 it
-       measures 2,293, 1,269 and 853 cycles between the first beats, and
-       between the last beats, of consecutive CTUs at 2, 4 and 8 lanes (case
-       workload_long at 8), against bounds of 3,200, 1,600 and 800. At 8
-       lanes the writer takes 779 cycles a CTU, so the drain sets the
-       period, and 853 x 8 = 6,824 exceeds 6,400. A count of the drain's
-       read requests and chroma grants, taken once in a run of the same
-       case, gave 852 active cycles a CTU, 768 reads and 84 waits for a
-       chroma bank held by the writer. The last CTU, with no writer behind
-       it, leaves 769 cycles after the one before.
+     - Fixed at 8 lanes. The period run of ``make bench-lanes`` sends the
+       eight CTUs of the workload case back to back with the sample stream
+       always ready (case workload_long at 8). Before the fix it measured
+       853 cycles between consecutive CTUs at 8 lanes, and a count of the
+       drain's requests gave 852 active cycles a CTU, 768 reads and 84 waits
+       for a chroma bank that the writer's commits held, because the chroma
+       banks were shared by both slots. At 8 lanes each slot now owns a pair
+       of chroma macros, chroma row parity selecting the macro (specification,
+       sections 7.3 and 7.4). The writer and the drain never meet on a
+       chroma port, so the drain reads a CTU in 768 cycles and is ready 769
+       cycles after a close. The period is now 2,293, 1,269 and 770 cycles
+       at 2, 4 and 8 lanes against 3,200, 1,600 and 800, and at 8 lanes the
+       writer's 770 cycles set it. The 8-lane latency records name the new
+       chroma macros. The remapping sits under a condition on ``LANES``,
+       and a Yosys equivalence proof of the RTL at 4 lanes against commit
+       65ea7fa passed.
      - ``make bench-lanes``, period run (tests/lanes/spr_ctu_period.sv),
-       which fails at 8 lanes. It failed at every lane count with its bound
-       lowered to 767 cycles (``BENCH_LANES_FAULT=period``).
+       which passes at 2, 4 and 8 lanes. It failed at every lane count with
+       its bound lowered to 767 cycles (``BENCH_LANES_FAULT=period``). The
+       latency run at 8 lanes fails on the records written for the shared
+       chroma banks.
    * - M2
      - Section 6 counts no cycles for list descriptors while the stream
        keeps up, whereas the CU-start term of section 7.6 counts those

@@ -63,6 +63,11 @@ staging words two cycles later, so a word read from the staging buffer as it
 leaves would carry bytes of row 37. The entries cost about 1,300 flops
 (4 banks of 8 entries of 41 bits).
 
+At 8 lanes the chroma macros are also divided between the two
+sample-buffer slots (section 7.3). The drain then never waits for the
+writer, which keeps the CTU period at the sample stream within the bound
+(section 7.4).
+
 Besides waiting for descriptors and pixels, the sequencer stops issuing
 windows for the chroma commit queue (section 7.2), at a CU start, during a
 fetch of a row above, at a CTU start until a sample-buffer slot is free, and
@@ -397,7 +402,9 @@ sample of that CTU being written into the sample buffer, over CTUs sent back
 to back with the sample stream always ready, and ``FIGURE lanes N``. The
 issue stage takes the CTU start when the previous CTU has closed, so the time
 that the descriptor waits behind the previous CTU is not counted. The
-register CTU_CYCLES holds this figure.
+register CTU_CYCLES holds this figure. The period of back-to-back CTUs at
+the sample stream, which also depends on the drain, is derived in section
+7.4.
 
 7. Pipeline and memories
 ========================
@@ -538,29 +545,66 @@ The sample buffer holds two CTU slots in twelve fakeram7_256x32 macros, one
 being written and one draining. Every write is a whole 32-bit word, because
 the macros have no write mask. The mapping is given in the following table.
 
-=================== ============== ============ ===================================
-Samples             Macros         Bank of row  Word address
-=================== ============== ============ ===================================
-Y, slot 0           4, one a bank  y mod 4      {y / 4 (4 bits), x / 4 (4 bits)}
-Y, slot 1           4, one a bank  y mod 4      as above
-Cb and Cr, slots    4, one a bank  cy mod 4     {slot, cy / 4 (3 bits), component,
-0 and 1                                         x / 4 (3 bits)}
-=================== ============== ============ ===================================
+=================== ============== ================ ===================================
+Samples             Macros         Macro of row     Word address
+=================== ============== ================ ===================================
+Y, slot 0           4, one a bank  y mod 4          {y / 4 (4 bits), x / 4 (4 bits)}
+Y, slot 1           4, one a bank  y mod 4          as above
+Cb and Cr at 2      4, one a bank  cy mod 4         {slot, cy / 4 (3 bits), component,
+and 4 lanes                                         x / 4 (3 bits)}
+Cb and Cr at 8      2 a slot       2 x slot +       {cy / 2 (4 bits), component,
+lanes                              cy mod 2         x / 4 (3 bits)}
+=================== ============== ================ ===================================
 
 Here cy is the chroma row and x the sample column of that component. The row
-above a row is always in another bank. The chroma macros are shared between
-the slot being written and the slot draining. Each bank's port is arbitrated
-every cycle: commits first, fetches second, the drain third.
+above a row is always in another macro. At 2 and 4 lanes the chroma macros
+are shared between the slot being written and the slot draining. At 8 lanes
+each slot owns one pair of chroma macros, which holds exactly its 512 chroma
+words. The staging buffer, the chroma commit queue and the drain name a
+chroma word by bank (cy mod 4) and the address of the 2- and 4-lane row at
+every lane count, and at 8 lanes the sample buffer moves the slot bit and
+bit 0 of the bank into the macro number at its inputs. Each macro's port is
+arbitrated every cycle: commits first, fetches second, the drain third.
 
 7.4 Drain
 ---------
 
 The drain reads two rows in two banks each cycle, one word of each, and forms
-two beats every two cycles. A luma bank of the draining slot has no other
-user, because at 8 lanes a CTU closes only once every luma queue is empty. A chroma bank is taken by the writer for its commits and fetches, and
-the drain waits while either of its two banks is taken. The drain needs 768
-read cycles a CTU, plus the cycles that the writer takes from the chroma
-banks. It stops while its six-entry beat buffer cannot take two more beats.
+two beats every two cycles. It stops while its six-entry beat buffer cannot
+take two more beats. A luma bank of the draining slot has no other user,
+because at 8 lanes a CTU closes only once every luma queue is empty. At 2
+and 4 lanes a chroma bank is also taken by the writer for its commits and
+fetches of the next CTU, and the drain waits while either of its two banks
+is taken. The drain then needs 768 read cycles a CTU, plus the cycles that
+the writer takes from the chroma banks. At 8 lanes the writer's commits and
+fetches go to the chroma pair of its own slot (section 7.3), so the drain
+never waits.
+
+Back-to-back CTUs leave the sample stream one close apart, because the
+drain reads one word pair a cycle, which gives one beat a cycle, and the
+output FIFO passes one beat a cycle. A CTU closes at the later of two
+events: the end of the writer's CTU, which starts in the cycle after the
+previous close, and the drain's ready, which is asserted in the cycle after
+its last read of the previous CTU. The drain's first read follows a close
+by one cycle, so its part of the period is 768 + 1 = 769 cycles when it
+never waits. At 8 lanes the period is therefore the larger of 769 cycles
+and the writer's CTU, whose cycles section 6 derives, and it stays within
+800 cycles wherever the writer does. The following table gives both parts
+and the period on the bench's period run, which sends the CTUs of the
+workload case back to back (case workload_long at 8 lanes) with the sample
+stream always ready.
+
+============================================ ========== ========== ==========
+Item                                         2 lanes    4 lanes    8 lanes
+============================================ ========== ========== ==========
+drain, from a close to its ready             794        913        769
+writer, from a close to its next CTU's end   2,293      1,269      770
+period at the sample stream                  2,293      1,269      770
+bound, 6,400 / ``LANES``                     3,200      1,600      800
+============================================ ========== ========== ==========
+
+At 2 and 4 lanes the drain waits 25 and 144 cycles a CTU for the chroma
+banks, which the writer's longer CTU hides.
 
 The output FIFO macros are 64 bits wide and store the beat data only. The tag
 of each beat is formed at the FIFO output from a beat counter, which follows

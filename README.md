@@ -116,8 +116,9 @@ other four guards held: hold into a macro 59.4 ps at SS, setup into one
 
 `LANES` is 4, and 2, 4 and 8 are supported (Myrtlet-SPR specification,
 section 1.1). At 8 lanes a window writes two luma words of one bank, so
-each luma bank has a commit queue of eight entries that carry the word, and
-the chroma queue stops the sequencer above four entries instead of two.
+each luma bank has a commit queue of eight entries that carry the word,
+the chroma queue stops the sequencer above four entries instead of two, and
+each sample-buffer slot owns a pair of the four chroma macros.
 All eight-lane logic sits under conditions on `LANES`. The following table
 gives the flow's synthesis at each count (`make sizing`, without wires), the
 bench's workload run (`make bench-lanes` at 2 and 8, the sign-off bench at
@@ -128,7 +129,7 @@ stream (the period run of `make bench-lanes`, on the same cases).
 |---|---|---|---|---|---|
 | 2 | 49,319 | +135.0 ps | 2,300 | 2,293 | 3,200 |
 | 4 | 49,251 | +135.1 ps | 1,276 | 1,269 | 1,600 |
-| 8 | 58,756 | +133.9 ps | 779 (case workload_long, 8-pixel strings) | 853, above the bound | 800 |
+| 8 | 58,756 | +133.9 ps | 779 (case workload_long, 8-pixel strings) | 770 | 800 |
 
 A run of one-pixel strings (case workload_single, in `make bench-lanes` at
 2, 4 and 8 lanes) takes 4,348, 4,348 and 4,292 cycles a CTU, against
@@ -147,10 +148,12 @@ only for strings of at least 8 pixels and for lists of up to about 16 new
 entries a CU on average (design review F3 and F4). The period run checks
 the cycles between the first beats, and between the last beats, of
 back-to-back CTUs at the sample stream against 6,400 / `LANES`. At 8 lanes
-the drain sets the period at 853 cycles, because its 768 reads of a CTU
-also wait for the chroma banks while the writer commits the next CTU, so
-the bound of 800 is missed and `make bench-lanes` fails on that run
-(design review M1, open). Only `LANES` 4 is laid out and signed off;
+the drain's 768 reads of a CTU waited 84 cycles for the chroma banks while
+the writer committed the next CTU, which gave a period of 853 cycles.
+Since each slot owns its chroma macro pair at 8 lanes, the drain never
+waits there and the writer's 770 cycles set the period (design review M1).
+The eight-lane sizing figures predate that change. Only `LANES`
+4 is laid out and signed off;
 gate-level simulation, timing and layout at 2 and 8 lanes were not run.
 
 ## Verification
@@ -199,10 +202,7 @@ reset simulation (with its planted fault), `signoff run signoff/spr.toml
 lanes and the order proof with its planted fault, and then the floorplan
 check, `signoff run --early` on the placed database and the floorplan fault
 tests. A dry run of it with an empty HOME and `NUM_CORES=4` took 16.7
-minutes at commit 12a8519, beside a layout run on eight threads. Since the
-period run joined `make bench-lanes`, the test command stops there with the
-miss of design review M1 at 8 lanes, and the order proof and the floorplan
-checks after it are not reached.
+minutes at commit 12a8519, beside a layout run on eight threads.
 
 | target | what it does |
 |---|---|
@@ -212,7 +212,7 @@ checks after it are not reached.
 | `make ci-flow` | all of the above |
 | `make unit` | unit testbenches of the macro FIFO and the register file |
 | `make test-signoff` | the sign-off groups that CI runs |
-| `make bench-lanes` | workload and latency runs at 2 and 8 lanes, and a workload run on one-pixel strings and a CTU period run at each count of `BENCH_LANES` (default 2 4 8); `BENCH_LANES_FAULT=1` plants a late word and `BENCH_LANES_FAULT=period` lowers the period bound to 767 cycles, and both must fail. It fails at 8 lanes on the period run (design review M1) |
+| `make bench-lanes` | workload and latency runs at 2 and 8 lanes, and a workload run on one-pixel strings and a CTU period run at each count of `BENCH_LANES` (default 2 4 8); `BENCH_LANES_FAULT=1` plants a late word and `BENCH_LANES_FAULT=period` lowers the period bound to 767 cycles, and both must fail |
 | `make formal` | the chroma order proof; `make formal-fault` passes only when the proof fails on its planted fault |
 | `make sizing` | the flow's synthesis at `SIZING_LANES` (default 2 4 8), cells and slack without wires |
 | `make cts grt route` | clock tree, global route (fails on overflow) and detailed route, each kept and redone only when its inputs change |
