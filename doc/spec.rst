@@ -91,9 +91,9 @@ reach the planned count.
 ========= =============== ==============
 ``LANES`` Standard cells  Slack at SS
 ========= =============== ==============
-2         49,335          +135.0 ps
-4         49,267          +135.1 ps
-8         58,506          +135.0 ps
+2         49,319          +135.0 ps
+4         49,251          +135.1 ps
+8         58,490          +135.0 ps
 ========= =============== ==============
 
 Each count excludes the 16 SRAM macros. The scan flops replace the plain

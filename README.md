@@ -57,7 +57,7 @@ runs/README.rst holds the run table.
 | shift mode | 100 MHz, both corners | not yet routed | setup +7,117 ps at SS |
 | throughput | ctu_cycles x lanes <= 6,400 | 1,276 x 4 = 5,104 (bench workload run) | 1,276 x 4 = 5,104 |
 | latency | 11 cycles without contention (specification, sections 7.1 and 7.6) | met back to back (latency run, cases latency, b2b_strings, b2b_runs, b2b_words, b2b_chroma, b2b_banks) | met in the same cases but b2b_banks, which 1.1's bench lacks |
-| placed instances | about 48,000 | 49,267 standard cells synthesized (`make sizing`) | 49,511 synthesized (patched RTL); 53,370 routed standard cells |
+| placed instances | about 48,000 | 49,251 standard cells synthesized (`make sizing`) | 49,511 synthesized (patched RTL); 53,370 routed standard cells |
 | approved cell list | no cell off the list | not yet routed | no instance off the list (flow/cell_report.py) |
 | SLVT share | <= 28% of instances | not yet routed | 6.04% (3,224 of 53,370) |
 | outline | frozen, die_area_um2 <= 24,519 | the same outline, pins and macro placement (flow/outline.py, pins.tcl, macros.tcl unchanged) | 171.018 x 143.370 um, 56.4% utilization when routed |
@@ -127,9 +127,9 @@ stream (the period run of `make bench-lanes`, on the same cases).
 
 | `LANES` | standard cells | synthesis slack at SS | workload cycles a CTU | CTU period at the output | bound |
 |---|---|---|---|---|---|
-| 2 | 49,335 | +135.0 ps | 2,300 | 2,293 | 3,200 |
-| 4 | 49,267 | +135.1 ps | 1,276 | 1,269 | 1,600 |
-| 8 | 58,506 | +135.0 ps | 779 (case workload_long, 8-pixel strings) | 770 | 800 |
+| 2 | 49,319 | +135.0 ps | 2,300 | 2,293 | 3,200 |
+| 4 | 49,251 | +135.1 ps | 1,276 | 1,269 | 1,600 |
+| 8 | 58,490 | +135.0 ps | 779 (case workload_long, 8-pixel strings) | 770 | 800 |
 
 A run of one-pixel strings (case workload_single, in `make bench-lanes` at
 2, 4 and 8 lanes) takes 4,348, 4,348 and 4,292 cycles a CTU, against
