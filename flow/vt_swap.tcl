@@ -1,5 +1,5 @@
 # ==============================================================================
-# vt_swap.tcl : last timing misses mended by Vt swaps
+# vt_swap.tcl : last timing and port skew misses mended by Vt swaps
 # ==============================================================================
 # Reads the repaired database (5_2_route_eco.odb) with the extraction of
 # its last repair session and writes 5_2_route.odb. The swaps are those of
@@ -43,11 +43,29 @@ puts $report [spr_figures before]
 source [file join [file dirname [info script]] vt_swaps.tcl]
 set swapped [spr_vt_swaps 5e-12 2e-12]
 
+# Port skew, in ps from the clock's mean: sign-off allows 55.6 on clk and
+# 50 on fab_clk (5% of the period). The flow read 2.6 and 5.6 ps more than
+# sign-off in run S2, so it stops 3 ps short of those limits.
+set port_skew_limits {clk 52 fab_clk 47}
+set port_registers [spr_port_registers]
+foreach {clock limit} $port_skew_limits {
+  lassign [spr_port_spread [dict values [dict get $port_registers $clock]]] early late
+  puts $report [format "port skew before  %-8s %4d registers, %5.1f ps early, %5.1f ps late, limit %s ps" \
+    $clock [dict size [dict get $port_registers $clock]] $early $late $limit]
+}
+lappend swapped {*}[spr_port_skew_swaps $port_skew_limits]
+foreach {clock limit} $port_skew_limits {
+  lassign [spr_port_spread [dict values [dict get $port_registers $clock]]] early late
+  puts $report [format "port skew after   %-8s %4d registers, %5.1f ps early, %5.1f ps late, limit %s ps" \
+    $clock [dict size [dict get $port_registers $clock]] $early $late $limit]
+}
+
 # ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
 foreach swap $swapped {
-  puts $report [format "%-6s %-50s %s -> %s, slack %s -> %s ps" {*}$swap]
+  set figure [expr { [lindex $swap 0] == "skew" ? "early" : "slack" }]
+  puts $report [format "%-6s %-50s %s -> %s, $figure %s -> %s ps" {*}$swap]
 }
 puts $report [spr_figures after]
 close $report

@@ -100,3 +100,141 @@ proc spr_vt_swaps {setup_margin hold_margin} {
   }
   return $swapped
 }
+
+# ------------------------------------------------------------------------------
+# Port register skew
+# ------------------------------------------------------------------------------
+# Sign-off bounds the spread of clock arrival at the registers that a port
+# reaches (port skew, 5% of the period on clk). The tree builder balances a
+# gated branch against the free ones only coarsely, and in run S2 the 14
+# pixel-buffer registers under one leaf of a gated branch arrived 60.6 ps
+# ahead of the mean at SS, against 55.6. Cells of the clock path above a
+# register that arrives more than the limit ahead of its clock's mean are
+# swapped to RVT, leaf first, which delays that branch without a new wire.
+# A swap stays only if the spread shrinks, no register arrives more than the
+# limit late, and setup and hold stay as they were.
+proc spr_port_registers {} {
+  set clock_pins [dict create]
+  set pins {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 5000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend pins [get_property $path endpoint]
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 5000 -endpoint_path_count 5000] {
+    lappend pins [get_property $path startpoint]
+  }
+  foreach pin $pins {
+    set cell [get_cells -quiet -of_objects $pin]
+    if { [llength $cell] != 1 } {
+      continue
+    }
+    foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock==1"] {
+      foreach clock [get_property $clock_pin clocks] {
+        dict set clock_pins [get_full_name $clock] [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+  return $clock_pins
+}
+
+proc spr_port_spread {pins} {
+  set sum 0.0
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    lappend arrivals $arrival
+    set sum [expr { $sum + $arrival }]
+  }
+  set mean [expr { $sum / [llength $pins] }]
+  set early 0.0
+  set late 0.0
+  set earliest ""
+  foreach pin $pins arrival $arrivals {
+    if { $mean - $arrival > $early } {
+      set early [expr { $mean - $arrival }]
+      set earliest $pin
+    }
+    set late [expr { max($late, $arrival - $mean) }]
+  }
+  return [list $early $late $earliest]
+}
+
+# Clock path cells above a clock pin, leaf first, up to the clock port
+proc spr_clock_path_cells {pin} {
+  set cells {}
+  while { 1 } {
+    set net [get_nets -quiet -of_objects $pin]
+    if { [llength $net] != 1 } {
+      break
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    lappend cells $cell
+    set pin ""
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      if { [llength [get_property $input clocks]] > 0 } {
+        set pin $input
+        break
+      }
+    }
+    if { $pin == "" } {
+      break
+    }
+  }
+  return $cells
+}
+
+# limit in the SDC's unit (ps): a register may arrive that far from the mean
+proc spr_port_skew_swaps {limits} {
+  set db [ord::get_db]
+  set swapped {}
+  set clock_pins [spr_port_registers]
+  dict for {clock limit} $limits {
+    if { ![dict exists $clock_pins $clock] } {
+      utl::error FLW 983 "vt_swaps: no port register found on clock $clock"
+    }
+    set pins [dict values [dict get $clock_pins $clock]]
+    set tried [dict create]
+    for {set round 0} {$round < 20} {incr round} {
+      lassign [spr_port_spread $pins] early late earliest
+      if { $early <= $limit } {
+        break
+      }
+      set progress 0
+      foreach cell [spr_clock_path_cells $earliest] {
+        set inst [sta::sta_to_db_inst $cell]
+        if { [dict exists $tried [$inst getName]] } {
+          continue
+        }
+        dict set tried [$inst getName] 1
+        set master [$inst getMaster]
+        if { ![regexp {^(.*)_ASAP7_75t_(L|SL)$} [$master getName] -> base vt] } {
+          continue
+        }
+        set twin [$db findMaster ${base}_ASAP7_75t_R]
+        if { $twin == "NULL" } {
+          continue
+        }
+        set setup_before [spr_worst max]
+        set hold_before [spr_worst min]
+        $inst swapMaster $twin
+        lassign [spr_port_spread $pins] early_after late_after
+        if { $early_after < $early && $late_after <= $limit
+             && [spr_worst max] >= min(0.0, $setup_before) && [spr_worst min] >= min(0.0, $hold_before) } {
+          lappend swapped [list skew [$inst getName] [$master getName] ${base}_ASAP7_75t_R \
+            [format %.1f $early] [format %.1f $early_after]]
+          set progress 1
+          break
+        }
+        $inst swapMaster $master
+      }
+      if { !$progress } {
+        break
+      }
+    }
+  }
+  return $swapped
+}
