@@ -20,8 +20,9 @@ and ran the sign-off command on it. Every check of the sign-off command
 passed on run P10. Section 10 lists the items that remain open in this
 release. Release 1.1 is this layout with the latency fix entered as a
 functional ECO, and section 11 gives what differs in it. Section 12 gives
-the state of release 2.0, which is not yet laid out. Signal behaviour, formats and registers are given in the
-Myrtlet-SPR integration interface.
+the state of release 2.0, which is laid out but not yet released. Signal
+behaviour, formats and registers are given in the Myrtlet-SPR integration
+interface.
 
 2. Ports
 ========
@@ -592,11 +593,15 @@ the clocks, the resets and the behaviour at the ports are those of release
 1.1, whose latency under load already met section 7.6 of the Myrtlet-SPR
 specification at four lanes.
 
-No layout of release 2.0 has reached sign-off yet, and its views have not
-been built. Its LEF abstract has therefore not been compared with that of
-release 1.1, and the list of differences from 1.1's abstract is still to
-be made. The views of release 1.1 are at hand for that comparison in a
-rebuild of commit 4656c22 (``make signoff``, then build/flow/views_latency).
+The views of run S2, ``make signoff`` of 7199cdb from an empty work area,
+were compared with those of release 1.1. flow/lef_diff.py found no
+difference between their LEF abstracts in size, class, pins (direction,
+use and port shapes) or obstructions, and the two files are identical byte
+for byte. The integration of release 1.1 therefore takes release 2.0's
+abstract unchanged. Run S4, which took S2's database through the port skew
+swaps (Vt swaps of clock buffers, no new wire), wrote a LEF identical to
+S2's. The timing views differ from 1.1's, because the
+netlist and the layout are new.
 
 The flow of release 2.0 holds a guard band at the SRAM pins. The flow's
 repairs add 11 ps to the hold uncertainty at each SRAM clock pin, from the
@@ -605,4 +610,5 @@ the PDK's flip-flops, because the SRAM views are typical only. A top that
 times the block flat, or from its timing views, should allow the same
 margin at those pins. In release 1.1 the hold slack at FF at the
 write-data pin ``wd_in[14]`` of the chroma bank 3 macro was 0.4 ps, short
-of that guard band.
+of that guard band. In S2 and S4 the worst hold slack at FF into any SRAM
+pin was 11.5 ps, at ``wd_in[1]`` of the output FIFO's even macro.

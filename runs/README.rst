@@ -32,6 +32,9 @@ R1  4656c22 sign-off  +5.7 (worst)   0       +0.4 FF   0        0      53,370 re
 Q1  8dec57c placement -13.4 / -60.7  -85.4   not built none     n/a    --     build-s1.rst
 S1  cd9c68e route     -18.8 (worst)  --      -3.9 FF   0        924    --     build-s1.rst
 Q2  acf367f grt       +0.6 (worst)   0       +6.0 FF   0        n/a    --     build-s1.rst
+S2  7199cdb sign-off  +4.4 (worst)   0       +0.3 FF   0        0      53,519 build-s2.rst
+S3  5f7c929 grt       +0.6 (worst)   0       +6.0 FF   0        n/a    --     build-s2.rst
+S4  03b4caa sign-off  +4.4 (worst)   0       +0.7 FF   0        0      53,519 build-s2.rst
 === ======= ========= ============== ======= ========= ======== ====== ====== ======================
 
 Stage placement is global placement. P4 reached detailed routing, and its
@@ -70,4 +73,10 @@ routing, and its DRC figure the router's count when the routed repair's
 detailed route stopped on DRT-1231. Q2 is ``make signoff`` of the RTL with
 the eight-lane logic, stopped early in detailed routing; its figures are
 the flow's after global routing, with the SRAM guard band in the hold
-figure.
+figure. S2 is ``make signoff`` of 7199cdb from an empty work area, whose
+figures are the sign-off command's; it failed the port skew and record
+checks. S3 is ``make signoff`` of 5f7c929, whose netlist equals S2's,
+stopped in detailed routing with S2's figures up to global routing. S4 is
+S2's work area taken from the routed repair through sign-off with the port
+skew swaps of 03b4caa, which failed only the record check, on the figures
+of release 1.0 (build-s2.rst). routed-s4.png is S4's routed layout.

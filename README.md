@@ -22,15 +22,20 @@ stage scripts left this branch with the fix's move into the RTL; they were
 last run in runs E1 and R1, on release 1.0, and stay in commit 4656c22.
 
 Release 2.0 is being prepared on this branch. The latency fix is part of
-the RTL, the RTL supports 2, 4 and 8 pixel lanes, and the block is to be
-built from that RTL at four lanes by `make signoff` and signed off with
-signoff/spr.toml. No layout of this branch has reached sign-off yet. Run S1
-built the RTL with the latency fix at four lanes, before the eight-lane
-logic joined, from an empty work area and routed it clean, but its repair on
-routed parasitics stopped in its detailed route (runs/build-s1.rst). Run Q2
-took the RTL of this branch through global routing. Release 1.1 therefore
-remains the signed-off design until a clean `make signoff` of the release
-commit and `signoff run signoff/spr.toml --release` end in SIGNOFF PASS.
+the RTL, the RTL supports 2, 4 and 8 pixel lanes, and the block is built
+from that RTL at four lanes by `make signoff` and signed off with
+signoff/spr.toml. Run S2, `make signoff` of 7199cdb from an empty work
+area, built the four-lane block with no router or deck violation and failed
+two sign-off checks: port skew on `clk` at SS (60.6 ps against 55.6) and
+the record of release 1.0's figures. The port skew swaps of 03b4caa and the
+new record file of 98dcde7 answer them. Run S4 took S2's work area through
+the Vt swaps and sign-off with the new swaps, and every check passed but
+the record, which S4's clone still held at release 1.0's figures
+(runs/build-s2.rst). S4 is no clean build of one commit, and the clean
+`make signoff` of 98dcde7 (run R2) had not ended when this was written.
+Release 1.1 therefore remains the signed-off design until a clean `make
+signoff` of the release commit and `signoff run signoff/spr.toml
+--release` end in SIGNOFF PASS.
 
 Each earlier release is rebuilt from a clean checkout of its commit and an
 empty work area, as the following table gives.
@@ -43,56 +48,53 @@ empty work area, as the following table gives.
 ## Targets and measured results
 
 The following table gives each target against the figures of this branch,
-from the project's own runs where the layout has not been built, and beside
-them those of release run R1 (release 1.1), which are those of its `signoff
-run signoff/spr_eco.toml --release` unless a project script is named.
+from sign-off of run S4 (and S2 where named), and beside them those of
+release run R1 (release 1.1), which are those of its `signoff run
+signoff/spr_eco.toml --release`, unless a project script is named. S4 is no
+release run (above).
 runs/README.rst holds the run table.
 
 | target (SS, 0.63 V, 100 C; hold also at FF) | specification | this branch | release 1.1 (R1) |
 |---|---|---|---|
-| core clock `clk` setup | 900 MHz, slack >= 0 after routing | not yet routed; +0.6 ps after global routing in run Q2 (flow's estimate) | +5.7 ps (worst of both clocks, func, SS) |
-| fabric clock `fab_clk` setup | 1.0 GHz | within the worst above in Q2 | met (within the worst above) |
-| hold at FF | slack >= 0 | not yet routed; +6.0 ps after global routing in Q2 (flow's estimate, SRAM guard band included) | +0.4 ps, on an SRAM write-data pin |
-| SRAM guard bands | specification, section 7.7 | not yet routed | hold into a macro at FF 0.4 ps against 11 (`make sram-guard` fails) |
-| shift mode | 100 MHz, both corners | not yet routed | setup +7,117 ps at SS |
+| core clock `clk` setup | 900 MHz, slack >= 0 after routing | +4.4 ps (worst of both clocks, func, SS; runs S2 and S4) | +5.7 ps (worst of both clocks, func, SS) |
+| fabric clock `fab_clk` setup | 1.0 GHz | met (within the worst above) | met (within the worst above) |
+| hold at FF | slack >= 0 | +0.7 ps in S4 (+0.3 ps in S2), `scan_in` into an SI pin | +0.4 ps, on an SRAM write-data pin |
+| SRAM guard bands | specification, section 7.7 | all five held (`make sram-guard` in S2 and S4): hold into a macro 11.5 ps at FF against 11 | hold into a macro at FF 0.4 ps against 11 (`make sram-guard` fails) |
+| shift mode | 100 MHz, both corners | setup +7,059 ps at SS | setup +7,117 ps at SS |
 | throughput | ctu_cycles x lanes <= 6,400 | 1,276 x 4 = 5,104 (bench workload run) | 1,276 x 4 = 5,104 |
 | latency | 11 cycles without contention (specification, sections 7.1 and 7.6) | met back to back (latency run, cases latency, b2b_strings, b2b_runs, b2b_words, b2b_chroma, b2b_banks) | met in the same cases but b2b_banks, which 1.1's bench lacks |
-| placed instances | about 48,000 | 49,251 standard cells synthesized (`make sizing`) | 49,511 synthesized (patched RTL); 53,370 routed standard cells |
-| approved cell list | no cell off the list | not yet routed | no instance off the list (flow/cell_report.py) |
-| SLVT share | <= 28% of instances | not yet routed | 6.04% (3,224 of 53,370) |
-| outline | frozen, die_area_um2 <= 24,519 | the same outline, pins and macro placement (flow/outline.py, pins.tcl, macros.tcl unchanged) | 171.018 x 143.370 um, 56.4% utilization when routed |
-| routing, DRC, LVS | clean | not yet routed | no router violation; drc passes; lvs passes (pins traced, no deck in the kit) |
-| scan | full scan, chains <= 500 flops | not yet routed | 17 chains, at most 496 flops |
-| clock tree | slew <= 60 ps at TT | not yet routed | 49.3 ps; skew 81.0 ps, port skew 37.7 ps |
-| static IR drop | <= 3% per rail | not yet routed | 1.13% on the worst rail |
-| power | reported | not yet routed | 79.7 mW on the workload at TT, 65.0 mW of it SRAM (estimate) |
+| placed instances | about 48,000 | 49,251 standard cells synthesized; 53,519 routed standard cells | 49,511 synthesized (patched RTL); 53,370 routed standard cells |
+| approved cell list | no cell off the list | no instance off the list (flow/cell_report.py, S4) | no instance off the list (flow/cell_report.py) |
+| SLVT share | <= 28% of instances | 5.52% (2,954 of 53,519) | 6.04% (3,224 of 53,370) |
+| outline | frozen, die_area_um2 <= 24,519 | 171.018 x 143.370 um, 56.4% utilization when routed; LEF equal to 1.1's byte for byte | 171.018 x 143.370 um, 56.4% utilization when routed |
+| routing, DRC, LVS | clean | no router violation; drc passes; lvs passes (S2 and S4) | no router violation; drc passes; lvs passes (pins traced, no deck in the kit) |
+| scan | full scan, chains <= 500 flops | 17 chains, at most 477 flops; all 17 shifted by `make scan-sim` (S4) | 17 chains, at most 496 flops |
+| clock tree | slew <= 60 ps at TT | 45.4 ps; skew 114.8 ps, port skew 44.5 ps in S4 (60.6 ps in S2) | 49.3 ps; skew 81.0 ps, port skew 37.7 ps |
+| static IR drop | <= 3% per rail | 1.14% on the worst rail | 1.13% on the worst rail |
+| power | reported | 79.3 mW on the workload at TT, 65.0 mW of it SRAM (estimate) | 79.7 mW on the workload at TT, 65.0 mW of it SRAM (estimate) |
 | bench, coverage, mutants | BENCH PASS, 90%, mutant bars | pass (17 of 17 bench items); lines 100%, branches 99.4%; mutants 100%, control 90% | pass; lines 100%, branches 99.4%, mutants 96.7% |
 
-The figures of this branch's bench, coverage and mutants are those of
-`make test-signoff` at commit 12a8519, whose RTL and bench are those of
-this branch; at acf367f, before the run of one-pixel strings joined the
-bench, they were the same.
+The figures of this branch's bench, coverage and mutants are those of the
+test command's sign-off groups in a dry run at commit 33d3840, whose RTL
+and bench are those of this branch. They equal those of the sign-off of S2
+and S4 on the RTL of 7199cdb, and those of 12a8519 and acf367f.
 
-The flow takes three changes since release 1.1. The repair on routed
-parasitics (flow/eco.tcl) loads the database's global routes with
-`grt::have_routes` before its incremental global route, so that its
-rebuffering moves no longer stop on RSZ-0074 (runs/rsz-0074.rst). In run S1
-it then resized 2 cells and added 8 hold buffers, taking setup at SS from
--18.8 ps to +3.3 ps and hold at FF from -3.9 ps to +2.1 ps by the flow's
-figures, before its detailed route. The Vt swaps on the routed database
-(flow/vt_swap.tcl) stop at a margin of 5 ps on setup and 2 ps on hold, as
-the latency ECO's did, instead of spending SLVT cells past it. The repairs
-after the clock tree, on routed parasitics and by Vt swap hold the SRAM
-guard band of hold at FF (section SRAM guard bands below).
-
-The routed repair's detailed route takes the router over the whole die
-again. In S1 its first two iterations took about 20 minutes each and left
-988 and 924 violations, and 70% into the third it stopped on DRT-1231, a
-pin without an access point on a flop that the repair had not touched.
-The stage's retry for that error read the pin from the error message,
-which carries only the error's number, so it never matched; it now reads
-the pin from the session's log. The fixed stage has not yet finished on S1's database, and a
-full build with it has not been run.
+The flow takes four changes since release 1.1. The routed repair
+(flow/eco.tcl) first swaps Vt on the failing paths of the routed database
+(flow/vt_swaps.tcl), which needs no new wire. Only if the swaps leave a
+setup, hold, slew or load miss does it repair with new cells, load the
+database's global routes with `grt::have_routes` before its incremental
+global route (runs/rsz-0074.rst), and route again, because that detailed
+route runs over the whole die at about 20 minutes an iteration (run S1,
+runs/build-s1.rst). In S2 the swaps took setup at SS from -27.8 ps to
++4.4 ps and hold at FF from -5.1 ps to +0.5 ps by the flow's figures, with
+15 cells swapped and nothing routed. The last Vt swaps (flow/vt_swap.tcl)
+stop at a margin of 5 ps on setup and 2 ps on hold, as the latency ECO's
+did, and then swap clock buffers above the earliest port registers to RVT
+until the port skew is 3 ps inside sign-off's limits; in S4 seven buffers
+took the port skew on `clk` from 63.3 ps to 47.0 ps by the flow's timing.
+The repairs after the clock tree, on routed parasitics and by Vt swap hold
+the SRAM guard band of hold at FF (section SRAM guard bands below).
 
 ## SRAM guard bands
 
@@ -108,7 +110,9 @@ and by Vt swap add 11 ps to the hold uncertainty at each macro's clock pin
 sram-guard` times the routed database one corner a session from the project
 SDC and fails on any slack at the macro pins below its guard. It failed on
 the database of release 1.1 (hold into a macro at FF 0.4 ps against 11),
-and it has not yet run on a layout of this branch. On release 1.1 the
+and passed on runs S2 and S4: hold into a macro 78.3 ps at SS and 11.5 ps
+at FF, setup into one 80.1 ps and from one 352.0 ps at SS, and hold from
+one 186.5 ps at FF (S4). On release 1.1 the
 other four guards held: hold into a macro 59.4 ps at SS, setup into one
 119.6 ps and from one 368.4 ps at SS, and hold from one 172.2 ps at FF.
 
@@ -200,8 +204,8 @@ reset simulation (with its planted fault), `signoff run signoff/spr.toml
 --only lock,design,bench,coverage,mutants`, the bench at two and eight
 lanes and the order proof with its planted fault, and then the floorplan
 check, `signoff run --early` on the placed database and the floorplan fault
-tests. A dry run of it with an empty HOME and `NUM_CORES=4` took 16.7
-minutes at commit 12a8519, beside a layout run on eight threads.
+tests. A dry run of it with an empty HOME and `NUM_CORES=4` took 14.9
+minutes at commit 33d3840, beside a layout run on eight threads.
 
 | target | what it does |
 |---|---|
@@ -255,8 +259,10 @@ the outline, the pin sides and order and the macro placement of 1.x.
 
 An RTL change after the freeze needs a reason from a report, a review or a
 failing test, written in its commit. The latency fix rests on the latency
-miss of runs/latency-under-load.rst, and the lane counts on the accepted
-range of section 1.1 of the specification.
+miss of runs/latency-under-load.rst, the lane counts on the accepted
+range of section 1.1 of the specification, and the eight-lane chroma
+mapping on the CTU period that the period run measured at 8 lanes (853
+cycles against 800, design review M1).
 
 ## Repository
 
