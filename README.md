@@ -75,7 +75,7 @@ runs/README.rst holds the run table.
 | bench, coverage, mutants | BENCH PASS, 90%, mutant bars | pass (17 of 17 bench items); lines 100%, branches 99.4%; mutants 100%, control 90% | pass; lines 100%, branches 99.4%, mutants 96.7% |
 
 The figures of this branch's bench, coverage and mutants are those of the
-test command's sign-off groups in a dry run at commit 33d3840, whose RTL
+test command's sign-off groups in dry runs at commits 33d3840 and 39c6167, whose RTL
 and bench are those of this branch. They equal those of the sign-off of S2
 and S4 on the RTL of 7199cdb, and those of 12a8519 and acf367f.
 
@@ -204,8 +204,8 @@ reset simulation (with its planted fault), `signoff run signoff/spr.toml
 --only lock,design,bench,coverage,mutants`, the bench at two and eight
 lanes and the order proof with its planted fault, and then the floorplan
 check, `signoff run --early` on the placed database and the floorplan fault
-tests. A dry run of it with an empty HOME and `NUM_CORES=4` took 14.9
-minutes at commit 33d3840, beside a layout run on eight threads.
+tests. A dry run of it with an empty HOME and `NUM_CORES=4` took 14.1
+minutes at commit 39c6167, beside a layout run on eight threads.
 
 | target | what it does |
 |---|---|
