@@ -240,16 +240,20 @@ bench-lanes:
 # ------------------------------------------------------------------------------
 # Formal proof of the chroma queue order
 # ------------------------------------------------------------------------------
-# formal proves the order by k-induction and fails unless sby passes.
-# formal-fault runs the same proof on a copy of spr_staging.sv with a planted
-# fault and passes only when the proof fails there on the order assertion.
-FORMAL_WORK := $(ROOT)/build/formal
+# formal proves the order by k-induction at 4 and 8 lanes, one task after the
+# other, and fails unless sby passes both. formal-fault runs the same tasks
+# on a copy of spr_staging.sv with a planted fault and passes only when each
+# fails there on the order assertion.
+FORMAL_WORK  := $(ROOT)/build/formal
+FORMAL_TASKS := lanes4 lanes8
 
 formal:
 	mkdir -p $(FORMAL_WORK)
-	cd tests/formal && sby -f staging_order.sby -d $(FORMAL_WORK)/prove >$(FORMAL_WORK)/prove.log 2>&1 || \
-	  { tail -20 $(FORMAL_WORK)/prove.log; exit 1; }
-	grep -E "summary|DONE" $(FORMAL_WORK)/prove.log
+	cd tests/formal && for task in $(FORMAL_TASKS); do \
+	  sby -f staging_order.sby -d $(FORMAL_WORK)/prove_$$task $$task >$(FORMAL_WORK)/prove_$$task.log 2>&1 || \
+	    { tail -20 $(FORMAL_WORK)/prove_$$task.log; exit 1; }; \
+	  grep -E "summary|DONE" $(FORMAL_WORK)/prove_$$task.log; \
+	done
 
 formal-fault:
 	bash tests/formal/fault.sh $(FORMAL_WORK)/fault

@@ -3,7 +3,10 @@
 // ============================================================================
 
 module spr_staging_order #(
-  parameter int SEPARATION = 7
+  parameter  int LANES      = 4,
+  parameter  int SEPARATION = (LANES > 4) ? 4 : 7,
+  parameter  bit LEMMAS     = 1'b1,
+  localparam int LUMA_BYTES = (LANES > 4) ? 8 : 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,9 +16,9 @@ module spr_staging_order #(
   input  logic        luma_slot,
   input  logic [5:0]  luma_row,
   input  logic [15:0] luma_word,
-  input  logic [3:0]  luma_enable,
-  input  logic [3:0]  luma_above,
-  input  logic [31:0] luma_value,
+  input  logic [LUMA_BYTES-1:0]   luma_enable,
+  input  logic [LUMA_BYTES-1:0]   luma_above,
+  input  logic [LUMA_BYTES*8-1:0] luma_value,
   input  logic        chroma_valid,
   input  logic [7:0]  chroma_word,
   input  logic [3:0]  chroma_enable,
@@ -57,7 +60,9 @@ module spr_staging_order #(
   logic        busy;
   logic        commit_backlog;
 
-  spr_staging u_staging (.*);
+  spr_staging #(
+    .LANES(LANES)
+  ) u_staging (.*);
 
   // ==========================================================================
   // Reset
@@ -132,8 +137,9 @@ module spr_staging_order #(
   // ==========================================================================
 
   // Two chroma rows of one parity are three luma rows apart, at least six
-  // windows at four lanes, so a write of another row or slot comes at least
-  // SEPARATION cycles after the last write of that parity.
+  // windows at four lanes and three at eight, so a write of another row or
+  // slot comes at least SEPARATION cycles after the last write of that
+  // parity.
   logic [5:0] parity_owner [2];
   logic [3:0] parity_age [2] = '{4'd15, 4'd15};
   logic [5:0] write_owner;
@@ -156,6 +162,49 @@ module spr_staging_order #(
   always_comb begin
     if (chroma_valid && write_owner != parity_owner[write_parity]) begin
       assume (parity_age[write_parity] >= 4'(SEPARATION));
+    end
+  end
+
+  // ==========================================================================
+  // Odd row after each chroma row, eight lanes
+  // ==========================================================================
+
+  // At eight lanes every window of an even row writes a chroma word of its
+  // own, and the odd row after it has as many windows and writes no chroma.
+  // A chroma write of another row therefore follows at least as many cycles
+  // without chroma as the last chroma row wrote words.
+  if (LANES > 4) begin : g_row_gap
+    logic [5:0] row_owner;
+    logic [7:0] row_last_word;
+    logic [3:0] row_words = 4'd0;
+    logic [3:0] row_quiet = 4'd0;
+    logic       row_repeat;
+
+    always_ff @(posedge clk) begin
+      if (chroma_valid) begin
+        row_owner <= write_owner;
+        row_last_word <= chroma_word;
+        row_quiet <= 4'd0;
+        row_repeat <= row_words != 4'd0 && write_owner == row_owner && chroma_word == row_last_word;
+        if (row_words == 4'd0 || write_owner != row_owner) begin
+          row_words <= 4'd1;
+        end else if (chroma_word != row_last_word && row_words != 4'd8) begin
+          row_words <= row_words + 4'd1;
+        end
+      end else if (row_quiet != 4'd8) begin
+        row_quiet <= row_quiet + 4'd1;
+      end
+    end
+
+    // An even row runs left to right, so its words come in order
+    always_comb begin
+      if (chroma_valid && row_words != 4'd0) begin
+        if (write_owner != row_owner) begin
+          assume (row_quiet >= row_words && write_parity != row_owner[0]);
+        end else begin
+          assume (chroma_word >= row_last_word);
+        end
+      end
     end
   end
 
@@ -190,7 +239,10 @@ module spr_staging_order #(
 
   // Each is proved with the rest. Every waiting entry and the word in the
   // commit stage belong to the last row that wrote their parity, the queue
-  // holds at most six entries, and the queue is empty while a fetch runs.
+  // holds at most six entries at four lanes and eight at eight lanes, and
+  // the queue is empty while a fetch runs.
+  localparam logic [3:0] QUEUE_BOUND = (LANES > 4) ? 4'd8 : 4'd6;
+
   logic [9:0] waiting_entry [8];
 
   always_comb begin
@@ -200,8 +252,8 @@ module spr_staging_order #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (u_staging.queue_count <= 4'd6);
+    if (rst_n && LEMMAS) begin
+      assert (u_staging.queue_count <= QUEUE_BOUND);
       for (int index = 0; index < 8; index++) begin
         if (4'(index) < u_staging.queue_count) begin
           assert ({waiting_entry[index][7], waiting_entry[index][6:4], waiting_entry[index][9:8]}
@@ -220,6 +272,56 @@ module spr_staging_order #(
       end
       if (fetching || fetch_wait) begin
         assert (u_staging.queue_count == 4'd0 && !u_staging.last_chroma_valid && !chroma_valid);
+      end
+    end
+  end
+
+  // Eight lanes
+  // The odd row drains the queue behind each chroma row, so every waiting
+  // entry belongs to the last chroma row, and the queue holds at most one
+  // entry more than that row's words, less one for each cycle since its
+  // last write.
+  if (LANES > 4) begin : g_wide_lemmas
+    logic [3:0] row_words;
+    logic [3:0] row_quiet;
+    logic [5:0] row_owner;
+    logic [7:0] row_last_word;
+
+    assign row_words = g_row_gap.row_words;
+    assign row_quiet = g_row_gap.row_quiet;
+    assign row_owner = g_row_gap.row_owner;
+    assign row_last_word = g_row_gap.row_last_word;
+
+    always_ff @(posedge clk) begin
+      if (rst_n && LEMMAS) begin
+        assert (row_words <= 4'd8 && row_quiet <= 4'd8);
+        if (row_quiet == 4'd0) begin
+          assert (u_staging.queue_count + 4'd1 <= row_words + 4'(g_row_gap.row_repeat) || row_words == 4'd0);
+        end else begin
+          assert (5'(u_staging.queue_count) + 5'(row_quiet) <= 5'(row_words) + 5'd1 || u_staging.queue_count == 4'd0);
+        end
+        assert (parity_age[0] != 4'd0 && parity_age[1] != 4'd0);
+        if (row_words == 4'd0) begin
+          assert (u_staging.queue_count == 4'd0 && !u_staging.last_chroma_valid);
+          assert (parity_age[0] == 4'd15 && parity_age[1] == 4'd15);
+        end else begin
+          assert (parity_owner[row_owner[0]] == row_owner);
+          assert (row_quiet == 4'd8 || parity_age[row_owner[0]] == row_quiet + 4'd1);
+          assert ((row_quiet == 4'd0) == u_staging.last_chroma_valid);
+        end
+        if (u_staging.last_chroma_valid) begin
+          assert ({u_staging.last_chroma_slot, u_staging.last_chroma_row} == row_owner);
+          assert (word_owner[u_staging.last_chroma_row[0]][u_staging.last_chroma_word] == row_owner);
+          assert (8'd1 << u_staging.last_chroma_word == row_last_word);
+        end
+        for (int index = 0; index < 8; index++) begin
+          if (4'(index) < u_staging.queue_count) begin
+            assert (word_owner[waiting_entry[index][8]][waiting_entry[index][2:0]]
+                    == {waiting_entry[index][7], waiting_entry[index][6:4], waiting_entry[index][9:8]});
+            assert ({waiting_entry[index][7], waiting_entry[index][6:4], waiting_entry[index][9:8]} == row_owner);
+            assert (8'd1 << waiting_entry[index][2:0] <= row_last_word);
+          end
+        end
       end
     end
   end
