@@ -180,20 +180,24 @@ it, and no test was added for it.
 The chroma commit queue reads each word from the staging buffer as it
 leaves, which is correct only while the word leaves before another row of
 its parity writes it. `make formal` proves this order for the staging unit
-at four lanes by k-induction at depth 12 (sby with yices, under a minute),
-and `make formal-fault` passes only when the proof fails on a copy of the
-unit with a planted fault. The proof assumes what the sequencer guarantees
-at the unit's ports (tests/formal/README.rst): the stall and fetch
-handshakes read from the sequencer's RTL, and rows of one parity at least
-seven cycles apart, which follows from the CU grid of the specification
-but is not proved on the sequencer. At eight lanes rows of one parity can
-be three windows apart, so the proof does not cover eight lanes; there the
-same order rests on the assertion in the staging unit, which fails any
-bench run in which a waiting entry no longer owns its word. The assertion
-block changes the flow's mapped netlist at four lanes (49,251 standard
-cells against 49,501 without it, at commit acf367f), because Yosys's coarse synthesis sees the
-assertion cells before the flow removes them. It adds no logic, and the
-sign-off command's equivalence check compares the netlist with the RTL.
+at four and at eight lanes, each by k-induction at depth 12 (sby with
+yices, under 40 seconds each), and `make formal-fault` passes only when
+the proof fails on a copy of the unit with a planted fault at both lane
+counts. The proofs assume what the sequencer guarantees at the unit's
+ports (tests/formal/README.rst): the stall and fetch handshakes read from
+the sequencer's RTL, and the order of rows, which follows from the CU grid
+of the specification but is not proved on the sequencer. At four lanes
+rows of one parity are at least seven cycles apart. At eight lanes they
+are at least four apart, each chroma row is followed by an odd row of as
+many windows, and the words of a row come in ascending order. The luma
+bank queue overflow assertion is left out of the eight-lane proof and
+rests on the eight-lane bench runs. In every bench run the assertion in
+the staging unit also fails any cycle in which a waiting entry no longer
+owns its word. The assertion block changes the flow's mapped netlist at
+four lanes (49,251 standard cells against 49,501 without it, at commit
+acf367f), because Yosys's coarse synthesis sees the assertion cells before
+the flow removes them. It adds no logic, and the sign-off command's
+equivalence check compares the netlist with the RTL.
 
 ## Building and testing
 
@@ -216,7 +220,7 @@ minutes at commit 39c6167, beside a layout run on eight threads.
 | `make unit` | unit testbenches of the macro FIFO and the register file |
 | `make test-signoff` | the sign-off groups that CI runs |
 | `make bench-lanes` | workload and latency runs at 2 and 8 lanes, and a workload run on one-pixel strings and a CTU period run at each count of `BENCH_LANES` (default 2 4 8); `BENCH_LANES_FAULT=1` plants a late word and `BENCH_LANES_FAULT=period` lowers the period bound to 767 cycles, and both must fail |
-| `make formal` | the chroma order proof; `make formal-fault` passes only when the proof fails on its planted fault |
+| `make formal` | the chroma order proofs at 4 and 8 lanes; `make formal-fault` passes only when both fail on the planted fault |
 | `make sizing` | the flow's synthesis at `SIZING_LANES` (default 2 4 8), cells and slack without wires |
 | `make cts grt route` | clock tree, global route (fails on overflow) and detailed route, each kept and redone only when its inputs change |
 | `make eco` | Vt swaps on routed parasitics, and only if they leave a miss a repair with incremental routing on the database's global routes (flow/eco.tcl); then Vt swaps up to a margin of 5 ps on setup and 2 ps on hold (flow/vt_swap.tcl); reports 5_2_eco.rpt and 5_2_vt_swap.rpt |
