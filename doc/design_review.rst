@@ -236,8 +236,9 @@ listed in the following table.
        leaves, which is correct while it leaves before another row of its
        parity writes it.
      - Bench run test=latency, cases b2b_chroma and b2b_words. ``make
-       formal`` proves the order at 4 lanes by k-induction (depth 12), and
-       an assertion in the staging unit checks it in every bench run.
+       formal`` proves the order at 4 and 8 lanes by k-induction (depth
+       12), and an assertion in the staging unit checks it in every bench
+       run.
    * - L2
      - Two CTUs back to back: the next CTU start is taken only after the
        close, so its first window cannot follow the last window of the CTU
