@@ -205,11 +205,12 @@ The test command is `bash .ci/run`. It starts the flow through global
 placement in the background, checks the case vectors against the reference
 model, runs the model's own tests, the unit testbenches, the four-state
 reset simulation (with its planted fault), `signoff run signoff/spr.toml
---only lock,design,bench,coverage,mutants`, the bench at two and eight
-lanes and the order proof with its planted fault, and then the floorplan
-check, `signoff run --early` on the placed database and the floorplan fault
-tests. A dry run of it with an empty HOME and `NUM_CORES=4` took 14.1
-minutes at commit 39c6167, beside a layout run on eight threads.
+--only lock,design,bench,coverage,mutants`, the lane runs at two, four and
+eight lanes and the order proofs with their planted fault, and then the
+floorplan check, `signoff run --early` on the placed database and the
+floorplan fault tests. A dry run of it with an empty HOME and
+`NUM_CORES=4` took 15.1 minutes at commit 73c5527, beside a layout run on
+eight threads.
 
 | target | what it does |
 |---|---|
