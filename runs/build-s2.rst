@@ -1,5 +1,5 @@
 .. ============================================================================
-.. build-s2.rst : runs S2, S3 and S4, release 2.0 built and signed off
+.. build-s2.rst : runs S2, S3 and S4, the four-lane block of release 2.0
 .. ============================================================================
 
 =========================================================
