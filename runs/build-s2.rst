@@ -169,8 +169,12 @@ two flow files of 03b4caa (as above) in a clone of 7199cdb, so it is no clean bu
 of one commit, and its record check read the old figures. The clean
 build of the release commit that the port skew swaps and the new record
 file call for, ``make signoff`` of 98dcde7 from an empty work area (run
-R2), was started when S4 had passed the clocks check, and its result is not
-part of this record. S3 was stopped in detailed routing, so no routed
+R2), was started at 06:14 on eight threads, when S4 had passed the clocks
+check. By 08:12 it had routed with no violation (every pass of the
+detailed route gave S2's violation counts), its routed repair report was
+identical to S2's, and its Vt swap stage had made S4's seven port skew
+swaps with the same figures. Its fill, views, checks and sign-off had not
+run then, and their result is not part of this record. S3 was stopped in detailed routing, so no routed
 database of 5f7c929 exists, and S2's and S3's equal netlists are the only
 link between the layout of 7199cdb and the RTL of 5f7c929.
 

@@ -31,8 +31,10 @@ the record of release 1.0's figures. The port skew swaps of 03b4caa and the
 new record file of 98dcde7 answer them. Run S4 took S2's work area through
 the Vt swaps and sign-off with the new swaps, and every check passed but
 the record, which S4's clone still held at release 1.0's figures
-(runs/build-s2.rst). S4 is no clean build of one commit, and the clean
-`make signoff` of 98dcde7 (run R2) had not ended when this was written.
+(runs/build-s2.rst). S4 is no clean build of one commit. The clean `make
+signoff` of 98dcde7 (run R2) had routed and repeated S2's routed repair and
+S4's port skew swaps to the digit, but its sign-off had not run when this
+was written.
 Release 1.1 therefore remains the signed-off design until a clean `make
 signoff` of the release commit and `signoff run signoff/spr.toml
 --release` end in SIGNOFF PASS.
