@@ -38,7 +38,9 @@ proc spr_vt_swaps {setup_margin hold_margin} {
     set tried [dict create]
     for {set round 0} {$round < 20} {incr round} {
       set work {}
-      foreach end [find_timing_paths -path_delay $kind -slack_max $margin -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+      # -slack_max takes the SDC's unit (ps), the margin is in seconds
+      set slack_limit [sta::time_sta_ui $margin]
+      foreach end [find_timing_paths -path_delay $kind -slack_max $slack_limit -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
         set points [get_property $end points]
         set cells {}
         foreach point $points {
