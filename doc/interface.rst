@@ -18,7 +18,7 @@ on a third clock without being read.
 
 Every output port is driven from a flop, and no input reaches an output
 through logic alone. The parameter ``LANES`` sets the number of scan positions
-written a cycle. The supported values are 2 and 4, the default is 4, and the
+written a cycle. The supported values are 2, 4 and 8, the default is 4, and the
 value can be read from the ID register.
 
 2. Ports
@@ -60,7 +60,7 @@ first edge of that reset, or the treatment of an input during that reset.
      - out
      - 1
      - ``clk``
-     - 0, high one cycle after release
+     - 0, high from the first ``clk`` edge that samples ``rst_n`` high
      - Descriptor can be taken.
    * - ``desc_data``
      - in
@@ -78,7 +78,7 @@ first edge of that reset, or the treatment of an input during that reset.
      - out
      - 1
      - ``clk``
-     - 0, high one cycle after release
+     - 0, high from the first ``clk`` edge that samples ``rst_n`` high
      - Pixel can be taken.
    * - ``pix_data``
      - in
@@ -102,7 +102,7 @@ first edge of that reset, or the treatment of an input during that reset.
      - out
      - 64
      - ``clk``
-     - not reset, holds
+     - not reset, holds after the first edge
      - Eight samples of one row of one component.
    * - ``smp_tag``
      - out
@@ -227,9 +227,11 @@ first edge of that reset, or the treatment of an input during that reset.
 
 The data outputs that have no reset (``smp_data``, ``smp_tag`` bits 15:11,
 ``fab_out_tag`` and ``fab_out_data``) must be qualified with their valid bit.
-``fab_out_tag`` and ``fab_out_data`` can change once at the first edge of
-``fab_rst_n``, when a beat that was in the first stage moves on without its
-valid bit.
+``smp_data``, ``fab_out_tag`` and ``fab_out_data`` can change once at the
+first edge of their reset. ``smp_data`` then takes the next word of the output
+FIFO, after a beat taken at that edge or a push into an empty FIFO, and the
+fabric outputs take a beat that was in the first stage, without its valid
+bit.
 
 3. Clocks and resets
 ====================
@@ -378,8 +380,12 @@ are ignored.
      - RO
      - 0x0000_0000
      - 15:0 largest number of core cycles that one CTU took since ``rst_n``,
-       from the sequencer taking its CTU start to the last sample write of
-       that CTU. Stops at 0xFFFF. 31:16 read 0.
+       counted in ``clk`` edges from the one at which the issue stage takes
+       its CTU start to its last sample write, or to the taking of the CTU
+       end or CTU start that closes it where that is later, both edges
+       included. With the sequencer idle the issue stage takes a CTU start
+       at the third ``clk`` edge after its acceptance. Stops at 0xFFFF.
+       31:16 read 0.
 
 STATUS bit 0 is 1 when the core holds no descriptor, pixel or beat and no
 CTU is open. Bits 1 and 2 follow ``rst_n`` and ``fab_rst_n`` through two-flop
@@ -521,9 +527,10 @@ is taken. A change of CTRL therefore takes effect at the next CTU start that
 the sequencer reaches.
 
 With enable clear, the open CTU and its descriptors complete and its samples
-drain. A CTU start that finds a CTU still open closes it with the incomplete
-cause and then waits. The waiting CTU start stays at the head of the FIFO,
-and ``desc_ready`` falls once the FIFO is full. Setting enable again resumes
+drain. A CTU start that finds a CTU still open closes it with the causes of
+section 5 of the specification (early for a CU not complete, incomplete for
+unclaimed blocks) and then waits. The waiting CTU start stays at the head of
+the FIFO, and ``desc_ready`` falls once the FIFO is full. Setting enable again resumes
 at that CTU start. ``rst_n`` does not change CTRL, and ``reg_rst_n`` sets
 enable again.
 

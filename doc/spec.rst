@@ -266,8 +266,11 @@ rebuilds it from the list of the previous CU: the entries whose reuse flags
 are set, in index order, followed by the new entries in arrival order. The new
 entries arrive in ceil(count / 2) list descriptors that follow the header,
 two a descriptor, and the second entry of the last descriptor is ignored when
-the count is odd. The list persists across CUs and CTUs, and is empty after
-``rst_n``.
+the count is odd. Any other descriptor that arrives while list descriptors
+are still due ends the list: the entries not given hold the defined value
+(list cause), the descriptor is then decoded as usual, and later list
+descriptors are extra. The list persists across CUs and CTUs, and is empty
+after ``rst_n``.
 
 4.5 Copy-above reference
 ------------------------
@@ -297,8 +300,9 @@ Bit   Cause          Raised by                                      Outcome
                      the old size, missing or extra list            a missing entry holds the defined value; an
                      descriptor                                     extra descriptor is dropped
 4     noref          copy-above pixel with a missing reference      that pixel writes the defined value
-5     cu             CU outside the extent, over claimed blocks,    CU rejected: it claims nothing, its strings
-                     or with no CTU open                            are dropped, its runs take their pixels
+5     cu             CU with any block outside the extent, over     CU rejected: it claims nothing, its strings
+                     claimed blocks, or with no CTU open            are dropped and its runs take their pixels,
+                                                                    without overrun or early
 6     early          CU header, CTU start or CTU end before the     rest of the CU written with the defined
                      current CU is complete                         value, then the descriptor is taken
 7     incomplete     CTU closed by CTU start or CTU end with        unclaimed blocks drain as the defined value
@@ -312,13 +316,15 @@ aligned with the descriptor stream after any error.
 
 A rejected CU still rebuilds the list, so that the list stays in step with
 the encoder. A list descriptor with no header before it is an extra
-descriptor. The error count (section 8) adds one for each distinct cause that
-a descriptor raises. Each string of a Strings descriptor and each unmatched
-run counts as a descriptor of its own for the causes overrun, index and
-noref, so a string whose pixels miss their reference several times counts
-once. A CTU end directly after a CTU that closed on its last CU is that
-CTU's end and raises nothing. Any other CTU end with no CTU open raises the
-kind cause.
+descriptor. A missing list descriptor is raised by the descriptor that finds
+the list short, and counts once with any list cause of that descriptor. The
+error count (section 8) adds one for each distinct cause that a descriptor
+raises. Each string of a Strings descriptor and each unmatched run counts as
+a descriptor of its own for the causes overrun, index and noref, so a string
+whose pixels miss their reference several times counts once. A CTU end after
+a CTU that closed on its last CU, with no CTU start or other CTU end between,
+is that CTU's end and raises nothing, whatever other descriptors lie between.
+Any other CTU end with no CTU open raises the kind cause.
 
 6. Throughput
 =============
@@ -336,8 +342,10 @@ or more. One string starts a cycle, so a CTU of 1,024 four-pixel strings
 takes at least 1,024 cycles, and at 8 lanes the bound can hold only for
 strings of at least 8 pixels. The bound is therefore stated for strings of
 at least max(4, ``LANES``) pixels, which at 2 and 4 lanes is the customer's
-own condition. The cycles of a CTU of 64 CUs of 8x8 with such strings are
-derived in the following table.
+own condition. The bound is stated for CUs in coding-tree order. In another
+order a CU whose row above is not held waits for its fetch (section 7.2), and
+a CTU can take longer. The cycles of a CTU of 64 CUs of 8x8 with such strings
+are derived in the following table.
 
 ============================================== ========== ========== ==========
 Item                                           2 lanes    4 lanes    8 lanes
@@ -397,8 +405,9 @@ bring 32 new entries takes 64 x 20 + 1 = 1,281 cycles, and the bound is not
 met, because the descriptor stream carries one beat a cycle.
 
 The bench's workload run prints ``FIGURE ctu_cycles N``, the largest number of
-cycles between the sequencer's issue stage taking a CTU start and the last
-sample of that CTU being written into the sample buffer, over CTUs sent back
+cycles between the sequencer's issue stage taking a CTU start and its last
+sample write, or the taking of the CTU end or CTU start that closes it where
+that is later, over CTUs sent back
 to back with the sample stream always ready, and ``FIGURE lanes N``. The
 issue stage takes the CTU start when the previous CTU has closed, so the time
 that the descriptor waits behind the previous CTU is not counted. The
@@ -859,8 +868,9 @@ set and a clear meet in one cycle the set wins. The enable bit crosses to
 and while the core shows reset the shadows read their reset values.
 
 The register file also shows the largest number of core cycles that one CTU
-took since ``rst_n``, from the sequencer taking its CTU start to the last
-sample write of that CTU (register CTU_CYCLES). The bench's throughput figure
+took since ``rst_n``, from the sequencer taking its CTU start to its last
+sample write, or to the taking of the CTU end or CTU start that closes it
+where that is later (register CTU_CYCLES). The bench's throughput figure
 reads it.
 
 Clearing enable stops the sequencer before it takes the next CTU start, and
