@@ -466,6 +466,8 @@ module spr_tb;
   realtime pix_accept_time [0:MAX_PIX-1];
   longint pix_accept_cycle [0:MAX_PIX-1];
   longint first_ctu_accept = 0;
+  int     desc_pause_index = -1;
+  bit     desc_paused = 1'b0;
 
   function automatic int next_gap(int stream, gap_mode_t mode);
     int pick;
@@ -486,11 +488,20 @@ module spr_tb;
     endcase
   endfunction
 
-  // Drivers start at a drive point of clk
+  // Drivers start at a drive point of clk. The descriptor driver holds
+  // before descriptor desc_pause_index until a test moves the index on.
   task automatic drive_descriptors();
     desc_driver_busy = 1'b1;
     for (int i = 0; i < desc_total && !core_abort; i++) begin
-      int gap = next_gap(RNG_DESC, desc_gap_mode);
+      int gap;
+      if (i == desc_pause_index) begin
+        desc_valid  = 1'b0;
+        desc_paused = 1'b1;
+        while (i == desc_pause_index && !core_abort) clk_next();
+        desc_paused = 1'b0;
+      end
+
+      gap = next_gap(RNG_DESC, desc_gap_mode);
       for (int g = 0; g < gap && !core_abort; g++) begin
         desc_valid = 1'b0;
         desc_data  = {draw(RNG_DESC), draw(RNG_DESC)};
@@ -1287,6 +1298,150 @@ module spr_tb;
   endtask
 
   // ==========================================================================
+  // Cases with a paused descriptor stream
+  // ==========================================================================
+
+  localparam int         CLOSE_LIMIT = 2000;
+  localparam logic [7:0] CAUSE_EARLY = 8'h40;
+
+  function automatic int next_descriptor(logic [3:0] kind, int from);
+    for (int i = from; i < desc_total; i++)
+      if (desc_mem[i][63:60] == kind) return i;
+    return -1;
+  endfunction
+
+  // Move the pause at a strobe, so the driver sees it at its next drive point
+  task automatic move_pause(int index);
+    @(clk_strobe);
+    desc_pause_index = index;
+  endtask
+
+  // Each CTU after the first is sent once the one before has left and
+  // STATUS reads idle
+  task automatic test_rebuild_idle();
+    default_cases("rebuild_idle");
+    foreach (case_list[i]) begin
+      int ctus = 0;
+      reset_between_cases();
+      start_case(case_list[i], GAP_NONE, GAP_NONE, READY_ALWAYS);
+      desc_pause_index = next_descriptor(4'd1, 1);
+      while (desc_pause_index >= 0) begin
+        ctus++;
+        while (!desc_paused || beats_received < ctus * BEATS_PER_CTU) @(clk_strobe);
+        repeat (41) @(posedge reg_clk);
+        reg_expect(ADDR_STATUS, 32'h1, 32'h7, $sformatf("STATUS before CTU start %0d", ctus + 1));
+        move_pause(next_descriptor(4'd1, desc_pause_index + 1));
+      end
+      finish_case();
+    end
+  endtask
+
+  // Enable cleared while the last CU of the open CTU is short
+  task automatic test_close_disabled();
+    default_cases("close_disabled,close_disabled_wide");
+    foreach (case_list[i]) begin
+      longint released;
+
+      reset_between_cases();
+      start_case(case_list[i], GAP_NONE, GAP_NONE, READY_ALWAYS);
+      desc_pause_index = next_descriptor(4'd1, 1);
+      while (!desc_paused) @(clk_strobe);
+      repeat (100) @(clk_strobe);
+      reg_write(ADDR_CTRL, 32'h0);
+      repeat (10) @(posedge reg_clk);
+      watchdog_hold = 1'b1;
+      move_pause(-1);
+      released = cycle_count;
+
+      // Open CTU closed and drained, next CTU start held
+      while (beats_received < BEATS_PER_CTU && cycle_count - released < CLOSE_LIMIT)
+        @(clk_strobe);
+      if (beats_received < BEATS_PER_CTU)
+        fail($sformatf("case %s: %0d of %0d beats of the open CTU sent within %0d cycles of a CTU start with enable clear",
+                       case_name, beats_received, BEATS_PER_CTU, CLOSE_LIMIT));
+      repeat (CLOSE_LIMIT / 2) @(clk_strobe);
+      if (beats_received > BEATS_PER_CTU)
+        fail($sformatf("case %s: %0d beats sent with enable clear, the CTU start after the first CTU must wait",
+                       case_name, beats_received));
+      repeat (41) @(posedge reg_clk);
+      reg_expect(ADDR_CAUSE, 32'(CAUSE_EARLY), 32'hFF, {"CAUSE with the CTU start held, case ", case_name});
+      reg_expect(ADDR_STATUS, 32'h0, 32'h7, {"STATUS with the CTU start held, case ", case_name});
+      reg_expect(ADDR_CTU_COUNT, 32'h1, 32'hFFFF_FFFF, {"CTU_COUNT with the CTU start held, case ", case_name});
+
+      reg_write(ADDR_CTRL, 32'h1);
+      watchdog_hold = 1'b0;
+      last_progress = cycle_count;
+      finish_case();
+    end
+  endtask
+
+  // The last header is accepted 109 cycles after the CTU start, when the
+  // CUs before it have been written for at least 20 cycles at every lane
+  // count. Its CU must fetch the row above and still meet 11 cycles.
+  localparam int IDLE_HEADER_CYCLE = 109;
+
+  // The issue stage takes the CTU start after the input register, the FIFO
+  // bypass and the decode
+  localparam int CTU_START_STAGES = 3;
+
+  task automatic test_fetch_idle();
+    logic [31:0] value;
+    default_cases("fetch_idle");
+    foreach (case_list[i]) begin
+      int header;
+      int earlier = 0;
+      int positions;
+      int bound;
+
+      reset_between_cases();
+      lat_words_checked = 0;
+      lat_chroma_late = 0;
+      lat_missed_cycles = 0;
+      lat_checks_done = 0;
+      lat_worst_late = 0;
+      lat_worst_cycle = -1;
+      lat_luma_allowed = 0;
+      start_case(case_list[i], GAP_NONE, GAP_NONE, READY_ALWAYS);
+      if (lat_cycles == 0) fail_fatal($sformatf("case %s has no latency records", case_name));
+      header = desc_total - 1;
+      while (header > 0 && desc_mem[header][63:60] != 4'd2) header--;
+      desc_pause_index = header;
+      for (int c = 0; c < lat_cycles; c++)
+        if (int'(lat_mem[lat_first[c]][107:92]) < header) earlier++;
+
+      // Release so that the header is accepted at its cycle
+      while (!desc_paused || first_ctu_accept == 0 ||
+             cycle_count < first_ctu_accept + IDLE_HEADER_CYCLE - 2)
+        @(clk_strobe);
+      if (lat_checks_done < earlier)
+        fail($sformatf("case %s: %0d of %0d issue cycles before the pause settled at cycle %0d, the unit is not idle",
+                       case_name, lat_checks_done, earlier, cycle_count));
+      desc_pause_index = -1;
+      finish_case();
+      repeat (LATENCY_LIMIT + LATE_SEARCH) clk_next();
+      if (lat_checks_done != lat_cycles)
+        fail($sformatf("case %s: latency of %0d issue cycles not settled (%0d checked)",
+                       case_name, lat_cycles, lat_checks_done));
+      $display("case %s latency at %0d lanes (%s): %0d issue cycles, %0d after the pause, %0d words checked",
+               case_name, lanes, lat_file, lat_cycles, lat_cycles - earlier, lat_words_checked);
+      if (lat_missed_cycles > 0)
+        fail($sformatf("case %s latency: %0d of %0d issue cycles miss their deadline, worst by %0d cycles at issue cycle %0d",
+                       case_name, lat_missed_cycles, lat_cycles, lat_worst_late, lat_worst_cycle));
+
+      // The last window is due 11 cycles after the Strings descriptor plus
+      // its earlier windows, counted from the take of the CTU start
+      positions = (int'(desc_mem[header][53:51]) + 1) * (int'(desc_mem[header][50:48]) + 1) * 64;
+      bound = int'(desc_accept_cycle[header + 1] - first_ctu_accept) - CTU_START_STAGES +
+              LATENCY_LIMIT + positions / lanes - 1;
+      reg_read(ADDR_CTU_CYCLES, value);
+      $display("case %s: header accepted %0d cycles after the CTU start, CTU_CYCLES %0d, bound %0d at %0d lanes",
+               case_name, desc_accept_cycle[header] - first_ctu_accept, value, bound, lanes);
+      if (int'(value) > bound)
+        fail($sformatf("case %s: CTU_CYCLES %0d exceeds %0d at %0d lanes", case_name, value, bound, lanes));
+    end
+  endtask
+
+  // ==========================================================================
   // Register tests
   // ==========================================================================
 
@@ -1757,6 +1912,9 @@ module spr_tb;
         default_cases("tags");
         run_cases(GAP_NONE, GAP_NONE, READY_TAGS);
       end
+      "rebuild_idle":   test_rebuild_idle();
+      "close_disabled": test_close_disabled();
+      "fetch_idle":     test_fetch_idle();
       default: fail_fatal($sformatf("unknown test %s", test_name));
     endcase
 

@@ -705,6 +705,65 @@ def build_errors():
 
 
 # ============================================================================
+# Cases sent with pauses
+# ============================================================================
+
+# The bench holds the descriptor stream before each CTU start after the
+# first until the unit is idle. The header of CTU 2 brings no new entry, so
+# its list is the rebuilt list alone, and CTU 3 rebuilds from that list.
+def build_rebuild_idle():
+    stream = Stream(0x5A0B)
+    stream.ctu_start(1, 1, 1)
+    stream.header(0, 0, 1, 1, 0, [(0x10 + i, 0x20 + i, 0x30 + i) for i in range(12)])
+    stream.strings([equal_value(64, 0)])
+    stream.ctu_start(2, 1, 1)
+    stream.header(0, 0, 1, 1, 0x0000_0424, [])
+    stream.strings([equal_value(8, 0), equal_value(8, 1), equal_value(48, 2)])
+    stream.ctu_start(3, 1, 1)
+    stream.header(0, 0, 1, 1, 0b110, [(0x77, 0x87, 0x97)])
+    stream.strings([equal_value(8, 0), equal_value(8, 1), equal_value(48, 2)])
+    return stream
+
+
+# The bench clears enable before the second CTU start, which must close the
+# open CTU with its last CU short by 34 positions.
+def build_close_disabled():
+    stream = Stream(0x5A0C)
+    stream.ctu_start(1, 1, 1)
+    stream.header(0, 0, 1, 1, 0, [stream.entry()])
+    stream.strings([equal_value(30, 0)])
+    stream.ctu_start(2, 1, 1)
+    stream.ctu_end()
+    return stream
+
+
+def build_close_disabled_wide():
+    stream = Stream(0x5A0D)
+    stream.ctu_start(1, 2, 1)
+    stream.header(0, 0, 1, 1, 0, [stream.entry()])
+    stream.strings([equal_value(64, 0)])
+    stream.header(1, 0, 1, 1, 0x1, [stream.entry()])
+    stream.strings([equal_value(30, 1)])
+    stream.ctu_start(2, 2, 1)
+    stream.ctu_end()
+    return stream
+
+
+# Rows 16 to 23 replace rows 0 to 7 in the staging buffer, so the CU at row
+# 8, which the bench sends once the unit is idle, must fetch its row above.
+def build_fetch_idle():
+    stream = Stream(0x5A0E)
+    stream.ctu_start(5, 1, 3)
+    stream.header(0, 0, 1, 1, 0, [stream.entry(), stream.entry()])
+    stream.strings([equal_value(64, 0)])
+    stream.header(0, 2, 1, 1, 0x3, [])
+    stream.strings([equal_value(64, 1)])
+    stream.header(0, 1, 1, 1, 0x3, [])
+    stream.strings([copy_above(64)])
+    return stream
+
+
+# ============================================================================
 # Case table and writer
 # ============================================================================
 
@@ -725,6 +784,10 @@ CASES = {
     "b2b_words":   (build_b2b_words,   True, False),
     "b2b_chroma":  (build_b2b_chroma,  True, False),
     "b2b_banks":   (build_b2b_banks,   True, False),
+    "rebuild_idle":        (build_rebuild_idle,        False, False),
+    "close_disabled":      (build_close_disabled,      False, True),
+    "close_disabled_wide": (build_close_disabled_wide, False, True),
+    "fetch_idle":          (build_fetch_idle,          True,  False),
 }
 
 

@@ -17,6 +17,10 @@
 # monitor is built into every lane count and stays idle in the other runs.
 # With --fault-period its bound is 767 cycles, below the 768 beats of a CTU
 # at one beat a cycle, and every period run must then fail.
+#
+# The tests of a paused descriptor stream (rebuild_idle, close_disabled and
+# fetch_idle) run at every lane count, with their sign-off arguments, except
+# in the fault runs.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -111,12 +115,16 @@ for lanes in "$@"; do
   [ "$lanes" = 4 ] && runs="single period"
   [ "$lanes" = 4 ] && [ $fault = 1 ] && runs="latency single period"
   [ $period_fault = 1 ] && runs=period
+  [ $fault = 0 ] && [ $period_fault = 0 ] && runs="$runs rebuild_idle close_disabled fetch_idle"
   for run in $runs; do
     args=$workload_args
     [ $run = latency ] && args=$latency_args
     [ $run = single ] && args="$workload_args +cases=workload_single"
     [ $run = period ] && args="$workload_args +ctu_period"
     [ $run = period ] && [ $period_fault = 1 ] && args="$args +ctu_period_bound=767"
+    case $run in
+      rebuild_idle | close_disabled | fetch_idle) args=$(plusargs_of $run) || { status=1; continue; } ;;
+    esac
 
     # The throughput bound at eight lanes holds for strings of eight pixels
     case "$lanes $run" in
@@ -137,7 +145,7 @@ for lanes in "$@"; do
     # The monitor reports after the bench's verdict
     last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | grep -v '^ctu period at\|^FIGURE ctu_period' | tail -1)
     grep -h '^FIGURE' "$log" | sed "s/^/LANES $lanes $run: /"
-    grep -h 'latency at\|BENCH FAIL\|latency miss\|one-pixel bound\|ctu period at' "$log" | head -16 |
+    grep -h 'latency at\|BENCH FAIL\|latency miss\|one-pixel bound\|ctu period at\|CTU_CYCLES [0-9]*, bound' "$log" | head -16 |
       sed "s/^/LANES $lanes $run: /"
     measured=1
     [ $run = period ] && ! grep -q '^FIGURE ctu_period' "$log" && measured=0
