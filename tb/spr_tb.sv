@@ -1301,6 +1301,7 @@ module spr_tb;
   // Cases with a paused descriptor stream
   // ==========================================================================
 
+  // A CTU closed early drains in about 800 cycles at every lane count
   localparam int         CLOSE_LIMIT = 2000;
   localparam logic [7:0] CAUSE_EARLY = 8'h40;
 

@@ -145,8 +145,10 @@ for lanes in "$@"; do
     # The monitor reports after the bench's verdict
     last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | grep -v '^ctu period at\|^FIGURE ctu_period' | tail -1)
     grep -h '^FIGURE' "$log" | sed "s/^/LANES $lanes $run: /"
-    grep -h 'latency at\|BENCH FAIL\|latency miss\|one-pixel bound\|ctu period at\|CTU_CYCLES [0-9]*, bound' "$log" | head -16 |
-      sed "s/^/LANES $lanes $run: /"
+    # The latency misses of fetch_idle stay in its log, so that its verdicts show
+    shown='latency at\|BENCH FAIL\|latency miss\|one-pixel bound\|ctu period at'
+    [ $run = fetch_idle ] && shown='latency at\|BENCH FAIL\|CTU_CYCLES [0-9]*, bound'
+    grep -h "$shown" "$log" | head -16 | sed "s/^/LANES $lanes $run: /"
     measured=1
     [ $run = period ] && ! grep -q '^FIGURE ctu_period' "$log" && measured=0
     if [ $code = 0 ] && [ "$last" = "BENCH PASS" ] && [ $measured = 1 ] && ! grep -q 'BENCH FAIL' "$log"; then
