@@ -145,7 +145,8 @@ module spr_ref_list (
     end
   end
 
-  // Active list
+  // Active list. A switch in the rebuild cycle takes the rebuilt entries,
+  // which reach next_list only at the end of that cycle.
   logic active_clk;
 
   spr_clock_gate u_active_gate (
@@ -158,7 +159,7 @@ module spr_ref_list (
   always_ff @(posedge active_clk) begin
     if (switch_valid) begin
       for (int i = 0; i < 32; i++) begin
-        active_list[i] <= next_list[i];
+        active_list[i] <= next_write[i] ? next_data[i] : next_list[i];
       end
     end
   end
