@@ -131,6 +131,7 @@ module spr_sequencer #(
   logic [21:0] pending_cu;
   logic        end_allowed;
   logic        list_flushed;
+  logic        start_waited;
 
   logic        item_push;
   logic [2:0]  item_push_type;
@@ -244,6 +245,9 @@ module spr_sequencer #(
               item_push_type = ITEM_CTU_OPEN;
               item_push_payload = {51'd0, desc_data[59:55]};
               decode_take = 1'b1;
+            end else if (!start_waited) begin
+              item_push = 1'b1;
+              item_push_type = ITEM_BOUNDARY;
             end
           end
           KIND_CU_HEADER: begin
@@ -396,6 +400,21 @@ module spr_sequencer #(
       end else if (kind == KIND_CU_HEADER && !next_list_busy && !cu_rejected && ctu_full_after) begin
         end_allowed <= 1'b1;
       end
+    end
+  end
+
+  // A CTU whose blocks are all claimed is no longer open at decode, but its
+  // last CU can still be short. A CTU start that waits on enable therefore
+  // pushes one boundary item, which ends that CU, so the CTU closes and
+  // drains while the start waits. A start that closed an open CTU has
+  // pushed its close item already.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_waited <= 1'b0;
+    end else if (decode_take) begin
+      start_waited <= 1'b0;
+    end else if (desc_valid && item_space && !list_flush && kind == KIND_CTU_START) begin
+      start_waited <= 1'b1;
     end
   end
 
