@@ -451,16 +451,21 @@ that this gives on the drain is derived in Myrtlet-SPR string and palette
 reconstruction unit specification, section 7.4 (Drain).
 
 A fetch of the row above a CU starts only after the staging buffer has
-written every commit of the earlier CUs, and no window is issued while the
-fetch runs. Commits and fetches therefore do not meet in practice, and the
-priority of commits is kept as the rule for the case. The wait is needed
-because a commit can trail the write of its word. A luma word is committed
-in the cycle after each write, and chroma commits pass a queue of eight
-entries because Cb and Cr share a bank. A fetch issued while
-a commit of the same word was pending would read the old word. When the
-staging buffer already holds every word of the row above with a matching row
-tag, no fetch is made, and the CU starts once the lane writes in flight have
+written every commit of the earlier CUs. The wait is needed because a commit
+can trail the write of its word. A luma word is committed in the cycle after
+each write, and chroma commits pass a queue of eight entries because Cb and
+Cr share a bank. A fetch issued while a commit of the same word was pending
+would read the old word. A CU header that finds the sequencer empty and
+every commit written starts the fetch at once. Any other CU starts it when it
+reaches the issue stage and the pipeline has drained, unless the staging
+buffer already holds every word of the row above with a matching row tag. No
+fetch is then made, and the CU starts once the lane writes in flight have
 landed.
+
+The windows of the CU's first row are issued while the fetch runs, each once
+the words above it are in the staging buffer. They commit to other banks than
+the row above, which the fetch reads, so commits and fetches do not meet in
+practice, and the priority of commits is kept as the rule for the case.
 
 6.2 FIFO push and pop in one cycle
 ----------------------------------

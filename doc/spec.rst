@@ -69,9 +69,9 @@ writer, which keeps the CTU period at the sample stream within the bound
 (section 7.4).
 
 Besides waiting for descriptors and pixels, the sequencer stops issuing
-windows for the chroma commit queue (section 7.2), at a CU start, during a
-fetch of a row above, at a CTU start until a sample-buffer slot is free, and
-while the CTRL enable is clear (section 8).
+windows for the chroma commit queue (section 7.2), at a CU start, at the
+start of a fetch of a row above, at a CTU start until a sample-buffer slot is
+free, and while the CTRL enable is clear (section 8).
 
 1.2 Cell count and sizing
 -------------------------
@@ -367,10 +367,12 @@ CU 8 wide no two windows of a row write chroma, so the pacing costs nothing
 there.
 
 A CU whose row above is not held in the staging buffer also waits for the
-commits in flight and its fetch, up to w / 4 + 6 cycles, and at 8 lanes also
-for the w' / 8 words that the last row of the CU before, of width w', can
-leave in its luma queue. In z-order the row above is almost always held,
-because only a later CU at the same columns and row parity overwrites it.
+commits in flight and the start of its fetch, 2 cycles more than a CU whose
+row above is held, and at 8 lanes also for the w' / 8 words that the last row
+of the CU before, of width w', can leave in its luma queue. A CU whose header
+finds the sequencer empty starts its fetch at the header and does not wait.
+In z-order the row above is almost always held, because only a later CU at
+the same columns and row parity overwrites it.
 
 Headers and list descriptors are decoded into a second list while the
 current CU's windows run, so they add no cycles while the descriptor stream
@@ -453,14 +455,30 @@ parity in the same column. Inside a CU that word was written by the row
 before, possibly in the previous cycle, which is the one loop of the design
 that cannot be pipelined.
 
-For the first row of a CU below the top of the CTU, the sequencer compares
-the tags of the words of row y0 - 1 under the CU with that row. When every
-word is held, the CU starts as soon as the lane writes in flight have landed.
-Otherwise the CU waits until every commit of the earlier CUs has been written,
-and the missing words are then read from the sample buffer into the staging
-buffer before the CU's first window. A fetch therefore never reads a word
-whose commit is pending. Words above an unclaimed block are not fetched,
-because their pixels take the defined value.
+For the first row of a CU below the top of the CTU, the words of row y0 - 1
+under the CU must be in the staging buffer. A CU header that finds the issue
+stage empty and every commit written starts their fetch at once. For any
+other CU the sequencer compares the tags of those words with that row when
+the CU reaches the issue stage. When every word is held, the CU starts as
+soon as the lane writes in flight have landed. Otherwise the CU waits until
+every commit of the earlier CUs has been written, and then starts the fetch.
+A fetch therefore never reads a word whose commit is pending. Words above an
+unclaimed block are not fetched, because their pixels take the defined
+value.
+
+A fetch reads every word above the claimed blocks under the CU, held or not,
+in ascending order from the cycle after it starts. It reads one luma word a cycle, and the Cb
+and Cr words of a chroma word in two cycles. A word read in cycle t is in the
+staging buffer from cycle t + 3, in time for a window issued in cycle t + 1.
+The windows of the first row follow the fetch. The first is issued at least
+three cycles after the fetch starts, which the first string of a CU whose
+fetch started at its header cannot precede. Windows then go one a cycle,
+which the reads keep up with at 2 and 4 lanes. At 8 lanes a window needs two
+luma words and a chroma word, so the windows of the first row are issued at
+least two cycles apart, the pacing that the chroma port sets for an even row
+(section 7.6). The first row commits to other banks than the fetch reads, and
+the fetch ends before the third row writes chroma words of the parity it
+fetches.
 
 A luma word is committed after every write to it. At 2 and 4 lanes the
 commit goes straight to its bank in the cycle after the write, and at 8
@@ -706,14 +724,15 @@ and the landing are independent. At 2 and 4 lanes the allowance adds them,
 which their bounds leave room for, and at 8 lanes the bound needs them to
 overlap (section 6). At 8 lanes the tag compare therefore counts the
 staging write still in flight, so that the landing takes no cycle beyond
-the list switch. A CU whose row above is not held fetches that row in
-full before its first window, and the commits in flight and the reads take w
-/ 4 + 6 cycles. At 8 lanes the fetch reads bank 3, to which the last row of
-the CU before, of width w', can leave w' / 8 words in its luma queue, so the
-fetch term grows by w' / 8. The architecture plans one gap cycle a CU and a
-fetch that runs ahead of the lanes at four lanes, so these terms are looser
-than it by up to four cycles, and by up to the fetch term where a row is
-fetched.
+the list switch. A CU whose row above is not held and whose fetch starts at
+the issue stage waits for the commits in flight, and its first window follows
+three cycles after the fetch starts, which gives a fetch term of 2 cycles. At
+8 lanes the fetch also waits for bank 3, to which the last row of the CU
+before, of width w', can leave w' / 8 words in its luma queue, so the fetch
+term grows by w' / 8. A fetch that starts at the CU header adds no term. The
+architecture plans one gap cycle a CU and a fetch that runs ahead of the
+lanes, so these terms are looser than it by up to four cycles, and by up to
+the fetch term where a row is fetched.
 
 The chroma allowance follows from the bank. Cb and Cr share one single-port
 bank, and both words of an issue cycle are ready in the same cycle, which is
@@ -787,8 +806,7 @@ windows of a chroma word                 4            2            1
 luma words of a window                   1 (half)     1            2
 CU start, top row of the CTU             2 + d        2 + d        2 + d
 CU start, below another CU               5 + d        5 + d        max(2 + d, 3)
-fetch term, row above not held           w / 4 + 6    w / 4 + 6    w / 4 + 6 +
-                                                                   w' / 8
+fetch term, row above not held           2            2            2 + w' / 8
 due after an issue cycle of another      1            1            2
 chroma word
 chroma bank allowance                    1 cycle      1 cycle      none

@@ -159,7 +159,8 @@ module spr #(
   logic [2:0]  fetch_x0;
   logic [2:0]  fetch_width;
   logic [7:0]  fetch_above_ok;
-  logic        fetch_done;
+  logic [5:0]  fetch_read_row;
+  logic [7:0]  fetch_read_blocks;
   logic        probe_held;
   logic        lanes_busy;
   logic        ctu_open;
@@ -220,11 +221,12 @@ module spr #(
     .pipeline_busy     (window_valid || staging_busy),
     .commit_backlog    (commit_backlog),
     .fetch_start       (fetch_start),
+    .fetch_read_row    (fetch_read_row),
+    .fetch_read_blocks (fetch_read_blocks),
     .fetch_row         (fetch_row),
     .fetch_x0          (fetch_x0),
     .fetch_width       (fetch_width),
     .fetch_above_ok    (fetch_above_ok),
-    .fetch_done        (fetch_done),
     .probe_held        (probe_held),
     .lanes_busy        (lanes_busy),
     .ctu_open          (ctu_open),
@@ -353,12 +355,13 @@ module spr #(
     .chroma_cb_value      (chroma_cb_value),
     .chroma_cr_value      (chroma_cr_value),
     .fetch_start          (fetch_start),
+    .fetch_read_row       (fetch_read_row),
+    .fetch_read_blocks    (fetch_read_blocks),
     .fetch_slot           (writer_slot),
     .fetch_row            (fetch_row),
     .fetch_x0             (fetch_x0),
     .fetch_width          (fetch_width),
     .fetch_above_ok       (fetch_above_ok),
-    .fetch_done           (fetch_done),
     .probe_held           (probe_held),
     .luma_commit_valid    (luma_commit_valid),
     .luma_commit_slot     (luma_commit_slot),

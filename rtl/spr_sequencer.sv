@@ -58,11 +58,12 @@ module spr_sequencer #(
   input  logic        pipeline_busy,
   input  logic        commit_backlog,
   output logic        fetch_start,
+  output logic [5:0]  fetch_read_row,
+  output logic [7:0]  fetch_read_blocks,
   output logic [5:0]  fetch_row,
   output logic [2:0]  fetch_x0,
   output logic [2:0]  fetch_width,
   output logic [7:0]  fetch_above_ok,
-  input  logic        fetch_done,
   input  logic        probe_held,
   input  logic        lanes_busy,
   output logic        ctu_open,
@@ -128,7 +129,7 @@ module spr_sequencer #(
   logic [5:0]  list_next_index;
   logic [5:0]  list_size;
   logic        next_list_busy;
-  logic [21:0] pending_cu;
+  logic [22:0] pending_cu;
   logic        end_allowed;
   logic        list_flushed;
   logic        start_waited;
@@ -211,6 +212,17 @@ module spr_sequencer #(
   assign list_total = {1'b0, reuse_count} + {1'b0, cu_new_count};
   assign list_overflow = list_total > 7'd32;
 
+  // A header that finds the issue side empty and every commit written
+  // starts the fetch of its row above at once, and its CU item records it
+  // (payload bit 22)
+  logic       decode_fetch;
+  logic       issue_quiet;
+  logic [7:0] decode_fetch_blocks;
+
+  assign decode_fetch = desc_valid && item_space && !list_flush && kind == KIND_CU_HEADER && !next_list_busy
+                        && !cu_rejected && cu_y != 3'd0 && issue_quiet;
+  assign decode_fetch_blocks = decode_claimed[{cu_y - 3'd1, 3'd0} +: 8] & cu_row_mask;
+
   // Decode actions
   logic       decode_take;
   logic [7:0] decode_causes;
@@ -231,7 +243,7 @@ module spr_sequencer #(
       if (list_flush) begin
         item_push = 1'b1;
         item_push_type = ITEM_CU;
-        item_push_payload = {34'd0, pending_cu};
+        item_push_payload = {33'd0, pending_cu};
         decode_causes[CAUSE_LIST] = 1'b1;
       end else begin
         case (kind)
@@ -259,7 +271,7 @@ module spr_sequencer #(
               if (cu_new_count == 6'd0) begin
                 item_push = 1'b1;
                 item_push_type = ITEM_CU;
-                item_push_payload = {34'd0, cu_above_ok, !cu_rejected && ctu_full_after, cu_rejected,
+                item_push_payload = {33'd0, decode_fetch, cu_above_ok, !cu_rejected && ctu_full_after, cu_rejected,
                                      cu_height_m1, cu_width_m1, cu_y, cu_x};
               end
             end
@@ -271,7 +283,7 @@ module spr_sequencer #(
               if (list_pending <= 6'd2) begin
                 item_push = 1'b1;
                 item_push_type = ITEM_CU;
-                item_push_payload = {34'd0, pending_cu};
+                item_push_payload = {33'd0, pending_cu};
               end
             end else begin
               decode_causes[CAUSE_LIST] = 1'b1;
@@ -323,7 +335,7 @@ module spr_sequencer #(
       list_pending <= 6'd0;
       list_next_index <= 6'd0;
       list_size <= 6'd0;
-      pending_cu <= 22'd0;
+      pending_cu <= 23'd0;
     end else if (desc_valid && item_space) begin
       if (list_flush) begin
         list_pending <= 6'd0;
@@ -347,7 +359,7 @@ module spr_sequencer #(
               list_size <= list_rebuild_size;
               list_pending <= cu_new_count;
               list_next_index <= reuse_count;
-              pending_cu <= {cu_above_ok, !cu_rejected && ctu_full_after, cu_rejected,
+              pending_cu <= {decode_fetch, cu_above_ok, !cu_rejected && ctu_full_after, cu_rejected,
                              cu_height_m1, cu_width_m1, cu_y, cu_x};
               if (!cu_rejected) begin
                 decode_claimed <= claimed_after;
@@ -583,8 +595,7 @@ module spr_sequencer #(
   logic [5:0]  cu_column;
   logic [12:0] cu_left;
   logic        closing;
-  logic        fetching;
-  logic        fetch_wait;
+  logic [1:0]  fetch_wait;
 
   logic [LANE_BITS-1:0] column_offset;
   logic [COUNT_BITS-1:0] window_space;
@@ -613,7 +624,13 @@ module spr_sequencer #(
   logic        drop_now;
   logic        discard_pixel;
 
-  assign stall = closing || fetching || fetch_wait || commit_backlog;
+  // Windows follow a fetch of the row above as its words arrive, the first
+  // three cycles after the fetch starts. A fetch started at the header is
+  // that far ahead of the CU's first string. One started at the CU item
+  // holds the string issue two cycles after it (fetch_wait[1]).
+  logic fetch_pace_stall;
+
+  assign stall = closing || fetch_wait[1] || fetch_pace_stall || commit_backlog;
 
   // Counts within the window. A CU ends on a window boundary, because its
   // size and every row are multiples of the window, so the CU is in its
@@ -847,12 +864,13 @@ module spr_sequencer #(
     end
   end
 
-  assign boundary_needs_fetch = held_payload[5:3] != 3'd0 && !held_payload[12];
+  assign boundary_needs_fetch = held_payload[5:3] != 3'd0 && !held_payload[12] && !held_payload[22];
 
-  // Boundary steps: a CU waits for the pipeline to drain before its fetch,
-  // so that a fetch never reads a word whose commit is still pending. When
-  // the staging buffer already holds the row above, only the lane writes in
-  // flight must land, since they update the tags.
+  // Boundary steps: a CU whose fetch did not start at its header waits for
+  // the pipeline to drain before its fetch, so that a fetch never reads a
+  // word whose commit is still pending. When the staging buffer already
+  // holds the row above, only the lane writes in flight must land, since
+  // they update the tags.
   logic boundary_go;
 
   always_comb begin
@@ -870,7 +888,13 @@ module spr_sequencer #(
   assign issue_switch = boundary_go && held_type == ITEM_CU;
   assign list_switch = issue_switch;
 
-  assign fetch_start = boundary_go && held_type == ITEM_CU && boundary_needs_fetch && !(!lanes_busy && probe_held);
+  logic boundary_fetch;
+
+  assign boundary_fetch = boundary_go && held_type == ITEM_CU && boundary_needs_fetch && !(!lanes_busy && probe_held);
+  assign fetch_start = decode_fetch || boundary_fetch;
+  assign fetch_read_row = decode_fetch ? {cu_y, 3'd0} : boundary_y;
+  assign fetch_read_blocks = decode_fetch ? decode_fetch_blocks
+                                          : 8'(held_payload[21:14] << held_payload[2:0]) & boundary_row_mask;
   assign fetch_row = boundary_y;
   assign fetch_x0 = held_payload[2:0];
   assign fetch_width = held_payload[8:6];
@@ -885,16 +909,36 @@ module spr_sequencer #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fetching <= 1'b0;
-      fetch_wait <= 1'b0;
+      fetch_wait <= 2'd0;
     end else begin
-      fetch_wait <= fetch_start;
-      if (fetch_start) begin
-        fetching <= 1'b1;
-      end else if (fetch_done) begin
-        fetching <= 1'b0;
+      fetch_wait <= {fetch_wait[0], boundary_fetch};
+    end
+  end
+
+  // At 8 lanes a window of the first row needs a chroma word and two luma
+  // words, which the fetch reads one a cycle, so after a fetch the windows
+  // of that row are paced at two cycles
+  if (LANES > 4) begin : g_fetch_pace
+    logic fetch_paced;
+    logic window_moved;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fetch_paced <= 1'b0;
+        window_moved <= 1'b0;
+      end else begin
+        if (fetch_start) begin
+          fetch_paced <= 1'b1;
+        end else if (issue && window_full && row_last_window) begin
+          fetch_paced <= 1'b0;
+        end
+        window_moved <= issue && window_full;
       end
     end
+
+    assign fetch_pace_stall = fetch_paced && window_moved;
+  end else begin : g_fetch_lead
+    assign fetch_pace_stall = 1'b0;
   end
 
   assign close_valid = closing && !pipeline_busy && drain_ready;
@@ -1059,6 +1103,9 @@ module spr_sequencer #(
       end
     end
   end
+
+  assign issue_quiet = !held_valid && queue_count == 3'd0 && !current_valid && !next_valid && cu_state != CU_OPEN
+                       && !pipeline_busy;
 
   assign idle = !desc_valid && queue_count == 3'd0 && !held_valid && !current_valid && !next_valid
                 && !issue_ctu_active && !closing && !pipeline_busy;

@@ -26,14 +26,15 @@ module spr_staging #(
   input  logic [31:0] chroma_cb_value,
   input  logic [31:0] chroma_cr_value,
 
-  // fetch request
+  // fetch request and probe
   input  logic        fetch_start,
   input  logic        fetch_slot,
+  input  logic [5:0]  fetch_read_row,
+  input  logic [7:0]  fetch_read_blocks,
   input  logic [5:0]  fetch_row,
   input  logic [2:0]  fetch_x0,
   input  logic [2:0]  fetch_width,
   input  logic [7:0]  fetch_above_ok,
-  output logic        fetch_done,
   output logic        probe_held,
 
   // sample buffer
@@ -159,12 +160,8 @@ module spr_staging #(
   // ==========================================================================
 
   logic        fetch_active;
-  logic        fetch_scan;
   logic        request_slot;
   logic [5:0]  request_row;
-  logic [2:0]  request_x0;
-  logic [2:0]  request_width;
-  logic [7:0]  request_above_ok;
   logic [15:0] luma_pending;
   logic [7:0]  chroma_pending;
   logic        chroma_second;
@@ -203,11 +200,6 @@ module spr_staging #(
                                       && chroma_tag_row[chroma_row_above[0]][word] == chroma_row_above);
     end
   endfunction
-
-  logic [15:0] luma_missing;
-  logic [7:0]  chroma_missing;
-
-  assign {chroma_missing, luma_missing} = missing_words(request_row, request_x0, request_width, request_above_ok);
 
   // Probe with the staging write in flight, as its tags will read after it
   function automatic logic [23:0] missing_ahead(input logic [5:0] row, input logic [2:0] x0, input logic [2:0] width,
@@ -268,45 +260,42 @@ module spr_staging #(
     end
   end
 
-  assign luma_fetch_valid = fetch_active && !fetch_scan && luma_pending != 16'd0;
+  assign luma_fetch_valid = fetch_active && luma_pending != 16'd0;
   assign luma_fetch_slot = request_slot;
   assign luma_fetch_bank = above_row[1:0];
   assign luma_fetch_address = {above_row[5:2], luma_pick};
-  assign chroma_fetch_valid = fetch_active && !fetch_scan && chroma_pending != 8'd0;
+  assign chroma_fetch_valid = fetch_active && chroma_pending != 8'd0;
   assign chroma_fetch_bank = above_chroma_row[1:0];
   assign chroma_fetch_address = {request_slot, above_chroma_row[4:2], chroma_second, chroma_pick};
 
   always_ff @(posedge clk) begin
     if (fetch_start) begin
       request_slot <= fetch_slot;
-      request_row <= fetch_row;
-      request_x0 <= fetch_x0;
-      request_width <= fetch_width;
-      request_above_ok <= fetch_above_ok;
+      request_row <= fetch_read_row;
     end
   end
 
+  // Every word above the requested blocks is read, held or not, in
+  // ascending order from the cycle after the request. No commit is pending
+  // when a fetch starts, so a held word reads back as it stands.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_active <= 1'b0;
-      fetch_scan <= 1'b0;
       luma_pending <= 16'd0;
       chroma_pending <= 8'd0;
       chroma_second <= 1'b0;
       luma_return_valid <= 2'd0;
       chroma_return_valid <= 2'd0;
-      fetch_done <= 1'b0;
     end else begin
-      fetch_done <= 1'b0;
       luma_return_valid <= {luma_return_valid[0], luma_fetch_valid};
       chroma_return_valid <= {chroma_return_valid[0], chroma_fetch_valid};
       if (fetch_start) begin
         fetch_active <= 1'b1;
-        fetch_scan <= 1'b1;
-      end else if (fetch_scan) begin
-        fetch_scan <= 1'b0;
-        luma_pending <= luma_missing;
-        chroma_pending <= chroma_missing;
+        for (int block = 0; block < 8; block++) begin
+          luma_pending[2 * block] <= fetch_read_blocks[block];
+          luma_pending[2 * block + 1] <= fetch_read_blocks[block];
+        end
+        chroma_pending <= fetch_read_blocks;
         chroma_second <= 1'b0;
       end else if (fetch_active) begin
         if (luma_fetch_valid) begin
@@ -321,7 +310,6 @@ module spr_staging #(
         if (luma_pending == 16'd0 && chroma_pending == 8'd0 && luma_return_valid == 2'd0
             && chroma_return_valid == 2'd0) begin
           fetch_active <= 1'b0;
-          fetch_done <= 1'b1;
         end
       end
     end

@@ -27,6 +27,8 @@ module spr_staging_order #(
   input  logic [31:0] chroma_cr_value,
   input  logic        fetch_start,
   input  logic        fetch_slot,
+  input  logic [5:0]  fetch_read_row,
+  input  logic [7:0]  fetch_read_blocks,
   input  logic [5:0]  fetch_row,
   input  logic [2:0]  fetch_x0,
   input  logic [2:0]  fetch_width,
@@ -35,7 +37,6 @@ module spr_staging_order #(
   input  logic [31:0] chroma_fetch_data
 );
 
-  logic        fetch_done;
   logic        probe_held;
   logic        luma_commit_valid;
   logic        luma_commit_slot;
@@ -82,31 +83,14 @@ module spr_staging_order #(
   // Sequencer stall, as seen at the staging ports
   // ==========================================================================
 
-  // Copies of the sequencer's fetching and fetch_wait registers
-  logic fetching;
-  logic fetch_wait;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fetching <= 1'b0;
-      fetch_wait <= 1'b0;
-    end else begin
-      fetch_wait <= fetch_start;
-      if (fetch_start) begin
-        fetching <= 1'b1;
-      end else if (fetch_done) begin
-        fetching <= 1'b0;
-      end
-    end
-  end
-
-  // A window issued in cycle t is a lane write in cycle t + 2
+  // A window issued in cycle t is a lane write in cycle t + 2. The other
+  // stall terms of the sequencer only take windows away.
   logic issue_open;
   logic issue_open_1 = 1'b0;
   logic issue_open_2 = 1'b0;
   logic fetch_start_1 = 1'b0;
 
-  assign issue_open = !commit_backlog && !fetching && !fetch_wait && !fetch_start;
+  assign issue_open = !commit_backlog;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -128,7 +112,15 @@ module spr_staging_order #(
       assume (chroma_word != 8'd0 && (chroma_word & (chroma_word - 8'd1)) == 8'd0);
     end
     if (fetch_start) begin
-      assume (!busy && !fetching && !fetch_wait);
+      assume (!busy);
+    end
+  end
+
+  // While a fetch runs, chroma is written only by the first row of its CU,
+  // the parity other than that of the row above
+  always_comb begin
+    if (chroma_valid && u_staging.fetch_active) begin
+      assume (luma_row[1] == u_staging.request_row[1]);
     end
   end
 
@@ -223,13 +215,13 @@ module spr_staging_order #(
     end
   end
 
-  // A chroma commit reads a word that its own slot and row wrote last, and no
-  // fetch runs while a commit leaves
+  // A chroma commit reads a word that its own slot and row wrote last, and
+  // never meets a fetch read on one macro
   always_ff @(posedge clk) begin
     if (rst_n && chroma_commit_valid) begin
       assert (word_owner[chroma_commit_bank[0]][chroma_commit_address[2:0]]
               == {chroma_commit_address[7], chroma_commit_address[6:4], chroma_commit_bank});
-      assert (!fetching && !fetch_wait);
+      assert (!chroma_fetch_valid || chroma_fetch_bank[0] != chroma_commit_bank[0]);
     end
   end
 
@@ -240,7 +232,7 @@ module spr_staging_order #(
   // Each is proved with the rest. Every waiting entry and the word in the
   // commit stage belong to the last row that wrote their parity, the queue
   // holds at most six entries at four lanes and eight at eight lanes, and
-  // the queue is empty while a fetch runs.
+  // while a fetch runs they all have the parity of the fetch's CU row.
   localparam logic [3:0] QUEUE_BOUND = (LANES > 4) ? 4'd8 : 4'd6;
 
   logic [9:0] waiting_entry [8];
@@ -264,14 +256,18 @@ module spr_staging_order #(
         assert ({u_staging.last_chroma_slot, u_staging.last_chroma_row}
                 == parity_owner[u_staging.last_chroma_row[0]]);
       end
-      if (u_staging.fetch_scan || u_staging.luma_return_valid != 2'd0 || u_staging.chroma_return_valid != 2'd0) begin
+      if (u_staging.luma_return_valid != 2'd0 || u_staging.chroma_return_valid != 2'd0) begin
         assert (u_staging.fetch_active);
       end
       if (u_staging.fetch_active) begin
-        assert (fetching);
-      end
-      if (fetching || fetch_wait) begin
-        assert (u_staging.queue_count == 4'd0 && !u_staging.last_chroma_valid && !chroma_valid);
+        for (int index = 0; index < 8; index++) begin
+          if (4'(index) < u_staging.queue_count) begin
+            assert (waiting_entry[index][8] == u_staging.request_row[1]);
+          end
+        end
+        if (u_staging.last_chroma_valid) begin
+          assert (u_staging.last_chroma_row[0] == u_staging.request_row[1]);
+        end
       end
     end
   end
