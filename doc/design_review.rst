@@ -282,14 +282,15 @@ listed in the following table.
        the same bank.
      - tests/test_chroma_port.py and bench run test=latency.
    * - L7
-     - The CU-start terms (2 + 3, and w / 4 + 6 where the row above is not
-       held) are looser than the plan's one gap cycle a CU and its fetch
+     - The CU-start terms (2 + 3, and a fetch term where the row above is
+       not held) are looser than the plan's one gap cycle a CU and its fetch
        ahead of the lanes.
      - medium
-     - Kept, because the design reads the list a cycle ahead, compares row
-       tags in the sequencer and fetches a row in full at every lane count.
-       Section 7.6 states the departure.
-     - Bench run test=latency.
+     - Kept, because the design reads the list a cycle ahead and compares row
+       tags in the sequencer. The fetch term is 2 cycles (2 + w' / 8 at 8
+       lanes), and none where the fetch starts at the CU header, because the
+       windows follow the fetch's reads. Section 7.6 states the departure.
+     - Bench runs test=latency and test=fetch_idle.
    * - L8
      - The output FIFO row gave no cycle count, and the wait is for a
        sample-buffer slot, about 100 cycles a CTU on bottom-row CTUs of an

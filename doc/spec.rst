@@ -476,9 +476,10 @@ unclaimed block are not fetched, because their pixels take the defined
 value.
 
 A fetch reads every word above the claimed blocks under the CU, held or not,
-in ascending order from the cycle after it starts. It reads one luma word a cycle, and the Cb
-and Cr words of a chroma word in two cycles. A word read in cycle t is in the
-staging buffer from cycle t + 3, in time for a window issued in cycle t + 1.
+in ascending order from the cycle after it starts. It reads one luma word a
+cycle, and the Cb and Cr words of a chroma word in two cycles. A word read in
+cycle t is in the staging buffer from cycle t + 3, in time for a window issued
+in cycle t + 1.
 The windows of the first row follow the fetch. The first is issued at least
 three cycles after the fetch starts, which the first string of a CU whose
 fetch started at its header cannot precede. Windows then go one a cycle,

@@ -826,7 +826,7 @@ LATENCY_RECORD_WORD = 2
 LIST_SWITCH_CYCLES = 2
 LANDING_CYCLES = 3
 CHROMA_WORD_POSITIONS = 8
-FETCH_BASE_CYCLES = 6
+FETCH_CYCLES = 2
 LUMA_MACROS = 8
 
 
@@ -962,7 +962,7 @@ def latency_entries(stream, trace, lanes):
                 else:
                     wait += LANDING_CYCLES
                 if not staging.holds_row_above(cu):
-                    wait += cu.width // 4 + FETCH_BASE_CYCLES + luma_backlog(previous_cu, lanes)
+                    wait += FETCH_CYCLES + luma_backlog(previous_cu, lanes)
         previous_cu = cu
         if any(write.cu is not cu for write in cycle):
             raise AssertionError("an issue cycle spans two CUs")
