@@ -12,7 +12,7 @@ spr,max_delays_ns,12.111
 spr,period_ns,1.111
 spr,power_mw,79.3113
 spr,setup_slack_ns,0.004438
-spr,synth_cells,49251
+spr,synth_cells,49062
 spr,timed_endpoints,32174
 spr,wire_length_um,531297
 spr-eco,bench_ctu_cycles,1276
