@@ -27,7 +27,7 @@ FLOORPLAN_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/floorplan.inputs flo
                   flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl)
 PLACE_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/place.inputs flow/config.mk flow/set_rc.tcl \
                   flow/fence_hold.tcl flow/fence_release.tcl flow/place_post.tcl flow/gate_place.tcl \
-                  flow/scan_stitch.tcl)
+                  flow/scan_stitch.tcl flow/anchors.tcl flow/anchors.tsv)
 
 .PHONY: synth floorplan place report-place early check-floorplan ci-flow clean cts grt route eco final reports sizing sram-guard \
         signoff scan-sim reset-sim bench-lanes formal formal-fault

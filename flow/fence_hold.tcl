@@ -111,3 +111,5 @@ foreach region [$block getRegions] {
   utl::info FLW 931 "fence_hold: $placed flops of [$region getName] held in their strip"
   odb::dbRegion_destroy $region
 }
+
+source [file join [file dirname [info script]] anchors.tcl]
