@@ -212,6 +212,13 @@ module spr_sequencer #(
   assign list_total = {1'b0, reuse_count} + {1'b0, cu_new_count};
   assign list_overflow = list_total > 7'd32;
 
+  // Decode actions
+  logic       decode_take;
+  logic [7:0] decode_causes;
+  logic       list_flush;
+
+  assign list_flush = list_pending != 6'd0 && kind != KIND_LIST;
+
   // A header that finds the issue side empty and every commit written
   // starts the fetch of its row above at once, and its CU item records it
   // (payload bit 22)
@@ -222,13 +229,6 @@ module spr_sequencer #(
   assign decode_fetch = desc_valid && item_space && !list_flush && kind == KIND_CU_HEADER && !next_list_busy
                         && !cu_rejected && cu_y != 3'd0 && issue_quiet;
   assign decode_fetch_blocks = decode_claimed[{cu_y - 3'd1, 3'd0} +: 8] & cu_row_mask;
-
-  // Decode actions
-  logic       decode_take;
-  logic [7:0] decode_causes;
-  logic       list_flush;
-
-  assign list_flush = list_pending != 6'd0 && kind != KIND_LIST;
 
   always_comb begin
     decode_take = 1'b0;
