@@ -80,10 +80,7 @@
       "+test=reset_domains +seed=9 +verilator+rand+reset+2",
       "+test=reset_minimum +seed=10 +verilator+rand+reset+2",
       "+test=reset_sweep +seed=11",
-      "+test=tags +seed=12",
-      "+test=rebuild_idle +seed=13",
-      "+test=close_disabled +seed=14",
-      "+test=fetch_idle +seed=15"
+      "+test=tags +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

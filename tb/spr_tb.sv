@@ -1901,9 +1901,14 @@ module spr_tb;
         default_cases("errors");
         run_cases(GAP_RANDOM, GAP_RANDOM, READY_TOGGLE);
       end
+      // The runs of a paused descriptor stream share the edge run, since
+      // the sign-off bench takes at most 12 runs
       "edge": begin
         default_cases("edge");
         run_cases(GAP_RANDOM, GAP_RANDOM, READY_STALL);
+        test_rebuild_idle();
+        test_close_disabled();
+        test_fetch_idle();
       end
       "registers":    test_registers();
       "reset_domains": test_reset_domains();

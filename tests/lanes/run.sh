@@ -19,8 +19,8 @@
 # at one beat a cycle, and every period run must then fail.
 #
 # The tests of a paused descriptor stream (rebuild_idle, close_disabled and
-# fetch_idle) run at every lane count, with their sign-off arguments, except
-# in the fault runs.
+# fetch_idle), which the sign-off bench runs inside its edge run, run on
+# their own at every lane count, except in the fault runs.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -123,7 +123,7 @@ for lanes in "$@"; do
     [ $run = period ] && args="$workload_args +ctu_period"
     [ $run = period ] && [ $period_fault = 1 ] && args="$args +ctu_period_bound=767"
     case $run in
-      rebuild_idle | close_disabled | fetch_idle) args=$(plusargs_of $run) || { status=1; continue; } ;;
+      rebuild_idle | close_disabled | fetch_idle) args="+test=$run" ;;
     esac
 
     # The throughput bound at eight lanes holds for strings of eight pixels
