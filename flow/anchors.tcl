@@ -21,7 +21,8 @@ close $table
 
 set ::spr_anchored {}
 foreach inst [$block getInsts] {
-  if { ![regexp {^([^$]+)\$} [$inst getName] -> base] || ![dict exists $anchors $base] } {
+  if { ![[$inst getMaster] isSequential] || ![regexp {^([^$]+)\$} [$inst getName] -> base]
+       || ![dict exists $anchors $base] } {
     continue
   }
   lassign [dict get $anchors $base] x y orient
