@@ -339,7 +339,8 @@ def test_chroma_pacing_at_eight_lanes():
 def test_cu_start_at_each_lane_count():
     # The CU at row 16 holds its row above. Rows 16 to 23 replace row 7 in
     # the staging buffer, so the CU at row 8 fetches its row above behind
-    # the last row of the CU before.
+    # the last row of the CU before, with a fetch term of 2 cycles (and the
+    # 8 words of that row's luma queue at 8 lanes).
     descriptors = [encode_ctu_start(3, 8, 3)]
     for y in (0, 2, 1):
         descriptors += [encode_cu_header(0, y, 8, 1, 0, 1), encode_list((7, 8, 9))]
@@ -350,7 +351,7 @@ def test_cu_start_at_each_lane_count():
         cycles, waits = schedule(descriptors, lanes)
         starts[lanes] = [waits[next(number for number, cycle in enumerate(cycles)
                                     if cycle[0].cu.y == y)] for y in (16, 8)]
-    assert starts == {2: [5, 27], 4: [5, 27], 8: [3, 33]}
+    assert starts == {2: [5, 7], 4: [5, 7], 8: [3, 13]}
 
 
 def test_luma_bank_order_after_a_wider_cu():
@@ -392,4 +393,4 @@ def test_committed_counts_name_each_lane_count():
             lines = len(path.read_text().splitlines()) - 1 if path.exists() else 0
             assert counts[entry] == lines, (folder.name, name)
             checked += counts[entry] > 0
-    assert checked == 18
+    assert checked == 21
