@@ -79,7 +79,7 @@ free, and while the CTRL enable is clear (section 8).
 The customer plans about 48,000 placed instances. The following table gives
 the standard cells and the setup slack at SS, without wires, of the flow's
 synthesis at 2, 4 and 8 lanes (``make sizing`` on the RTL of commit
-5f7c929). Most of the logic is the staging buffer, the two
+61cd373). Most of the logic is the staging buffer, the two
 reference lists and the pass-through, whose size does not depend on
 ``LANES``, so 2 and 4 lanes differ by less than 1%. Eight lanes add the
 four luma commit queues with their 1,312 entry flops, the second luma word
@@ -91,9 +91,9 @@ reach the planned count.
 ========= =============== ==============
 ``LANES`` Standard cells  Slack at SS
 ========= =============== ==============
-2         49,319          +135.0 ps
-4         49,251          +135.1 ps
-8         58,490          +135.0 ps
+2         48,898          +136.2 ps
+4         49,132          +132.6 ps
+8         58,307          +134.9 ps
 ========= =============== ==============
 
 Each count excludes the 16 SRAM macros. The scan flops replace the plain

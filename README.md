@@ -133,9 +133,9 @@ stream (the period run of `make bench-lanes`, on the same cases).
 
 | `LANES` | standard cells | synthesis slack at SS | workload cycles a CTU | CTU period at the output | bound |
 |---|---|---|---|---|---|
-| 2 | 49,319 | +135.0 ps | 2,300 | 2,293 | 3,200 |
-| 4 | 49,251 | +135.1 ps | 1,276 | 1,269 | 1,600 |
-| 8 | 58,490 | +135.0 ps | 779 (case workload_long, 8-pixel strings) | 770 | 800 |
+| 2 | 48,898 | +136.2 ps | 2,300 | 2,293 | 3,200 |
+| 4 | 49,132 | +132.6 ps | 1,276 | 1,269 | 1,600 |
+| 8 | 58,307 | +134.9 ps | 779 (case workload_long, 8-pixel strings) | 770 | 800 |
 
 A run of one-pixel strings (case workload_single, in `make bench-lanes` at
 2, 4 and 8 lanes) takes 4,348, 4,348 and 4,292 cycles a CTU, against
