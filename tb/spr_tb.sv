@@ -1442,6 +1442,41 @@ module spr_tb;
     end
   endtask
 
+  // The last header is rejected with its row above claimed. It is held
+  // until even one pixel a cycle would have written every position before
+  // it, so it reaches a quiet unit, where a fetch started for it would hold
+  // back the close by the CTU end behind it.
+  localparam int REJECT_QUIET_CYCLES = 1000;
+
+  task automatic test_reject_idle();
+    logic [31:0] value;
+    default_cases("reject_idle");
+    foreach (case_list[i]) begin
+      int header;
+      int span;
+
+      reset_between_cases();
+      start_case(case_list[i], GAP_NONE, GAP_NONE, READY_ALWAYS);
+      header = desc_total - 1;
+      while (header > 0 && desc_mem[header][63:60] != 4'd2) header--;
+      desc_pause_index = header;
+      while (!desc_paused) @(clk_strobe);
+      repeat (REJECT_QUIET_CYCLES) @(clk_strobe);
+      move_pause(-1);
+      finish_case();
+
+      // The CTU start and the CTU end reach the issue stage through the same
+      // stages, and CTU_CYCLES counts the cycles of both takes
+      span = int'(desc_accept_cycle[desc_total - 1] - first_ctu_accept) + 1;
+      reg_read(ADDR_CTU_CYCLES, value);
+      $display("case %s: CTU end accepted %0d cycles after the CTU start, CTU_CYCLES %0d at %0d lanes",
+               case_name, span - 1, value, lanes);
+      if (int'(value) != span)
+        fail($sformatf("case %s: CTU_CYCLES %0d, expected %0d from the take of the CTU start to that of the CTU end at %0d lanes",
+                       case_name, value, span, lanes));
+    end
+  endtask
+
   // ==========================================================================
   // Register tests
   // ==========================================================================
@@ -1909,6 +1944,7 @@ module spr_tb;
         test_rebuild_idle();
         test_close_disabled();
         test_fetch_idle();
+        test_reject_idle();
       end
       "registers":    test_registers();
       "reset_domains": test_reset_domains();
@@ -1921,6 +1957,7 @@ module spr_tb;
       "rebuild_idle":   test_rebuild_idle();
       "close_disabled": test_close_disabled();
       "fetch_idle":     test_fetch_idle();
+      "reject_idle":    test_reject_idle();
       default: fail_fatal($sformatf("unknown test %s", test_name));
     endcase
 

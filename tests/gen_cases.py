@@ -763,6 +763,21 @@ def build_fetch_idle():
     return stream
 
 
+# The bench holds the last header until the unit is quiet. That header
+# overlaps the CU at row 8 and is rejected, and the CTU end right behind it
+# closes the CTU with four blocks unclaimed.
+def build_reject_idle():
+    stream = Stream(0x5A0F)
+    stream.ctu_start(6, 8, 2)
+    stream.header(0, 0, 8, 1, 0, new_list(stream, 4))
+    stream.strings([equal_value(200, 0), equal_value(200, 1), equal_value(112, 2)])
+    stream.header(0, 1, 4, 1, 0xF, [])
+    stream.strings([copy_above(32), equal_value(224, 3)])
+    stream.header(0, 1, 8, 1, 0xF, [], claim=False)
+    stream.ctu_end()
+    return stream
+
+
 # ============================================================================
 # Case table and writer
 # ============================================================================
@@ -788,6 +803,7 @@ CASES = {
     "close_disabled":      (build_close_disabled,      False, True),
     "close_disabled_wide": (build_close_disabled_wide, False, True),
     "fetch_idle":          (build_fetch_idle,          True,  False),
+    "reject_idle":         (build_reject_idle,         False, True),
 }
 
 
