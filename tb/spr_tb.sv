@@ -1442,6 +1442,78 @@ module spr_tb;
     end
   endtask
 
+  // Each header of block row 1 is held until the unit is quiet, so both find
+  // it empty and start their fetch at once. The first has its row above
+  // still in the staging buffer and the second must fetch it, which may not
+  // delay its first window.
+  localparam int HEADER_QUIET_CYCLES = 400;
+
+  // Cycles from the acceptance of a Strings descriptor to the last write of
+  // the first luma word of its first issue cycle
+  function automatic int first_luma_cycles(int strings);
+    for (int c = 0; c < lat_cycles; c++) begin
+      if (int'(lat_mem[lat_first[c]][107:92]) != strings) continue;
+      for (int r = lat_first[c]; r < lat_first[c] + lat_count[c]; r++) begin
+        int macro = int'(lat_mem[r][47:44]);
+        int address = int'(lat_mem[r][43:36]);
+        if (lat_mem[r][127:124] != 4'd2 || macro >= 8) continue;
+        if (!find_macro(macro) || !sram_mirror_pkg::mirror[macro_path[macro]].exists(address)) return -1;
+        return int'((sram_mirror_pkg::mirror[macro_path[macro]][address].written
+                     - desc_accept_time[strings]) / period_ns);
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic test_fetch_header();
+    default_cases("fetch_header");
+    foreach (case_list[i]) begin
+      int held [$];
+      int cycles [2];
+
+      reset_between_cases();
+      lat_words_checked = 0;
+      lat_chroma_late = 0;
+      lat_missed_cycles = 0;
+      lat_checks_done = 0;
+      lat_worst_late = 0;
+      lat_worst_cycle = -1;
+      lat_luma_allowed = 0;
+      start_case(case_list[i], GAP_NONE, GAP_NONE, READY_ALWAYS);
+      if (lat_cycles == 0) fail_fatal($sformatf("case %s has no latency records", case_name));
+      for (int d = 0; d < desc_total; d++)
+        if (desc_mem[d][63:60] == 4'd2 && desc_mem[d][56:54] == 3'd1) held.push_back(d);
+      if (held.size() != 2) fail_fatal($sformatf("case %s has %0d headers in block row 1, not 2", case_name, held.size()));
+
+      // Hold each header until the unit is quiet
+      desc_pause_index = held[0];
+      foreach (held[h]) begin
+        if (h > 0) move_pause(held[h]);
+        while (desc_accepted < held[h] || !desc_paused) @(clk_strobe);
+        repeat (HEADER_QUIET_CYCLES) @(clk_strobe);
+      end
+      move_pause(-1);
+      finish_case();
+      repeat (LATENCY_LIMIT + LATE_SEARCH) clk_next();
+      if (lat_checks_done != lat_cycles)
+        fail($sformatf("case %s: latency of %0d issue cycles not settled (%0d checked)",
+                       case_name, lat_cycles, lat_checks_done));
+      if (lat_missed_cycles > 0)
+        fail($sformatf("case %s latency: %0d of %0d issue cycles miss their deadline, worst by %0d cycles at issue cycle %0d",
+                       case_name, lat_missed_cycles, lat_cycles, lat_worst_late, lat_worst_cycle));
+
+      // First luma word after each held header
+      foreach (held[h]) cycles[h] = first_luma_cycles(held[h] + 1);
+      $display("case %s: first luma word %0d cycles after the Strings descriptor with the row above held, %0d with it fetched, at %0d lanes",
+               case_name, cycles[0], cycles[1], lanes);
+      if (cycles[0] < 0 || cycles[1] < 0)
+        fail($sformatf("case %s: first luma word of a held header not found", case_name));
+      else if (cycles[1] > cycles[0])
+        fail($sformatf("case %s: the first window after the header that fetches its row above is %0d cycles later than after the one that has it held, at %0d lanes",
+                       case_name, cycles[1] - cycles[0], lanes));
+    end
+  endtask
+
   // The last header is rejected with its row above claimed. It is held
   // until even one pixel a cycle would have written every position before
   // it, so it reaches a quiet unit, where a fetch started for it would hold
@@ -1944,6 +2016,7 @@ module spr_tb;
         test_rebuild_idle();
         test_close_disabled();
         test_fetch_idle();
+        test_fetch_header();
         test_reject_idle();
       end
       "registers":    test_registers();
@@ -1957,6 +2030,7 @@ module spr_tb;
       "rebuild_idle":   test_rebuild_idle();
       "close_disabled": test_close_disabled();
       "fetch_idle":     test_fetch_idle();
+      "fetch_header":   test_fetch_header();
       "reject_idle":    test_reject_idle();
       default: fail_fatal($sformatf("unknown test %s", test_name));
     endcase

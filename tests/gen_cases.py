@@ -763,6 +763,27 @@ def build_fetch_idle():
     return stream
 
 
+# The bench holds each header of block row 1 until the unit is quiet. Row 7
+# is still held above the CU at (0, 1), and row 23 of the CU at (1, 2) has
+# replaced it above the CU at (1, 1), which must fetch it.
+def build_fetch_header():
+    stream = Stream(0x5A15)
+    stream.ctu_start(7, 2, 3)
+    stream.header(0, 0, 1, 1, 0, new_list(stream, 2))
+    stream.strings([equal_value(40, 0), equal_value(24, 1)])
+    stream.header(0, 1, 1, 1, 0x3, [])
+    stream.strings([copy_above(64)])
+    stream.header(1, 0, 1, 1, 0x3, [])
+    stream.strings([equal_value(24, 1), equal_value(40, 0)])
+    stream.header(1, 2, 1, 1, 0x3, [])
+    stream.strings([equal_value(64, 0)])
+    stream.header(1, 1, 1, 1, 0x3, [])
+    stream.strings([copy_above(64)])
+    stream.header(0, 2, 1, 1, 0x3, [])
+    stream.strings([equal_value(64, 1)])
+    return stream
+
+
 # The bench holds the last header until the unit is quiet. That header
 # overlaps the CU at row 8 and is rejected, and the CTU end right behind it
 # closes the CTU with four blocks unclaimed.
@@ -803,6 +824,7 @@ CASES = {
     "close_disabled":      (build_close_disabled,      False, True),
     "close_disabled_wide": (build_close_disabled_wide, False, True),
     "fetch_idle":          (build_fetch_idle,          True,  False),
+    "fetch_header":        (build_fetch_header,        True,  False),
     "reject_idle":         (build_reject_idle,         False, True),
 }
 

@@ -19,8 +19,9 @@
 # at one beat a cycle, and every period run must then fail.
 #
 # The tests of a paused descriptor stream (rebuild_idle, close_disabled,
-# fetch_idle and reject_idle), which the sign-off bench runs inside its edge
-# run, run on their own at every lane count, except in the fault runs.
+# fetch_idle, fetch_header and reject_idle), which the sign-off bench runs
+# inside its edge run, run on their own at every lane count, except in the
+# fault runs.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -115,7 +116,7 @@ for lanes in "$@"; do
   [ "$lanes" = 4 ] && runs="single period"
   [ "$lanes" = 4 ] && [ $fault = 1 ] && runs="latency single period"
   [ $period_fault = 1 ] && runs=period
-  [ $fault = 0 ] && [ $period_fault = 0 ] && runs="$runs rebuild_idle close_disabled fetch_idle reject_idle"
+  [ $fault = 0 ] && [ $period_fault = 0 ] && runs="$runs rebuild_idle close_disabled fetch_idle fetch_header reject_idle"
   for run in $runs; do
     args=$workload_args
     [ $run = latency ] && args=$latency_args
@@ -123,7 +124,7 @@ for lanes in "$@"; do
     [ $run = period ] && args="$workload_args +ctu_period"
     [ $run = period ] && [ $period_fault = 1 ] && args="$args +ctu_period_bound=767"
     case $run in
-      rebuild_idle | close_disabled | fetch_idle | reject_idle) args="+test=$run" ;;
+      rebuild_idle | close_disabled | fetch_idle | fetch_header | reject_idle) args="+test=$run" ;;
     esac
 
     # The throughput bound at eight lanes holds for strings of eight pixels
@@ -148,6 +149,7 @@ for lanes in "$@"; do
     # The latency misses of fetch_idle stay in its log, so that its verdicts show
     shown='latency at\|BENCH FAIL\|latency miss\|one-pixel bound\|ctu period at'
     [ $run = fetch_idle ] && shown='latency at\|BENCH FAIL\|CTU_CYCLES [0-9]*, bound'
+    [ $run = fetch_header ] && shown='BENCH FAIL\|latency miss\|first luma word'
     [ $run = reject_idle ] && shown='BENCH FAIL\|CTU_CYCLES [0-9]* at'
     grep -h "$shown" "$log" | head -16 | sed "s/^/LANES $lanes $run: /"
     measured=1
