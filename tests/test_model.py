@@ -393,4 +393,4 @@ def test_committed_counts_name_each_lane_count():
             lines = len(path.read_text().splitlines()) - 1 if path.exists() else 0
             assert counts[entry] == lines, (folder.name, name)
             checked += counts[entry] > 0
-    assert checked == 21
+    assert checked == 24

@@ -163,21 +163,26 @@ gate-level simulation, timing and layout at 2 and 8 lanes were not run.
 
 ## Verification
 
-The top-level bench (tb/spr_tb.sv) runs twelve tests at four lanes under
+The top-level bench (tb/spr_tb.sv) makes twelve runs at four lanes under
 the sign-off command, comparing every sample beat and tag with the
 reference model, and `make bench-lanes` runs its workload and latency runs
 at two and eight lanes from a copy of rtl/spr.sv with another default of
 `LANES`, and a period run at 2, 4 and 8 lanes with the monitor of
-tests/lanes/spr_ctu_period.sv bound into the bench. On this branch the
-bench passes all 17 items, coverage reaches 100% of lines and 99.4% of
-branches, and 30 of 30 mutants and 18 of 20
-control mutants are caught. The two surviving control mutants are those of
-releases 1.0 and 1.1: the fetch request in the scan cycle changes no output
-that the bench can reach, and the tag queue's slot 1 push-and-pop fault
-needs three CTU tags queued at once, which the output FIFO's depth never
-allows. On an intermediate RTL of this branch one more mutant survived, the
-staging row-above tag valid stuck at 0; the present draw no longer holds
-it, and no test was added for it.
+tests/lanes/spr_ctu_period.sv bound into the bench. Three runs hold the
+descriptor stream while the unit goes idle: rebuild_idle (a CU header that
+reuses entries and brings none, after a pause), close_disabled (a CTU start
+with enable clear that finds the last CU of the open CTU short, in a 1x1 and
+a 2x1 extent) and fetch_idle (a CU whose row above must be fetched, sent
+once the unit is idle, against the 11-cycle latency and a CTU_CYCLES bound
+of 149, 133 and 125 at 2, 4 and 8 lanes). The sign-off command takes at most
+12 bench runs, so these three follow the edge cases in its edge run, and
+`make bench-lanes` runs each on its own at 2, 4 and 8 lanes. Each failed at
+all three lane counts on the RTL of 1ba8b00, before the mends of the
+reference list, the sequencer and the fetch (for example beat 768 read
+1010101010101010 for 1212121212121212, no beat of the open CTU left within
+2,000 cycles, and CTU_CYCLES read 153, 137 and 130).
+
+MUTANT_PARAGRAPH
 
 The chroma commit queue reads each word from the staging buffer as it
 leaves, which is correct only while the word leaves before another row of
