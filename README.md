@@ -182,7 +182,24 @@ reference list, the sequencer and the fetch (for example beat 768 read
 1010101010101010 for 1212121212121212, no beat of the open CTU left within
 2,000 cycles, and CTU_CYCLES read 153, 137 and 130).
 
-MUTANT_PARAGRAPH
+The edge run also holds two cases of a unit gone quiet: reject_idle (a
+rejected CU header and a CTU end, with CTU_CYCLES checked against the
+cycles between the acceptance of the CTU start and of the CTU end, plus
+one) and fetch_header (a CU that fetches its row above at its header may
+not write its first luma word later than one whose row above is held). On
+this branch the bench passes all 17 items, coverage reaches 100% of lines
+and 99.4% of branches, and 29 of 30 mutants and 19 of 20 control mutants
+are caught (sign-off groups of CI's test command at aa518d5). Two mutants
+survive. The tag queue's slot 1 push-and-pop fault (control) needs three
+CTU tags queued at once, which the output FIFO's depth never allows. The
+probe of the row above that ignores the tag valid bit (spr_staging.sv, at
+2 and 4 lanes) changes nothing that was found reachable: a valid bit is
+cleared only by `rst_n` and a CTU start, the probe counts only words above
+claimed blocks, and the CU that claimed such a block in the same CTU has
+written its last row, and so set the bit, before the probe's result is
+used. This rests on that argument and on a monitor of both probe versions
+over the sign-off runs (kept out of the tree), not on a proof; the sign-off
+command's own equivalence attempt did not decide it.
 
 The chroma commit queue reads each word from the staging buffer as it
 leaves, which is correct only while the word leaves before another row of
