@@ -233,8 +233,10 @@ reset simulation (with its planted fault), `signoff run signoff/spr.toml
 eight lanes and the order proofs with their planted fault, and then the
 floorplan check, `signoff run --early` on the placed database and the
 floorplan fault tests. A dry run of it with an empty HOME and
-`NUM_CORES=4` took 15.1 minutes at commit 73c5527, beside a layout run on
-eight threads.
+`NUM_CORES=4` took 32.8 minutes at commit aa518d5, beside a detailed route
+on eight threads (15.1 minutes at 73c5527, before the five bench cases of a
+paused descriptor stream; the mutant check alone took 22 minutes at
+aa518d5).
 
 | target | what it does |
 |---|---|
