@@ -35,6 +35,9 @@ Q2  acf367f grt       +0.6 (worst)   0       +6.0 FF   0        n/a    --     bu
 S2  7199cdb sign-off  +4.4 (worst)   0       +0.3 FF   0        0      53,519 build-s2.rst
 S3  5f7c929 grt       +0.6 (worst)   0       +6.0 FF   0        n/a    --     build-s2.rst
 S4  03b4caa sign-off  +4.4 (worst)   0       +0.7 FF   0        0      53,519 build-s2.rst
+R2  98dcde7 route     +0.6 (worst)   0       +6.0 FF   0        12,465 --     build-r4.rst
+R3  62c15a7 cts       -166.8 (worst) --      not built none     n/a    --     place-anchors.rst
+R4  a9c8630 route     +1.3 (worst)   0       +6.0 FF   0        1,991  --     build-r4.rst
 === ======= ========= ============== ======= ========= ======== ====== ====== ======================
 
 Stage placement is global placement. P4 reached detailed routing, and its
@@ -80,3 +83,16 @@ stopped in detailed routing with S2's figures up to global routing. S4 is
 S2's work area taken from the routed repair through sign-off with the port
 skew swaps of 03b4caa, which failed only the record check, on the figures
 of release 1.0 (build-s2.rst). routed-s4.png is S4's routed layout.
+R2, R3 and R4 ran on another machine than the runs before them. R2 is
+``make signoff`` of 98dcde7 from an empty work area, stopped in the second
+pass of detailed routing once the RTL mends made it moot; its figures are
+the flow's after global routing, its DRC figure the router's count after
+the first pass, and its placed database gives the placement anchors of
+R4. R3 is the flow of 62c15a7, the mended RTL, from an empty work area,
+stopped in the repair after the clock tree, where its setup figure stood
+(place-anchors.rst). R4 is the flow of a9c8630, the mended RTL with the
+placement anchors, in a work area that began as a copy of R3's and in
+which every stage from synthesis on ran again; its figures are the flow's
+after global routing and its DRC figure the router's count after the third
+pass of a detailed route that was still running when this was written
+(build-r4.rst).

@@ -1,0 +1,111 @@
+.. ============================================================================
+.. build-r4.rst : layout and sign-off of the mended RTL
+.. ============================================================================
+
+==============================================
+Run record: layout and sign-off of the mends
+==============================================
+
+1. Runs
+=======
+
+The RTL of 98dcde7 read back a stale reference list after a pause, kept an
+open CTU with enable clear, and fetched the row above too late after idle.
+Its mends (commits 462575e, a211c06 and 52d371b, with 61cd373) and the
+margin of the last Vt swaps (5c0de42) went into one new layout. Three runs
+were made on this machine, each on eight threads.
+
+=== ======== ====================================================================
+Run Commit   What was done
+=== ======== ====================================================================
+R2  98dcde7  ``make signoff`` from an empty work area, stopped by hand in the
+             second pass of detailed routing once the mends made its database
+             moot. Its placed database gives the anchors of R4.
+R3  62c15a7  ``make grt`` of the mended RTL from an empty work area, stopped in
+             the repair after the clock tree (place-anchors.rst).
+R4  a9c8630  the mended RTL with the placement anchors, ``make final`` and
+             then ``make signoff`` and ``signoff run --release``
+=== ======== ====================================================================
+
+R4 ran in a fresh clone, in a work area that began as a copy of R3's. Every
+stage was run again in it, from synthesis on, because the RTL files of the
+new clone were newer than the copied results, and the stage logs carry R4's
+times. R4 is therefore not a build from an empty work area.
+
+2. Placement
+============
+
+Without anchors the mended RTL placed as the mirror image of every earlier
+run and missed by 229 ps after detailed placement (R3). The anchors of
+flow/anchors.tsv hold the sequencer, descriptor FIFO and reference list
+registers at R2's places during global placement (place-anchors.rst).
+
+3. Stages
+=========
+
+The following table gives the worst slack of each stage by the flow's own
+timing, setup at SS and hold at FF. Up to global routing the hold figures
+include the 11 ps guard band at the SRAM pins.
+
+=============================== ================== ==================
+Stage                           R2 (98dcde7)       R4 (a9c8630)
+=============================== ================== ==================
+global placement, setup         -7.8 ps            -16.6 ps
+detailed placement, setup       0.0 ps             -23.1 ps
+clock tree and its repair       +5.9 / +0.1 ps     +5.0 / +3.7 ps
+global route and its repair     +0.6 / +6.0 ps     +1.3 / +6.0 ps
+global-route overflow           0                  0
+detailed route, pass 1          12,465 violations  13,713 violations
+detailed route, pass 2          stopped            2,607 violations
+detailed route, pass 3          --                 1,991 violations
+=============================== ================== ==================
+
+R2's figures up to global routing equal those of S2 (build-s2.rst), which
+built the same netlist on another machine. R4's detailed route started at
+16:08 on eight threads and took 40, 33 and 33 minutes for its first three
+passes, with a CI dry run beside the first. S2 routed in 1 h 35 min, with
+its first pass at 35 minutes. S2's later passes are not on record, so the
+two routes cannot be compared pass by pass, and why R4's third pass still
+left 1,991 violations was not looked into.
+
+4. Margin of the Vt swaps
+=========================
+
+spr_vt_swaps (flow/vt_swaps.tcl) passed its margins to
+``find_timing_paths -slack_max`` in seconds, which the command reads in
+the SDC's unit, ps, so that only failing endpoints were worked (5c0de42).
+Since R4 had not reached its routed repair when this was written, the
+margin was shown on R4's global-routed database (5_1_grt.odb, parasitics
+from ``estimate_parasitics -global_routing``, the project SDC with the SRAM
+guard band, scan_en free), in an OpenROAD session of the flow's platform
+that ran these commands and then spr_vt_swaps 5e-12 2e-12, without writing
+the database:
+
+.. code-block:: text
+
+   find_timing_paths -path_delay max -slack_max 5e-12 -group_path_count 100 -endpoint_path_count 1
+   find_timing_paths -path_delay max -slack_max [sta::time_sta_ui 5e-12] -group_path_count 100 -endpoint_path_count 1
+
+.. code-block:: text
+
+   max margin 5e-12 s: endpoints found with the limit in seconds 0, with the limit in ps 5.000000019979014 7, failing (slack below 0) 0
+   min margin 2e-12 s: endpoints found with the limit in seconds 0, with the limit in ps 2.0000000079916056 0, failing (slack below 0) 0
+   swap setup  _47239_  OR4x1_ASAP7_75t_R -> OR4x1_ASAP7_75t_SL, slack 1.3 -> 2.2 ps
+   swap setup  _47329_  OR4x2_ASAP7_75t_L -> OR4x2_ASAP7_75t_SL, slack 2.2 -> 6.8 ps
+   swap setup  _52857_  NOR2x1_ASAP7_75t_R -> NOR2x1_ASAP7_75t_SL, slack 3.3 -> 19.1 ps
+   swap setup  _52992_  OR3x1_ASAP7_75t_R -> OR3x1_ASAP7_75t_SL, slack 4.1 -> 15.7 ps
+
+With the limit in seconds no endpoint inside the setup margin was found;
+with the limit converted, seven were, and the swaps raised four of them
+from between +1.3 and +4.1 ps. No hold endpoint lay under 2 ps there. The
+routed repair and the last swaps of R4 have not run, so the margin on the
+routed database is not shown here.
+
+5. Not run
+==========
+
+At this writing R4 was in the fourth pass of its detailed route. Its routed
+repair, last Vt swaps, fill, views, scan, reset and SRAM guard checks, the
+sign-off run and the release run had not run, so the mended RTL has no
+sign-off figure yet. The LEF of R4 was not written, so it was not compared
+with release 1.1's, whose views are not on this machine.
