@@ -227,7 +227,8 @@ unit-regs:
 # bench covers, the workload run (on case workload_long at 8 lanes) and the
 # latency run, and at every count the period run, which checks the cycles
 # between back-to-back CTUs at the sample stream against 6,400 / LANES, and
-# the runs of rebuild_idle, close_disabled and fetch_idle. With
+# the runs of rebuild_idle, close_disabled, fetch_idle, fetch_header and
+# reject_idle. With
 # BENCH_LANES_FAULT=1 one word of the latency records falls due two cycles
 # early (four at 2 and 8 lanes), and with BENCH_LANES_FAULT=period only the
 # period runs are made, against a bound of 767 cycles. The target must then

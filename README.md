@@ -17,26 +17,31 @@ Release 1.1, commit 4656c22, is the signed-off design. Its configuration,
 signoff/spr_eco.toml at that commit, ended in SIGNOFF PASS in release run
 R1 (runs/release-r1.rst). It is release 1.0 with the fix of a latency miss
 entered as a functional ECO on the routed 1.0 database. doc/release.rst
-gives the release notes of 1.1 and 1.0. The ECO's patch, configuration and
-stage scripts left this branch with the fix's move into the RTL; they were
-last run in runs E1 and R1, on release 1.0, and stay in commit 4656c22.
+gives the release notes of 1.1 and 1.0. The ECO's patch, stage scripts and
+configuration are kept in eco/ (the two configuration files lay in
+signoff/ at that commit). They run only at commit 4656c22, through its
+`make latency`, and neither make nor CI on this branch uses them. They
+were last run in runs E1 and R1, on release 1.0.
 
 Release 2.0 is being prepared on this branch. The latency fix is part of
 the RTL, the RTL supports 2, 4 and 8 pixel lanes, and the block is built
 from that RTL at four lanes by `make signoff` and signed off with
-signoff/spr.toml. Run S2, `make signoff` of 7199cdb from an empty work
-area, built the four-lane block with no router or deck violation and failed
-two sign-off checks: port skew on `clk` at SS (60.6 ps against 55.6) and
-the record of release 1.0's figures. The port skew swaps of 03b4caa and the
-new record file of 98dcde7 answer them. Run S4 took S2's work area through
-the Vt swaps and sign-off with the new swaps, and every check passed but
-the record, which S4's clone still held at release 1.0's figures
-(runs/build-s2.rst). S4 is no clean build of one commit. The clean `make
-signoff` of 98dcde7 (run R2) had routed and repeated S2's routed repair and
-S4's port skew swaps to the digit, but its sign-off had not run when this
-was written.
-Release 1.1 therefore remains the signed-off design until a clean `make
-signoff` of the release commit and `signoff run signoff/spr.toml
+signoff/spr.toml. After run S4 (runs/build-s2.rst) three RTL faults were
+mended: a CU header that reuses entries and brings none, sent after a
+pause, read the entries of the old list; a CTU start with enable clear did
+not close an open CTU whose blocks were all claimed but whose last CU was
+short, so no sample left; and a CU that fetches its row above after the
+unit went idle missed the 11-cycle latency. The last Vt swaps now hold
+their margins, which had reached the timing query in seconds. The mended
+RTL placed as the mirror image of the earlier runs and missed by 229 ps
+(run R3), so the registers of the sequencer, descriptor FIFO and reference
+list are anchored during global placement (runs/place-anchors.rst). Run R4
+lays out the mended RTL with the anchors. When this was written it had
+met timing through global routing (+1.3 ps setup at SS, +6.0 ps hold at FF
+with the SRAM guard band, no overflow) and was in its detailed route
+(runs/build-r4.rst), so the mended RTL has no sign-off result. Release 1.1
+therefore remains the signed-off design until a `make signoff` of the
+release commit from an empty work area and `signoff run signoff/spr.toml
 --release` end in SIGNOFF PASS.
 
 Each earlier release is rebuilt from a clean checkout of its commit and an
@@ -49,14 +54,16 @@ empty work area, as the following table gives.
 
 ## Targets and measured results
 
-The following table gives each target against the figures of this branch,
-from sign-off of run S4 (and S2 where named), and beside them those of
-release run R1 (release 1.1), which are those of its `signoff run
-signoff/spr_eco.toml --release`, unless a project script is named. S4 is no
-release run (above).
+The following table gives each target against the figures of run S4, the
+sign-off of the RTL of 98dcde7 before the three mends (and S2 where named),
+and beside them those of release run R1 (release 1.1), which are those of
+its `signoff run signoff/spr_eco.toml --release`, unless a project script
+is named. S4 is no release run, and the mended RTL of this branch has no
+sign-off figure yet (above). Its bench, coverage, mutant, throughput and
+latency figures are given under Verification and Sizing parameter below.
 runs/README.rst holds the run table.
 
-| target (SS, 0.63 V, 100 C; hold also at FF) | specification | this branch | release 1.1 (R1) |
+| target (SS, 0.63 V, 100 C; hold also at FF) | specification | S4 (98dcde7, before the mends) | release 1.1 (R1) |
 |---|---|---|---|
 | core clock `clk` setup | 900 MHz, slack >= 0 after routing | +4.4 ps (worst of both clocks, func, SS; runs S2 and S4) | +5.7 ps (worst of both clocks, func, SS) |
 | fabric clock `fab_clk` setup | 1.0 GHz | met (within the worst above) | met (within the worst above) |
@@ -74,14 +81,14 @@ runs/README.rst holds the run table.
 | clock tree | slew <= 60 ps at TT | 45.4 ps; skew 114.8 ps, port skew 44.5 ps in S4 (60.6 ps in S2) | 49.3 ps; skew 81.0 ps, port skew 37.7 ps |
 | static IR drop | <= 3% per rail | 1.14% on the worst rail | 1.13% on the worst rail |
 | power | reported | 79.3 mW on the workload at TT, 65.0 mW of it SRAM (estimate) | 79.7 mW on the workload at TT, 65.0 mW of it SRAM (estimate) |
-| bench, coverage, mutants | BENCH PASS, 90%, mutant bars | pass (17 of 17 bench items); lines 100%, branches 99.4%; mutants 100%, control 90% | pass; lines 100%, branches 99.4%, mutants 96.7% |
+| bench, coverage, mutants | BENCH PASS, 90%, mutant bars | pass (17 of 17 bench items) on 98dcde7's bench; lines 100%, branches 99.4%; mutants 100%, control 90% | pass; lines 100%, branches 99.4%, mutants 96.7% |
 
-The figures of this branch's bench, coverage and mutants are those of the
-test command's sign-off groups in dry runs at commits 33d3840 and 39c6167, whose RTL
-and bench are those of this branch. They equal those of the sign-off of S2
-and S4 on the RTL of 7199cdb, and those of 12a8519 and acf367f.
+S4's bench, coverage and mutant figures are those of the test command's
+sign-off groups in dry runs at commits 33d3840 and 39c6167, whose RTL and
+bench are those of 98dcde7. They equal those of the sign-off of S2 and S4
+on the RTL of 7199cdb, and those of 12a8519 and acf367f.
 
-The flow takes four changes since release 1.1. The routed repair
+The flow takes five changes since release 1.1. The routed repair
 (flow/eco.tcl) first swaps Vt on the failing paths of the routed database
 (flow/vt_swaps.tcl), which needs no new wire. Only if the swaps leave a
 setup, hold, slew or load miss does it repair with new cells, load the
@@ -91,12 +98,21 @@ route runs over the whole die at about 20 minutes an iteration (run S1,
 runs/build-s1.rst). In S2 the swaps took setup at SS from -27.8 ps to
 +4.4 ps and hold at FF from -5.1 ps to +0.5 ps by the flow's figures, with
 15 cells swapped and nothing routed. The last Vt swaps (flow/vt_swap.tcl)
-stop at a margin of 5 ps on setup and 2 ps on hold, as the latency ECO's
-did, and then swap clock buffers above the earliest port registers to RVT
+work every endpoint under a margin of 5 ps on setup and 2 ps on hold, as
+the latency ECO's did, and then swap clock buffers above the earliest port registers to RVT
 until the port skew is 3 ps inside sign-off's limits; in S4 seven buffers
 took the port skew on `clk` from 63.3 ps to 47.0 ps by the flow's timing.
 The repairs after the clock tree, on routed parasitics and by Vt swap hold
-the SRAM guard band of hold at FF (section SRAM guard bands below).
+the SRAM guard band of hold at FF (section SRAM guard bands below). Until
+5c0de42 the swaps passed their margins to the timing query in seconds,
+which it reads in ps, so only failing endpoints were worked: S4's last
+swaps started at +4.4 ps setup and +0.5 ps hold and made no timing swap.
+On R4's global-routed database the query found 7 setup endpoints inside
+the margin with the margin in ps and none with it in seconds, and the
+swaps raised four of them (runs/build-r4.rst); the routed stages of R4 had
+not run. Global placement holds the registers of the sequencer,
+descriptor FIFO and reference list at the places of R2's placement
+(flow/anchors.tcl, runs/place-anchors.rst).
 
 ## SRAM guard bands
 
@@ -246,7 +262,7 @@ aa518d5).
 | `make ci-flow` | all of the above |
 | `make unit` | unit testbenches of the macro FIFO and the register file |
 | `make test-signoff` | the sign-off groups that CI runs |
-| `make bench-lanes` | workload and latency runs at 2 and 8 lanes, and a workload run on one-pixel strings and a CTU period run at each count of `BENCH_LANES` (default 2 4 8); `BENCH_LANES_FAULT=1` plants a late word and `BENCH_LANES_FAULT=period` lowers the period bound to 767 cycles, and both must fail |
+| `make bench-lanes` | workload and latency runs at 2 and 8 lanes, and a workload run on one-pixel strings, a CTU period run and the five runs of a paused descriptor stream at each count of `BENCH_LANES` (default 2 4 8); `BENCH_LANES_FAULT=1` plants a late word and `BENCH_LANES_FAULT=period` lowers the period bound to 767 cycles, and both must fail |
 | `make formal` | the chroma order proofs at 4 and 8 lanes; `make formal-fault` passes only when both fail on the planted fault |
 | `make sizing` | the flow's synthesis at `SIZING_LANES` (default 2 4 8), cells and slack without wires |
 | `make cts grt route` | clock tree, global route (fails on overflow) and detailed route, each kept and redone only when its inputs change |
@@ -293,7 +309,10 @@ failing test, written in its commit. The latency fix rests on the latency
 miss of runs/latency-under-load.rst, the lane counts on the accepted
 range of section 1.1 of the specification, and the eight-lane chroma
 mapping on the CTU period that the period run measured at 8 lanes (853
-cycles against 800, design review M1).
+cycles against 800, design review M1). The mends of the reference list,
+the CTU start with enable clear and the fetch of the row above rest on the
+bench cases rebuild_idle, close_disabled and fetch_idle, which failed on
+the RTL before them at 2, 4 and 8 lanes.
 
 ## Repository
 
@@ -308,3 +327,4 @@ cycles against 800, design review M1).
 | signoff/ | sign-off configuration (spr.toml), the locked limits and the pending list |
 | doc/ | specification, interface, design review, integration notes, release notes |
 | runs/ | run table, run records and report excerpts |
+| eco/ | the latency ECO of release 1.1 (patch, stage scripts, sign-off configuration), run only at commit 4656c22 |
