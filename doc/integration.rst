@@ -589,19 +589,37 @@ Release 2.0 rolls the latency fix into the RTL and supports 2, 4 and 8
 pixel lanes, and the delivered block stays at four lanes. It keeps the
 outline, the pin sides and order and the macro placement of release 1.1,
 since the flow's outline, pin and macro scripts are unchanged. The ports,
-the clocks, the resets and the behaviour at the ports are those of release
-1.1, whose latency under load already met section 7.6 of the Myrtlet-SPR
-specification at four lanes.
+the clocks and the resets are those of release 1.1, whose latency under
+load already met section 7.6 of the Myrtlet-SPR specification at four
+lanes. The behaviour at the ports is 1.1's but for three mends:
 
-The views of run S2, ``make signoff`` of 7199cdb from an empty work area,
-were compared with those of release 1.1. flow/lef_diff.py found no
+* A CU header that reuses entries and brings none, taken while the
+  sequencer is idle, now uses the rebuilt list. Before, it read the entries
+  of the old list, and so did later CUs that reused from it, until a
+  header reused nothing.
+* With enable clear, a CTU start now closes an open CTU whose blocks are
+  all claimed but whose last CU is short (early cause), and the CTU
+  drains. Before, no sample left until enable was set again.
+* A CU whose row above must be fetched, sent once the unit is idle, now
+  meets the 11-cycle latency. Before, its first window came about 7 cycles
+  late.
+
+The logic at fault is the same in the RTL of releases 1.0 and 1.1, by
+reading; the bench cases of the mends were not run on those releases. A
+system on release 1.1 that pauses its descriptor stream, or clears enable
+and waits for the unit to drain, meets these faults.
+
+The views of run S2, ``make signoff`` of 7199cdb (the RTL before the
+mends) from an empty work area, were compared with those of release 1.1. flow/lef_diff.py found no
 difference between their LEF abstracts in size, class, pins (direction,
 use and port shapes) or obstructions, and the two files are identical byte
 for byte. The integration of release 1.1 therefore takes release 2.0's
 abstract unchanged. Run S4, which took S2's database through the port skew
 swaps (Vt swaps of clock buffers, no new wire), wrote a LEF identical to
 S2's. The timing views differ from 1.1's, because the
-netlist and the layout are new.
+netlist and the layout are new. The mended RTL has no views yet (run R4,
+runs/build-r4.rst), so its LEF has not been compared with 1.1's, whose
+views are not on the machine of R4.
 
 The flow of release 2.0 holds a guard band at the SRAM pins. The flow's
 repairs add 11 ps to the hold uncertainty at each SRAM clock pin, from the
