@@ -604,10 +604,10 @@ lanes. The behaviour at the ports is 1.1's but for three mends:
   meets the 11-cycle latency. Before, its first window came about 7 cycles
   late.
 
-The logic at fault is the same in the RTL of releases 1.0 and 1.1, by
-reading; the bench cases of the mends were not run on those releases. A
-system on release 1.1 that pauses its descriptor stream, or clears enable
-and waits for the unit to drain, meets these faults.
+The lines at fault are the same in the RTL of releases 1.0 and 1.1, by
+reading. The bench cases of the mends were not run on those releases, so
+whether each fault shows there, where the timing around it differs, was not
+checked.
 
 The views of run S2, ``make signoff`` of 7199cdb (the RTL before the
 mends) from an empty work area, were compared with those of release 1.1. flow/lef_diff.py found no
