@@ -37,7 +37,7 @@ S3  5f7c929 grt       +0.6 (worst)   0       +6.0 FF   0        n/a    --     bu
 S4  03b4caa sign-off  +4.4 (worst)   0       +0.7 FF   0        0      53,519 build-s2.rst
 R2  98dcde7 route     +0.6 (worst)   0       +6.0 FF   0        12,465 --     build-r4.rst
 R3  62c15a7 cts       -166.8 (worst) --      not built none     n/a    --     place-anchors.rst
-R4  a9c8630 route     +1.3 (worst)   0       +6.0 FF   0        1,991  --     build-r4.rst
+R4  a9c8630 route     +7.5 (worst)   0       +2.0 FF   0        0      --     build-r4.rst
 === ======= ========= ============== ======= ========= ======== ====== ====== ======================
 
 Stage placement is global placement. P4 reached detailed routing, and its
@@ -93,6 +93,6 @@ stopped in the repair after the clock tree, where its setup figure stood
 (place-anchors.rst). R4 is the flow of a9c8630, the mended RTL with the
 placement anchors, in a work area that began as a copy of R3's and in
 which every stage from synthesis on ran again; its figures are the flow's
-after global routing and its DRC figure the router's count after the third
-pass of a detailed route that was still running when this was written
+after the routed repair's Vt swaps, its DRC figure the router's final
+count, and its sign-off had not ended when this was written
 (build-r4.rst).

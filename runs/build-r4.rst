@@ -58,15 +58,44 @@ global-route overflow           0                  0
 detailed route, pass 1          12,465 violations  13,713 violations
 detailed route, pass 2          stopped            2,607 violations
 detailed route, pass 3          --                 1,991 violations
+detailed route, end             --                 0 violations (pass 8)
+routed, before the repair       --                 -20.8 / -3.1 ps
+Vt swaps of the routed repair   --                 +7.5 / +2.0 ps
+last Vt swaps                   --                 +7.5 / +2.0 ps
 =============================== ================== ==================
 
 R2's figures up to global routing equal those of S2 (build-s2.rst), which
 built the same netlist on another machine. R4's detailed route started at
 16:08 on eight threads and took 40, 33 and 33 minutes for its first three
-passes, with a CI dry run beside the first. S2 routed in 1 h 35 min, with
-its first pass at 35 minutes. S2's later passes are not on record, so the
-two routes cannot be compared pass by pass, and why R4's third pass still
-left 1,991 violations was not looked into.
+passes, with a CI dry run beside the first, and ended with no violation
+after its eighth pass at 18:27 (2 h 19 min, 539,841 um of wire; the
+passes left 13,713, 2,607, 1,991, 97, 20, 4, 4 and 0 violations). S2 routed
+in 1 h 35 min, with its first pass at 35 minutes. S2's later passes are not
+on record, so the two routes cannot be compared pass by pass, and why R4's
+third pass still left 1,991 violations was not looked into.
+
+The routed repair's Vt swaps met both checks with 41 swaps (25 for setup,
+16 for hold), so it added no cell and routed nothing:
+
+.. code-block:: text
+
+   before    slow setup   -20.8 ps tns   -191.8 ps hold   11.4 ps  fast setup   230.9 ps tns      0.0 ps hold   -3.1 ps  slew 0 cap 0
+   swapped   slow setup     7.5 ps tns      0.0 ps hold   11.4 ps  fast setup   230.9 ps tns      0.0 ps hold    2.0 ps  slew 0 cap 0
+   changed 0 cells (new or resized), 41 Vt swaps, rerouted 0 nets
+
+The last Vt swap stage found nothing under its margins and made no swap.
+Its port skew figures were these:
+
+.. code-block:: text
+
+   port skew before  clk      1118 registers,  28.4 ps early,  56.9 ps late, limit 52 ps
+   port skew before  fab_clk   578 registers,  46.3 ps early,  25.4 ps late, limit 47 ps
+
+The port skew stage only slows the clock paths of the earliest port
+registers, so it did nothing for the late register on ``clk``, which stands
+4.9 ps past the flow's limit. The flow's limit lies 3.6 ps inside sign-off's
+55.6 ps, and in S2 the flow read 2.6 ps more than sign-off on ``clk``, so
+sign-off's clocks check may fail on it.
 
 4. Margin of the Vt swaps
 =========================
@@ -74,8 +103,11 @@ left 1,991 violations was not looked into.
 spr_vt_swaps (flow/vt_swaps.tcl) passed its margins to
 ``find_timing_paths -slack_max`` in seconds, which the command reads in
 the SDC's unit, ps, so that only failing endpoints were worked (5c0de42).
-Since R4 had not reached its routed repair when this was written, the
-margin was shown on R4's global-routed database (5_1_grt.odb, parasitics
+The routed repair of R4 above worked endpoints inside the margins: setup
+swaps started from +0.2, +1.3, +3.3 and +4.8 ps, and hold swaps from 0.0,
++0.1, +0.8 and +1.3 ps, and the repair ended at +7.5 ps setup and +2.0 ps
+hold, the hold margin. Before the routed repair had run, the margin was
+also shown on R4's global-routed database (5_1_grt.odb, parasitics
 from ``estimate_parasitics -global_routing``, the project SDC with the SRAM
 guard band, scan_en free), in an OpenROAD session of the flow's platform
 that ran these commands and then spr_vt_swaps 5e-12 2e-12, without writing
@@ -97,15 +129,13 @@ the database:
 
 With the limit in seconds no endpoint inside the setup margin was found;
 with the limit converted, seven were, and the swaps raised four of them
-from between +1.3 and +4.1 ps. No hold endpoint lay under 2 ps there. The
-routed repair and the last swaps of R4 have not run, so the margin on the
-routed database is not shown here.
+from between +1.3 and +4.1 ps. No hold endpoint lay under 2 ps there.
 
 5. Not run
 ==========
 
-At this writing R4 was in the fourth pass of its detailed route. Its routed
-repair, last Vt swaps, fill, views, scan, reset and SRAM guard checks, the
-sign-off run and the release run had not run, so the mended RTL has no
-sign-off figure yet. The LEF of R4 was not written, so it was not compared
-with release 1.1's, whose views are not on this machine.
+At this writing R4 was in its final stage (fill, final report and GDS).
+Its views, scan, reset and SRAM guard checks, the sign-off run and the
+release run had not ended, so the mended RTL has no sign-off figure yet.
+The LEF of R4 was not compared with release 1.1's, whose views are not on
+this machine.
