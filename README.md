@@ -37,9 +37,11 @@ RTL placed as the mirror image of the earlier runs and missed by 229 ps
 (run R3), so the registers of the sequencer, descriptor FIFO and reference
 list are anchored during global placement (runs/place-anchors.rst). Run R4
 lays out the mended RTL with the anchors. When this was written it had
-met timing through global routing (+1.3 ps setup at SS, +6.0 ps hold at FF
-with the SRAM guard band, no overflow) and was in its detailed route
-(runs/build-r4.rst), so the mended RTL has no sign-off result. Release 1.1
+routed with no violation, and the routed repair's Vt swaps had met timing
+by the flow's figures (+7.5 ps setup at SS, +2.0 ps hold at FF), but its
+sign-off had not ended (runs/build-r4.rst), so the mended RTL has no
+sign-off result. The flow's port skew on `clk` stood at 56.9 ps against its
+own limit of 52 ps, so sign-off's clocks check may fail on R4. Release 1.1
 therefore remains the signed-off design until a `make signoff` of the
 release commit from an empty work area and `signoff run signoff/spr.toml
 --release` end in SIGNOFF PASS.
@@ -107,10 +109,9 @@ the SRAM guard band of hold at FF (section SRAM guard bands below). Until
 5c0de42 the swaps passed their margins to the timing query in seconds,
 which it reads in ps, so only failing endpoints were worked: S4's last
 swaps started at +4.4 ps setup and +0.5 ps hold and made no timing swap.
-On R4's global-routed database the query found 7 setup endpoints inside
-the margin with the margin in ps and none with it in seconds, and the
-swaps raised four of them (runs/build-r4.rst); the routed stages of R4 had
-not run. Global placement holds the registers of the sequencer,
+In R4 the routed repair's swaps started from endpoints at +0.2 to
++4.8 ps setup and 0.0 to +1.3 ps hold, and ended at +7.5 ps and +2.0 ps
+(runs/build-r4.rst). Global placement holds the registers of the sequencer,
 descriptor FIFO and reference list at the places of R2's placement
 (flow/anchors.tcl, runs/place-anchors.rst).
 
