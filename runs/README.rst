@@ -37,7 +37,7 @@ S3  5f7c929 grt       +0.6 (worst)   0       +6.0 FF   0        n/a    --     bu
 S4  03b4caa sign-off  +4.4 (worst)   0       +0.7 FF   0        0      53,519 build-s2.rst
 R2  98dcde7 route     +0.6 (worst)   0       +6.0 FF   0        12,465 --     build-r4.rst
 R3  62c15a7 cts       -166.8 (worst) --      not built none     n/a    --     place-anchors.rst
-R4  a9c8630 route     +7.5 (worst)   0       +2.0 FF   0        0      --     build-r4.rst
+R4  a9c8630 route     +7.5 (worst)   0       +2.0 FF   0        0      52,997 build-r4.rst
 === ======= ========= ============== ======= ========= ======== ====== ====== ======================
 
 Stage placement is global placement. P4 reached detailed routing, and its

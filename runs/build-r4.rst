@@ -131,11 +131,28 @@ With the limit in seconds no endpoint inside the setup margin was found;
 with the limit converted, seven were, and the swaps raised four of them
 from between +1.3 and +4.1 ps. No hold endpoint lay under 2 ps there.
 
+The final report of the flow (``make reports``) gave these figures:
+
+.. code-block:: text
+
+   slow  setup  WNS       7.5 ps  TNS         0.0 ps
+   fast  hold   WNS       2.0 ps  TNS         0.0 ps
+   clk        6680    355.2   387.8   446.5 ps       176.8   195.2   230.2 ps
+                    skew    91.2 ps                 skew    53.4 ps
+   standard cells      52997 (no tap, fill or decap)
+     SLVT              3593 (6.78%, cap 28%)
+   utilization         56.23% (cells, taps and macros over the core)
+   cells off the list  0
+
+routed-r4.png is R4's routed layout.
+
 5. Not run
 ==========
 
-At this writing R4 was in its final stage (fill, final report and GDS).
-Its views, scan, reset and SRAM guard checks, the sign-off run and the
-release run had not ended, so the mended RTL has no sign-off figure yet.
+At this writing R4 had written its final database, GDS and reports, and
+``make signoff`` of 66a27cd (whose flow files equal a9c8630's) was running
+its views and simulations in R4's work area. Its checks, the sign-off run
+and the release run had not ended, so the mended RTL has no sign-off
+figure yet.
 The LEF of R4 was not compared with release 1.1's, whose views are not on
 this machine.
