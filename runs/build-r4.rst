@@ -146,13 +146,32 @@ The final report of the flow (``make reports``) gave these figures:
 
 routed-r4.png is R4's routed layout.
 
-5. Not run
+5. Checks of make signoff
+=========================
+
+``make signoff`` of 66a27cd, whose flow files equal a9c8630's, ran in R4's
+work area. Its own scripts gave these results: the view check passed (12
+files, the LEF 171.018 x 143.37 um with 876 pins on their edges), the scan
+simulation shifted all 17 chains of the routed netlist, the four-state reset
+simulation passed 14 checks, both unit benches passed, and the floorplan
+check passed 47 items. ``make sram-guard`` failed one of its five guards:
+
+.. code-block:: text
+
+   pass SS hold into the macro    slack     72.8 ps  guard   28 ps  u_out_fifo.u_fifo.hold_data[14]$_DFF_P_/QN -> u_out_fifo.u_fifo.u_ram_even.u_macro/wd_in[14]
+   FAIL SS setup into the macro   slack     28.8 ps  guard   40 ps  smp_ready -> u_out_fifo.u_fifo.u_ram_odd.u_macro/addr_in[0]
+   pass SS setup from the macro   slack    383.2 ps  guard  141 ps  u_sample_buffer.u_luma_slot0_bank0.u_macro/rd_out[19] -> u_drain.buffer_entry[4][51]$_DFFE_PP_/D
+   pass FF hold into the macro    slack     13.0 ps  guard   11 ps  u_sample_buffer.chroma_wdata[3][25]$_DFF_P_/QN -> u_sample_buffer.u_chroma_bank1.u_macro/wd_in[25]
+   pass FF hold from the macro    slack    177.1 ps  guard   75 ps  u_sample_buffer.u_chroma_bank3.u_macro/rd_out[21] -> u_staging.g_parity[1].g_chroma[7].cr_data[21]$_DFFE_PP_/D
+
+In S4 setup into a macro at SS had 80.1 ps. The flow holds only the guard
+of hold at FF, and the path from the ``smp_ready`` port into the output
+FIFO's read address was not looked into. The miss stands in
+signoff/pending.
+
+6. Not run
 ==========
 
-At this writing R4 had written its final database, GDS and reports, and
-``make signoff`` of 66a27cd (whose flow files equal a9c8630's) was running
-its views and simulations in R4's work area. Its checks, the sign-off run
-and the release run had not ended, so the mended RTL has no sign-off
-figure yet.
-The LEF of R4 was not compared with release 1.1's, whose views are not on
-this machine.
+At this writing the sign-off run and the release run had not ended, so the
+mended RTL has no sign-off verdict yet. The LEF of R4 was not compared with
+release 1.1's, whose views are not on this machine.
