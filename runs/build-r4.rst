@@ -169,9 +169,32 @@ of hold at FF, and the path from the ``smp_ready`` port into the output
 FIFO's read address was not looked into. The miss stands in
 signoff/pending.
 
-6. Not run
+6. Sign-off
+===========
+
+``signoff run signoff/spr.toml`` of that ``make signoff``, on R4's work area,
+had reported these checks when this was written:
+
+.. code-block:: text
+
+   PASS  lock, placement, size, structure, grid, design, parasitics, electrical,
+         corners, slack (36 of 36), lvs, equiv, crossings, macros, constrained,
+         exceptions, sdc, routing, coverage, bench (17 of 17), power, ir
+   FAIL  clocks       19 of 22 items passed, 958 s
+           fail port_skew/func/SS/clk: 0.055618 ns (at most 0.05555), u_pix_buffer.entry0[15]$_DFF_P_/CLK at 0.4191, mean 0.3635; 2 of 1116 port registers over
+           fail slew/func/TT: 79.288 ps (at most 60), u_ref_list.active_list[31][2]$_DFFE_PP_/CLK; 1 of 7372 pins over
+           fail slew/shift/TT: 79.288 ps (at most 60), u_ref_list.active_list[31][2]$_DFFE_PP_/CLK; 1 of 7372 pins over
+
+The port skew miss is the late register that the last Vt swap stage saw at
+56.9 ps and could not mend, since that stage only slows the clock paths of
+the earliest port registers. The clock slew at one flip-flop of the active
+reference list was not looked into. The misses stand in signoff/pending.
+
+7. Not run
 ==========
 
-At this writing the sign-off run and the release run had not ended, so the
-mended RTL has no sign-off verdict yet. The LEF of R4 was not compared with
-release 1.1's, whose views are not on this machine.
+The checks that had not reported (drc, gatesim, mutants, rtl, antenna,
+frozen, rebuilt, levels, goals, faults, record) and the release run
+(``signoff run --release``, started beside it) had not ended when this was
+written, so the mended RTL has no verdict. The LEF of R4 was not compared
+with release 1.1's, whose views are not on this machine.

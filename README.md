@@ -36,12 +36,18 @@ their margins, which had reached the timing query in seconds. The mended
 RTL placed as the mirror image of the earlier runs and missed by 229 ps
 (run R3), so the registers of the sequencer, descriptor FIFO and reference
 list are anchored during global placement (runs/place-anchors.rst). Run R4
-lays out the mended RTL with the anchors. When this was written it had
-routed with no violation, and the routed repair's Vt swaps had met timing
-by the flow's figures (+7.5 ps setup at SS, +2.0 ps hold at FF), but its
-sign-off had not ended (runs/build-r4.rst), so the mended RTL has no
-sign-off result. The flow's port skew on `clk` stood at 56.9 ps against its
-own limit of 52 ps, so sign-off's clocks check may fail on R4. Release 1.1
+lays out the mended RTL with the anchors. It routed with no violation,
+and the routed repair's Vt swaps met timing by the flow's figures (+7.5 ps
+setup at SS, +2.0 ps hold at FF) with no new cell (runs/build-r4.rst). Its
+`make signoff` had not ended when this was written. By then sign-off had
+passed slack, electrical, corners, parasitics, equivalence, LVS, routing,
+crossings, macros, grid, power, IR drop, bench and coverage on R4, and had
+failed the clocks check on three items: port skew on `clk` at SS 55.62 ps
+against 55.55 ps (2 of 1,116 port registers), and a clock slew of 79.3 ps
+against 60 ps at TT on one flip-flop clock pin, in both modes. `make
+sram-guard` failed the guard of setup into a macro at SS (28.8 ps against
+40 ps). These four misses stand in signoff/pending. The other checks of
+that run, and the release run, had not ended. Release 1.1
 therefore remains the signed-off design until a `make signoff` of the
 release commit from an empty work area and `signoff run signoff/spr.toml
 --release` end in SIGNOFF PASS.
