@@ -179,7 +179,8 @@ had reported these checks when this was written:
 
    PASS  lock, placement, size, structure, grid, design, parasitics, electrical,
          corners, slack (36 of 36), lvs, equiv, crossings, macros, constrained,
-         exceptions, sdc, routing, coverage, bench (17 of 17), power, ir
+         exceptions, sdc, routing, coverage, bench (17 of 17), power, ir,
+         gatesim, drc
    N/A   antenna, frozen, rebuilt
    FAIL  clocks       19 of 22 items passed, 958 s
            fail port_skew/func/SS/clk: 0.055618 ns (at most 0.05555), u_pix_buffer.entry0[15]$_DFF_P_/CLK at 0.4191, mean 0.3635; 2 of 1116 port registers over
@@ -194,8 +195,8 @@ reference list was not looked into. The misses stand in signoff/pending.
 7. Not run
 ==========
 
-The checks that had not reported (drc, gatesim, mutants, rtl, levels,
-goals, faults, record) and the release run
+The checks that had not reported (mutants, rtl, levels, goals, faults,
+record) and the release run
 (``signoff run --release``, started beside it) had not ended when this was
 written, so the mended RTL has no verdict. The LEF of R4 was not compared
 with release 1.1's, whose views are not on this machine.

@@ -41,7 +41,8 @@ and the routed repair's Vt swaps met timing by the flow's figures (+7.5 ps
 setup at SS, +2.0 ps hold at FF) with no new cell (runs/build-r4.rst). Its
 `make signoff` had not ended when this was written. By then sign-off had
 passed slack, electrical, corners, parasitics, equivalence, LVS, routing,
-crossings, macros, grid, power, IR drop, bench and coverage on R4, and had
+crossings, macros, grid, power, IR drop, bench, coverage, gate-level
+simulation and DRC on R4, and had
 failed the clocks check on three items: port skew on `clk` at SS 55.62 ps
 against 55.55 ps (2 of 1,116 port registers), and a clock slew of 79.3 ps
 against 60 ps at TT on one flip-flop clock pin, in both modes. `make
