@@ -102,12 +102,13 @@ CTS_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/cts.inputs flow/cts_pre.tc
 GRT_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/grt.inputs flow/grt_pre.tcl flow/grt_overflow.py)
 ECO_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/eco.inputs flow/eco.tcl flow/vt_swaps.tcl flow/sram_guard.tcl)
 HOLD_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/hold.inputs flow/vt_swap.tcl flow/vt_swaps.tcl flow/sram_guard.tcl)
+SINKS_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/sinks.inputs flow/clock_sinks.tcl)
 FINAL_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/final.inputs flow/layer_rc.tcl)
 
 cts: $(STAMPS)/cts.done
 grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
-eco: $(STAMPS)/hold.done
+eco: $(STAMPS)/sinks.done
 final: $(STAMPS)/final.done
 
 $(STAMPS)/cts.done: $(STAMPS)/place.done $(CTS_INPUTS)
@@ -133,14 +134,21 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done $(ECO_INPUTS)
 	touch $@
 
 # The repaired database is kept as 5_2_route_eco.odb, and the Vt swaps for
-# the last timing misses (flow/vt_swap.tcl) write 5_2_route.odb from it.
+# the last timing misses (flow/vt_swap.tcl) write 5_2_route_vt.odb from it.
+# Clock pins of slow slew then move to a nearer leaf (flow/clock_sinks.tcl),
+# which writes 5_2_route.odb.
 $(STAMPS)/hold.done: $(STAMPS)/eco.done $(HOLD_INPUTS)
 	test $(RESULTS)/5_2_route_eco.odb -nt $(STAMPS)/eco.done || cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_eco.odb
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_2_vt_swap
 	cat $(WORK)/reports/asap7/spr/base/5_2_vt_swap.rpt
 	touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/hold.done $(FINAL_INPUTS)
+$(STAMPS)/sinks.done: $(STAMPS)/hold.done $(SINKS_INPUTS)
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/clock_sinks.tcl RUN_LOG_NAME_STEM=5_2_clock_sinks
+	cat $(WORK)/reports/asap7/spr/base/5_2_clock_sinks.rpt
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/sinks.done $(FINAL_INPUTS)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	$(MAKE) reports
 	touch $@

@@ -108,13 +108,15 @@ proc spr_vt_swaps {setup_margin hold_margin} {
 # ------------------------------------------------------------------------------
 # Sign-off bounds the spread of clock arrival at the registers that a port
 # reaches (port skew, 5% of the period on clk). The tree builder balances a
-# gated branch against the free ones only coarsely, and in run S2 the 14
+# gated branch against the free ones only coarsely. In run S2 the 14
 # pixel-buffer registers under one leaf of a gated branch arrived 60.6 ps
-# ahead of the mean at SS, against 55.6. Cells of the clock path above a
-# register that arrives more than the limit ahead of its clock's mean are
-# swapped to RVT, leaf first, which delays that branch without a new wire.
-# A swap stays only if the spread shrinks, no register arrives more than the
-# limit late, and setup and hold stay as they were.
+# ahead of the mean at SS, against 55.6; in run R4 u_pix_buffer.entry0[15]
+# arrived 55.6 ps after it. A register more than the limit ahead of its
+# clock's mean has the cells of its clock path swapped to RVT, leaf first,
+# which delays that branch; one more than the limit behind has them swapped
+# one Vt faster (RVT to LVT, LVT to SLVT), which speeds it. Neither changes
+# a wire. A swap stays only if that side of the spread shrinks, the other
+# side stays within the limit, and setup and hold stay as they were.
 proc spr_port_registers {} {
   set clock_pins [dict create]
   set pins {}
@@ -151,14 +153,18 @@ proc spr_port_spread {pins} {
   set early 0.0
   set late 0.0
   set earliest ""
+  set latest ""
   foreach pin $pins arrival $arrivals {
     if { $mean - $arrival > $early } {
       set early [expr { $mean - $arrival }]
       set earliest $pin
     }
-    set late [expr { max($late, $arrival - $mean) }]
+    if { $arrival - $mean > $late } {
+      set late [expr { $arrival - $mean }]
+      set latest $pin
+    }
   }
-  return [list $early $late $earliest]
+  return [list $early $late $earliest $latest]
 }
 
 # Clock path cells above a clock pin, leaf first, up to the clock port
@@ -192,6 +198,10 @@ proc spr_clock_path_cells {pin} {
 # limit in the SDC's unit (ps): a register may arrive that far from the mean
 proc spr_port_skew_swaps {limits} {
   set db [ord::get_db]
+  set dont_use [dict create]
+  foreach cell $::env(DONT_USE_CELLS) {
+    dict set dont_use $cell 1
+  }
   set swapped {}
   set clock_pins [spr_port_registers]
   dict for {clock limit} $limits {
@@ -201,22 +211,34 @@ proc spr_port_skew_swaps {limits} {
     set pins [dict values [dict get $clock_pins $clock]]
     set tried [dict create]
     for {set round 0} {$round < 20} {incr round} {
-      lassign [spr_port_spread $pins] early late earliest
-      if { $early <= $limit } {
+      lassign [spr_port_spread $pins] early late earliest latest
+      # The side further past the limit is worked first
+      if { $early <= $limit && $late <= $limit } {
         break
       }
+      set side [expr { $early - $limit >= $late - $limit ? "early" : "late" }]
+      set register [expr { $side == "early" ? $earliest : $latest }]
       set progress 0
-      foreach cell [spr_clock_path_cells $earliest] {
+      foreach cell [spr_clock_path_cells $register] {
         set inst [sta::sta_to_db_inst $cell]
         if { [dict exists $tried [$inst getName]] } {
           continue
         }
         dict set tried [$inst getName] 1
         set master [$inst getMaster]
-        if { ![regexp {^(.*)_ASAP7_75t_(L|SL)$} [$master getName] -> base vt] } {
+        if { ![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} [$master getName] -> base vt] } {
           continue
         }
-        set twin [$db findMaster ${base}_ASAP7_75t_R]
+        if { $side == "early" } {
+          set twin_vt [dict get {L R SL R R ""} $vt]
+        } else {
+          set twin_vt [dict get {R L L SL SL ""} $vt]
+        }
+        set twin_name ${base}_ASAP7_75t_$twin_vt
+        if { $twin_vt == "" || [dict exists $dont_use $twin_name] } {
+          continue
+        }
+        set twin [$db findMaster $twin_name]
         if { $twin == "NULL" } {
           continue
         }
@@ -224,10 +246,16 @@ proc spr_port_skew_swaps {limits} {
         set hold_before [spr_worst min]
         $inst swapMaster $twin
         lassign [spr_port_spread $pins] early_after late_after
-        if { $early_after < $early && $late_after <= $limit
-             && [spr_worst max] >= min(0.0, $setup_before) && [spr_worst min] >= min(0.0, $hold_before) } {
-          lappend swapped [list skew [$inst getName] [$master getName] ${base}_ASAP7_75t_R \
-            [format %.1f $early] [format %.1f $early_after]]
+        if { $side == "early" } {
+          set gained [expr { $early_after < $early && $late_after <= max($late, $limit) }]
+          set figures [list $early $early_after]
+        } else {
+          set gained [expr { $late_after < $late && $early_after <= max($early, $limit) }]
+          set figures [list $late $late_after]
+        }
+        if { $gained && [spr_worst max] >= min(0.0, $setup_before) && [spr_worst min] >= min(0.0, $hold_before) } {
+          lappend swapped [list $side [$inst getName] [$master getName] $twin_name \
+            [format %.1f [lindex $figures 0]] [format %.1f [lindex $figures 1]]]
           set progress 1
           break
         }
