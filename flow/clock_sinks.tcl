@@ -79,7 +79,9 @@ proc spr_has_register {net} {
 proc spr_distance {a b} {
   set box_a [[$a getInst] getBBox]
   set box_b [[$b getInst] getBBox]
-  return [expr { (abs([$box_a xCenter] - [$box_b xCenter]) + abs([$box_a yCenter] - [$box_b yCenter])) / 1000.0 }]
+  set dx [expr { ([$box_a xMin] + [$box_a xMax] - [$box_b xMin] - [$box_b xMax]) / 2.0 }]
+  set dy [expr { ([$box_a yMin] + [$box_a yMax] - [$box_b yMin] - [$box_b yMax]) / 2.0 }]
+  return [expr { (abs($dx) + abs($dy)) / 1000.0 }]
 }
 
 # ------------------------------------------------------------------------------
