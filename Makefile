@@ -103,12 +103,13 @@ GRT_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/grt.inputs flow/grt_pre.tc
 ECO_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/eco.inputs flow/eco.tcl flow/vt_swaps.tcl flow/sram_guard.tcl)
 HOLD_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/hold.inputs flow/vt_swap.tcl flow/vt_swaps.tcl flow/sram_guard.tcl)
 SINKS_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/sinks.inputs flow/clock_sinks.tcl)
+RETIME_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/retime.inputs flow/vt_final.tcl flow/vt_swaps.tcl flow/sram_guard.tcl)
 FINAL_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/final.inputs flow/layer_rc.tcl)
 
 cts: $(STAMPS)/cts.done
 grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
-eco: $(STAMPS)/sinks.done
+eco: $(STAMPS)/retime.done
 final: $(STAMPS)/final.done
 
 $(STAMPS)/cts.done: $(STAMPS)/place.done $(CTS_INPUTS)
@@ -136,7 +137,10 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done $(ECO_INPUTS)
 # The repaired database is kept as 5_2_route_eco.odb, and the Vt swaps for
 # the last timing misses (flow/vt_swap.tcl) write 5_2_route_vt.odb from it.
 # Clock pins of slow slew then move to a nearer leaf (flow/clock_sinks.tcl),
-# which writes 5_2_route.odb.
+# which writes 5_2_route.odb. That database is kept as 5_2_route_sinks.odb,
+# and flow/vt_final.tcl extracts it and makes the swaps again, since the
+# moves' detailed route changes wires across the die; it writes
+# 5_2_route.odb.
 $(STAMPS)/hold.done: $(STAMPS)/eco.done $(HOLD_INPUTS)
 	test $(RESULTS)/5_2_route_eco.odb -nt $(STAMPS)/eco.done || cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_eco.odb
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_2_vt_swap
@@ -148,7 +152,15 @@ $(STAMPS)/sinks.done: $(STAMPS)/hold.done $(SINKS_INPUTS)
 	cat $(WORK)/reports/asap7/spr/base/5_2_clock_sinks.rpt
 	touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/sinks.done $(FINAL_INPUTS)
+$(STAMPS)/retime.done: $(STAMPS)/sinks.done $(RETIME_INPUTS)
+	test $(RESULTS)/5_2_route_sinks.odb -nt $(STAMPS)/sinks.done || cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_sinks.odb
+	for step in extract swap; do \
+	  SPR_VT_STEP=$$step $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/vt_final.tcl RUN_LOG_NAME_STEM=5_2_vt_final_$$step || exit 1; \
+	done
+	cat $(WORK)/reports/asap7/spr/base/5_2_vt_final.rpt
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/retime.done $(FINAL_INPUTS)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	$(MAKE) reports
 	touch $@

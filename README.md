@@ -274,7 +274,7 @@ aa518d5).
 | `make formal` | the chroma order proofs at 4 and 8 lanes; `make formal-fault` passes only when both fail on the planted fault |
 | `make sizing` | the flow's synthesis at `SIZING_LANES` (default 2 4 8), cells and slack without wires |
 | `make cts grt route` | clock tree, global route (fails on overflow) and detailed route, each kept and redone only when its inputs change |
-| `make eco` | Vt swaps on routed parasitics, and only if they leave a miss a repair with incremental routing on the database's global routes (flow/eco.tcl); then Vt swaps up to a margin of 5 ps on setup (with the SRAM setup guard) and 2 ps on hold, and on the clock paths of port registers outside the port skew limit, early or late (flow/vt_swap.tcl); then register clock pins over 60 ps of slew at SS move to the nearest leaf of their own branch, and only those nets are routed again (flow/clock_sinks.tcl); reports 5_2_eco.rpt, 5_2_vt_swap.rpt and 5_2_clock_sinks.rpt |
+| `make eco` | Vt swaps on routed parasitics, and only if they leave a miss a repair with incremental routing on the database's global routes (flow/eco.tcl); then Vt swaps up to a margin of 5 ps on setup (with the SRAM setup guard) and 2 ps on hold, and on the clock paths of port registers outside the port skew limit, early or late (flow/vt_swap.tcl); then register clock pins over 60 ps of slew at SS move to the nearest leaf of their own branch, and only those nets are routed again (flow/clock_sinks.tcl); then the result is extracted and the same swaps are made again, since that route changes wires across the die (flow/vt_final.tcl); reports 5_2_eco.rpt, 5_2_vt_swap.rpt, 5_2_clock_sinks.rpt and 5_2_vt_final.rpt |
 | `make final` | fill, final database, SPEF and GDS, then `make reports` |
 | `make views` | hand-off views into build/flow/views and their check (`VIEWS_FAULT=rename` or `edge` plants a fault and must fail) |
 | `make reports` | slack at SS and FF, clock insertion delay and skew, the approved-cell and SLVT report, the bump feed points against the grid, the layout picture |
