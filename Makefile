@@ -100,9 +100,9 @@ ci-flow: synth floorplan place check-floorplan early
 # the repair on routed parasitics (flow/eco.tcl) writes 5_2_route.odb from it.
 CTS_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/cts.inputs flow/cts_pre.tcl flow/post_cts.tcl flow/sram_guard.tcl)
 GRT_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/grt.inputs flow/grt_pre.tcl flow/grt_overflow.py)
-ECO_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/eco.inputs flow/eco.tcl flow/vt_swaps.tcl flow/sram_guard.tcl)
+ECO_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/eco.inputs flow/eco.tcl flow/eco_route.tcl flow/vt_swaps.tcl flow/sram_guard.tcl)
 HOLD_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/hold.inputs flow/vt_swap.tcl flow/vt_swaps.tcl flow/sram_guard.tcl)
-SINKS_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/sinks.inputs flow/clock_sinks.tcl)
+SINKS_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/sinks.inputs flow/clock_sinks.tcl flow/eco_route.tcl)
 RETIME_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/retime.inputs flow/vt_final.tcl flow/vt_swaps.tcl flow/sram_guard.tcl)
 FINAL_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/final.inputs flow/layer_rc.tcl)
 

@@ -11,7 +11,8 @@
 # less. Such a pin is moved to the nearest leaf of its own branch: a net
 # driven by a buffer below the same clock gate or port, with registers on
 # it, so the register keeps its clock and gate. Only the two nets of each
-# move are routed again. The flow has no typical corner, so the slow one
+# move lose their wires, but the detailed router sweeps the whole die from
+# the existing wires (run R5: 898 violations after its first pass). The flow has no typical corner, so the slow one
 # is read against the same 60 ps; it reads higher than typical.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -168,7 +169,12 @@ if { [dict size $touched] > 0 } {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_clock_sinks_drc.rpt -verbose 1
+  source [file join [file dirname [info script]] eco_route.tcl]
+  set blocked [spr_eco_route [list -output_drc $::env(REPORTS_DIR)/5_2_clock_sinks_drc.rpt -verbose 1] \
+    $::env(LOG_DIR)/5_2_clock_sinks.log]
+  foreach name $blocked {
+    puts $report "route stopped at $name (DRT-1231), its nets routed again"
+  }
 }
 puts $report [format "rerouted %d nets" [dict size $touched]]
 close $report

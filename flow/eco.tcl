@@ -185,45 +185,15 @@ global_route -end_incremental
 
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
 
-# A routed block's ECO route can stop on a pin without an access point
-# (DRT-1231), on a net that was not touched. That instance's nets lose their
-# wires too and the route is run again. The error returns only its number,
-# so the pin is read from the session's log, which ORFS writes as it runs.
-# The log gives the instance name as the database holds it, with its
-# brackets escaped, and findInst takes it so.
-# In run S1 the pin was u_staging.g_parity[0].g_chroma[5].cb_data[12]/SE.
-# With nothing changed, the routed database is written as it is.
-set session_log $::env(LOG_DIR)/5_2_eco_$step.log
-for {set attempt 1} {[dict size $touched] > 0} {incr attempt} {
-  if { ![catch { detailed_route {*}$route_arguments } message] } {
-    break
-  }
-  set blocked ""
-  if { [regexp {DRT-1231} $message] && [file exists $session_log] } {
-    set log [open $session_log]
-    foreach line [split [read $log] "\n"] {
-      if { [regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $line -> name] } {
-        set blocked $name
-      }
-    }
-    close $log
-  }
-  if { $attempt >= 3 || $blocked == "" } {
+# A stop on a pin without an access point (DRT-1231) is retried by
+# spr_eco_route (flow/eco_route.tcl). With nothing changed, the routed
+# database is written as it is.
+source [file join [file dirname [info script]] eco_route.tcl]
+if { [dict size $touched] > 0 } {
+  if { [catch { spr_eco_route $route_arguments $::env(LOG_DIR)/5_2_eco_$step.log } message] } {
     close $report
-    error "eco: detailed route failed: $message"
+    error $message
   }
-  set inst [$block findInst $blocked]
-  if { $inst == "NULL" } {
-    close $report
-    error "eco: detailed route failed on $blocked: $message"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  utl::warn FLW 981 "eco: route attempt $attempt stopped at $blocked, its nets are routed again"
 }
 
 # ------------------------------------------------------------------------------
