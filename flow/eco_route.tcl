@@ -11,14 +11,32 @@
 # instance name as the database holds it, with its brackets escaped, and
 # findInst takes it so. In run S1 the pin was
 # u_staging.g_parity[0].g_chroma[5].cb_data[12]/SE, and in run R5
-# u_ref_list.g_next[2].entry_data[16]/D, after 50 minutes. Returns the
-# names of the instances whose nets were routed again; an error if the
-# route still fails.
+# u_ref_list.g_next[2].entry_data[16]/D, after 50 minutes. A route that
+# ends with violations in its -output_drc report is an error too: in R5 the
+# router ended its 64 passes with 894 (spacing of clock root nets, which
+# carry the tree's non-default rule, to VSS on M1 and M2), which the
+# original detailed route of the same wires had not reported. Returns the
+# names of the instances whose nets were routed again.
 proc spr_eco_route {route_arguments session_log} {
   set block [ord::get_db_block]
   set blocked_list {}
+  set drc_index [lsearch -exact $route_arguments -output_drc]
+  if { $drc_index < 0 } {
+    error "eco_route: the route arguments name no -output_drc report"
+  }
+  set drc_report [lindex $route_arguments [expr { $drc_index + 1 }]]
   for {set attempt 1} {1} {incr attempt} {
+    file delete -force $drc_report
     if { ![catch { detailed_route {*}$route_arguments } message] } {
+      if { ![file exists $drc_report] } {
+        error "eco_route: the detailed route wrote no report $drc_report"
+      }
+      set file [open $drc_report]
+      set violations [regexp -all -line {^violation type:} [read $file]]
+      close $file
+      if { $violations > 0 } {
+        error "eco_route: the detailed route left $violations violations ($drc_report)"
+      }
       return $blocked_list
     }
     set blocked ""
