@@ -860,7 +860,7 @@ at the clock pin of each macro (flow/sram_guard.tcl), so a pin that reads
 hold slack of zero in the flow has 11 ps in sign-off. The flow times SS and
 FF in one session with one set of constraints, so it cannot hold a
 different guard at each corner. The last Vt swaps of the routed database
-(flow/vt_swap.tcl) also hold the guard of setup into the macros at SS: they
+(flow/vt_swap.tcl and flow/vt_final.tcl) also hold the guard of setup into the macros at SS: they
 add 40 ps to the 33 ps setup uncertainty at each macro's clock pin, so the
 setup swaps work a path into a macro until it reads 5 ps in the flow. The
 repairs before them do not hold that guard. ``make sram-guard`` (flow/sram_slack.tcl) checks all five guards on the

@@ -38,6 +38,8 @@ S4  03b4caa sign-off  +4.4 (worst)   0       +0.7 FF   0        0      53,519 bu
 R2  98dcde7 route     +0.6 (worst)   0       +6.0 FF   0        12,465 --     build-r4.rst
 R3  62c15a7 cts       -166.8 (worst) --      not built none     n/a    --     place-anchors.rst
 R4  a9c8630 route     +7.5 (worst)   0       +2.0 FF   0        0      52,997 build-r4.rst
+R5  b19a82f sign-off  +7.5 (worst)   0       +2.3 FF   0        894    52,997 build-r5.rst
+R6  e209aec grt       +1.3 (worst)   0       +6.0 FF   0        n/a    --     build-r5.rst
 === ======= ========= ============== ======= ========= ======== ====== ====== ======================
 
 Stage placement is global placement. P4 reached detailed routing, and its
@@ -96,3 +98,11 @@ which every stage from synthesis on ran again; its figures are the flow's
 after the routed repair's Vt swaps, its DRC figure the router's final
 count, and its sign-off had not ended when this was written
 (build-r4.rst).
+R5 takes R4's work area, copied with its file dates, from the routed
+repair through the stages that mend R4's clock and SRAM guard misses
+(build-r5.rst); its figures are the sign-off command's, and its DRC figure
+is the count that the detailed route of the moved clock pin ended with,
+all spacing of clock nets with the tree's non-default rule. R6 is ``make final`` of e209aec from a
+clean clone and an empty work area, stopped nine minutes into detailed
+routing to free memory for R5's route; up to global routing it gave R4's
+results, and its figures are the flow's after global routing.

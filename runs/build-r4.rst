@@ -200,3 +200,7 @@ record) and the release run
 (``signoff run --release``, started beside it) had not ended when this was
 written, so the mended RTL has no verdict. The LEF of R4 was not compared
 with release 1.1's, whose views are not on this machine.
+
+Neither run ended: the session that ran them closed first, and their
+processes ended with it. Run R5 took R4's work area on from the routed
+repair with the mends of these misses (build-r5.rst).

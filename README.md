@@ -36,22 +36,41 @@ their margins, which had reached the timing query in seconds. The mended
 RTL placed as the mirror image of the earlier runs and missed by 229 ps
 (run R3), so the registers of the sequencer, descriptor FIFO and reference
 list are anchored during global placement (runs/place-anchors.rst). Run R4
-lays out the mended RTL with the anchors. It routed with no violation,
-and the routed repair's Vt swaps met timing by the flow's figures (+7.5 ps
-setup at SS, +2.0 ps hold at FF) with no new cell (runs/build-r4.rst). Its
-`make signoff` had not ended when this was written. By then sign-off had
-passed slack, electrical, corners, parasitics, equivalence, LVS, routing,
-crossings, macros, grid, power, IR drop, bench, coverage, gate-level
-simulation and DRC on R4, and had
-failed the clocks check on three items: port skew on `clk` at SS 55.62 ps
-against 55.55 ps (2 of 1,116 port registers), and a clock slew of 79.3 ps
-against 60 ps at TT on one flip-flop clock pin, in both modes. `make
-sram-guard` failed the guard of setup into a macro at SS (28.8 ps against
-40 ps). These four misses stand in signoff/pending. The other checks of
-that run, and the release run, had not ended. Release 1.1
-therefore remains the signed-off design until a `make signoff` of the
-release commit from an empty work area and `signoff run signoff/spr.toml
---release` end in SIGNOFF PASS.
+lays out the mended RTL with the anchors. It routed with no violation and
+met setup and hold in sign-off (slack 36 of 36 items), but sign-off's
+clocks check failed on port skew on `clk` at SS (55.62 ps against
+55.55 ps, one late register) and on one flip-flop clock pin's slew at TT
+(79.3 ps against 60 ps, a register that the tree builder hung on a leaf
+46 um away), and `make sram-guard` on setup into the output FIFO's odd
+macro at SS (28.8 ps against 40 ps); R4's `make signoff` and release run
+had not ended when the session that ran them closed (runs/build-r4.rst).
+The flow now mends all three on the routed database (runs/build-r5.rst):
+the port skew swaps also speed the clock path of a late register, the last
+Vt swaps hold the setup guard into the macros, a new stage moves a clock
+pin of slow slew to the nearest leaf of its own branch and routes again,
+and the swaps are then made again on the new extraction. Run R5 takes R4's
+work area through these stages.
+In R5's `make signoff` (work area of R4, stages from the routed repair on
+run again at b19a82f), the views, scan (17 chains), reset, unit and
+floorplan checks passed, and `make sram-guard` passed all five guards
+(setup into the output FIFO's odd macro 63.7 ps against 40 ps). Its
+`signoff run signoff/spr.toml` ended SIGNOFF FAIL with 28 checks passed
+(among them slack, 36 of 36, setup +7.5 ps at SS and hold +2.3 ps at FF;
+routing; DRC on 54 of 270 windows; LVS; equivalence; bench, coverage,
+mutants and gate-level simulation; record, 18 of 18) and one failed:
+clocks, only on the three pending rows of R4's misses, under which nothing
+failed any more. With those rows removed (c3e07bc), `signoff run --only
+clocks` on R5 passed 22 of 22 items (worst clock pin slew 47.5 ps at TT).
+The moved clock pin's detailed route ended with 894 spacing violations on
+clock nets by the router's own count, which the flow's stage did not catch
+then and now fails on (runs/build-r5.rst), so a `make` of this commit
+that meets the same route stops in that stage; why a new router session
+reads those nets so is open.
+A release run of R5 with the rows removed (`signoff run signoff/spr.toml
+--release` from a clone of c3e07bc) had not ended when this was written.
+Release 1.1 therefore remains the signed-off design until a `make signoff`
+of the release commit and `signoff run signoff/spr.toml --release` end in
+SIGNOFF PASS.
 
 Each earlier release is rebuilt from a clean checkout of its commit and an
 empty work area, as the following table gives.
@@ -63,41 +82,34 @@ empty work area, as the following table gives.
 
 ## Targets and measured results
 
-The following table gives each target against the figures of run S4, the
-sign-off of the RTL of 98dcde7 before the three mends (and S2 where named),
-and beside them those of release run R1 (release 1.1), which are those of
-its `signoff run signoff/spr_eco.toml --release`, unless a project script
-is named. S4 is no release run, and the mended RTL of this branch has no
-sign-off figure yet (above). Its bench, coverage, mutant, throughput and
-latency figures are given under Verification and Sizing parameter below.
-runs/README.rst holds the run table.
+The following table gives each target against the figures of run R5, the
+mended RTL of this branch (its `make signoff` at b19a82f, which ended
+SIGNOFF FAIL on stale pending rows only, section Releases), and beside
+them those of release run R1 (release 1.1), which are those of its
+`signoff run signoff/spr_eco.toml --release`, unless a project script is
+named. R5 is no release run. runs/README.rst holds the run table.
 
-| target (SS, 0.63 V, 100 C; hold also at FF) | specification | S4 (98dcde7, before the mends) | release 1.1 (R1) |
+| target (SS, 0.63 V, 100 C; hold also at FF) | specification | R5 (b19a82f, mended RTL, not signed off) | release 1.1 (R1) |
 |---|---|---|---|
-| core clock `clk` setup | 900 MHz, slack >= 0 after routing | +4.4 ps (worst of both clocks, func, SS; runs S2 and S4) | +5.7 ps (worst of both clocks, func, SS) |
+| core clock `clk` setup | 900 MHz, slack >= 0 after routing | +7.5 ps (worst of both clocks, func, SS) | +5.7 ps (worst of both clocks, func, SS) |
 | fabric clock `fab_clk` setup | 1.0 GHz | met (within the worst above) | met (within the worst above) |
-| hold at FF | slack >= 0 | +0.7 ps in S4 (+0.3 ps in S2), `scan_in` into an SI pin | +0.4 ps, on an SRAM write-data pin |
-| SRAM guard bands | specification, section 7.7 | all five held (`make sram-guard` in S2 and S4): hold into a macro 11.5 ps at FF against 11 | hold into a macro at FF 0.4 ps against 11 (`make sram-guard` fails) |
-| shift mode | 100 MHz, both corners | setup +7,059 ps at SS | setup +7,117 ps at SS |
+| hold at FF | slack >= 0 | +2.3 ps, into `u_desc_fifo.input_data[2]` | +0.4 ps, on an SRAM write-data pin |
+| SRAM guard bands | specification, section 7.7 | all five held (`make sram-guard`): hold into a macro 13.0 ps at FF against 11, setup into one 63.7 ps at SS against 40 | hold into a macro at FF 0.4 ps against 11 (`make sram-guard` fails) |
+| shift mode | 100 MHz, both corners | setup +7,110.6 ps at SS | setup +7,117 ps at SS |
 | throughput | ctu_cycles x lanes <= 6,400 | 1,276 x 4 = 5,104 (bench workload run) | 1,276 x 4 = 5,104 |
-| latency | 11 cycles without contention (specification, sections 7.1 and 7.6) | met back to back (latency run, cases latency, b2b_strings, b2b_runs, b2b_words, b2b_chroma, b2b_banks) | met in the same cases but b2b_banks, which 1.1's bench lacks |
-| placed instances | about 48,000 | 49,251 standard cells synthesized; 53,519 routed standard cells | 49,511 synthesized (patched RTL); 53,370 routed standard cells |
-| approved cell list | no cell off the list | no instance off the list (flow/cell_report.py, S4) | no instance off the list (flow/cell_report.py) |
-| SLVT share | <= 28% of instances | 5.52% (2,954 of 53,519) | 6.04% (3,224 of 53,370) |
-| outline | frozen, die_area_um2 <= 24,519 | 171.018 x 143.370 um, 56.4% utilization when routed; LEF equal to 1.1's byte for byte | 171.018 x 143.370 um, 56.4% utilization when routed |
-| routing, DRC, LVS | clean | no router violation; drc passes; lvs passes (S2 and S4) | no router violation; drc passes; lvs passes (pins traced, no deck in the kit) |
-| scan | full scan, chains <= 500 flops | 17 chains, at most 477 flops; all 17 shifted by `make scan-sim` (S4) | 17 chains, at most 496 flops |
-| clock tree | slew <= 60 ps at TT | 45.4 ps; skew 114.8 ps, port skew 44.5 ps in S4 (60.6 ps in S2) | 49.3 ps; skew 81.0 ps, port skew 37.7 ps |
-| static IR drop | <= 3% per rail | 1.14% on the worst rail | 1.13% on the worst rail |
+| latency | 11 cycles without contention (specification, sections 7.1 and 7.6) | met in the bench's latency run and the cases of a paused stream (bench passes 17 of 17) | met in the same cases but b2b_banks, which 1.1's bench lacks |
+| placed instances | about 48,000 | 49,132 standard cells synthesized; 52,997 routed standard cells | 49,511 synthesized (patched RTL); 53,370 routed standard cells |
+| approved cell list | no cell off the list | no instance off the list (flow/cell_report.py) | no instance off the list (flow/cell_report.py) |
+| SLVT share | <= 28% of instances | 6.79% (3,598 of 52,997) | 6.04% (3,224 of 53,370) |
+| outline | frozen, die_area_um2 <= 24,519 | 171.018 x 143.370 um, 56.2% utilization when routed; LEF not compared with 1.1's | 171.018 x 143.370 um, 56.4% utilization when routed |
+| routing, DRC, LVS | clean | routing passes; drc passes (54 of 270 windows); lvs passes; the moved clock pin's route ended with 894 spacing violations by the router's own count (open) | no router violation; drc passes; lvs passes (pins traced, no deck in the kit) |
+| scan | full scan, chains <= 500 flops | 17 chains, at most 476 flops; all 17 shifted by `make scan-sim` | 17 chains, at most 496 flops |
+| clock tree | slew <= 60 ps at TT | 47.5 ps; skew 85.5 ps, port skew 50.8 ps at SS against 55.6 | 49.3 ps; skew 81.0 ps, port skew 37.7 ps |
+| static IR drop | <= 3% per rail | 1.19% on the worst rail (VSS) | 1.13% on the worst rail |
 | power | reported | 79.3 mW on the workload at TT, 65.0 mW of it SRAM (estimate) | 79.7 mW on the workload at TT, 65.0 mW of it SRAM (estimate) |
-| bench, coverage, mutants | BENCH PASS, 90%, mutant bars | pass (17 of 17 bench items) on 98dcde7's bench; lines 100%, branches 99.4%; mutants 100%, control 90% | pass; lines 100%, branches 99.4%, mutants 96.7% |
+| bench, coverage, mutants | BENCH PASS, 90%, mutant bars | pass (17 of 17 bench items); lines 100%, branches 99.4%; mutants 96.7%, control 95% | pass; lines 100%, branches 99.4%, mutants 96.7% |
 
-S4's bench, coverage and mutant figures are those of the test command's
-sign-off groups in dry runs at commits 33d3840 and 39c6167, whose RTL and
-bench are those of 98dcde7. They equal those of the sign-off of S2 and S4
-on the RTL of 7199cdb, and those of 12a8519 and acf367f.
-
-The flow takes five changes since release 1.1. The routed repair
+The flow takes seven changes since release 1.1. The routed repair
 (flow/eco.tcl) first swaps Vt on the failing paths of the routed database
 (flow/vt_swaps.tcl), which needs no new wire. Only if the swaps leave a
 setup, hold, slew or load miss does it repair with new cells, load the
@@ -120,7 +132,14 @@ In R4 the routed repair's swaps started from endpoints at +0.2 to
 +4.8 ps setup and 0.0 to +1.3 ps hold, and ended at +7.5 ps and +2.0 ps
 (runs/build-r4.rst). Global placement holds the registers of the sequencer,
 descriptor FIFO and reference list at the places of R2's placement
-(flow/anchors.tcl, runs/place-anchors.rst).
+(flow/anchors.tcl, runs/place-anchors.rst). After the last swaps, a
+stage moves each register clock pin over 60 ps of slew at SS to the
+nearest leaf of its own branch and routes the moved nets again
+(flow/clock_sinks.tcl), and another extracts the result and makes the
+swaps again (flow/vt_final.tcl). The detailed route of such a move sweeps
+the whole die: in R5 it took over two hours, in two attempts, for one pin
+(runs/build-r5.rst), and a route that ends with violations now stops the
+stage.
 
 ## SRAM guard bands
 
@@ -130,13 +149,18 @@ and FF. Section 7.7 of the specification bounds the figures at SS and FF
 from the PDK's own flip-flops (flow/sram_guard.py) and gives five guard
 bands: hold into a macro 11 ps at FF and 28 ps at SS, setup into it 40 ps
 and from it 141 ps at SS, and hold from it 75 ps at FF. The flow holds the
-guard of hold at FF. Its repairs after the clock tree, on routed parasitics
+guard of hold at FF, and its last Vt swaps (flow/vt_swap.tcl,
+flow/vt_final.tcl) that of setup into a macro at SS, by 40 ps more of setup
+uncertainty at each macro's clock pin. Its repairs after the clock tree, on routed parasitics
 and by Vt swap add 11 ps to the hold uncertainty at each macro's clock pin
 (flow/sram_guard.tcl); sign-off reads the project SDC without it. `make
 sram-guard` times the routed database one corner a session from the project
 SDC and fails on any slack at the macro pins below its guard. It failed on
-the database of release 1.1 (hold into a macro at FF 0.4 ps against 11),
-and passed on runs S2 and S4: hold into a macro 78.3 ps at SS and 11.5 ps
+the database of release 1.1 (hold into a macro at FF 0.4 ps against 11)
+and on run R4 (setup into a macro at SS 28.8 ps against 40), passed on run
+R5 (hold into a macro 72.9 ps at SS and 13.0 ps at FF, setup into one
+63.7 ps and from one 383.3 ps at SS, hold from one 177.0 ps at FF), and
+passed on runs S2 and S4: hold into a macro 78.3 ps at SS and 11.5 ps
 at FF, setup into one 80.1 ps and from one 352.0 ps at SS, and hold from
 one 186.5 ps at FF (S4). On release 1.1 the
 other four guards held: hold into a macro 59.4 ps at SS, setup into one
