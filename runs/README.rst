@@ -100,7 +100,8 @@ count, and its sign-off had not ended when this was written
 (build-r4.rst).
 R5 takes R4's work area, copied with its file dates, from the routed
 repair through the stages that mend R4's clock and SRAM guard misses
-(build-r5.rst); its figures are the sign-off command's, and its DRC figure
+(build-r5.rst); its release run at c3e07bc ended in SIGNOFF PASS. Its
+figures are the sign-off command's, and its DRC figure
 is the count that the detailed route of the moved clock pin ended with,
 all spacing of clock nets with the tree's non-default rule. R6 is ``make final`` of e209aec from a
 clean clone and an empty work area, stopped nine minutes into detailed

@@ -256,13 +256,23 @@ A release run (``--release``) of R5 was started at 00:36 beside ``make
 signoff`` and stopped by hand at 00:56, once the clocks check had shown
 that it would fail on the stale pending rows. Another, ``signoff run
 signoff/spr.toml --release -D work=build/flow -j 14`` from a clone of
-c3e07bc on R5's work area, was started at 01:05.
-It had not ended when this was written.
+c3e07bc on R5's work area, was started at 01:05 and ended at 01:23:
+
+.. code-block:: text
+
+   PASS  lock, placement, size, grid, structure, design, equiv, electrical,
+         parasitics, slack (36 of 36), corners, crossings, lvs, macros, power,
+         bench (17 of 17), coverage, drc, gatesim (24 of 24), ir, routing,
+         clocks (22 of 22), constrained, exceptions, sdc, mutants, rtl, goals,
+         record (18 of 18)
+   N/A   frozen, rebuilt, antenna, levels, faults
+   SIGNOFF PASS spr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of ``make signoff`` above.
 
 9. Open
 =======
 
-* No SIGNOFF PASS of the mended RTL: the release run of R5 had not ended.
 * The moved clock pin's route ended with 894 spacing violations by the
   router's count, on clock nets that carry the tree's non-default rule.
   The stage now fails on them, so a ``make`` that meets this route stops

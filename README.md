@@ -66,10 +66,15 @@ clock nets by the router's own count, which the flow's stage did not catch
 then and now fails on (runs/build-r5.rst), so a `make` of this commit
 that meets the same route stops in that stage; why a new router session
 reads those nets so is open.
-A release run of R5 with the rows removed (`signoff run signoff/spr.toml
---release` from a clone of c3e07bc) had not ended when this was written.
-Release 1.1 therefore remains the signed-off design until a `make signoff`
-of the release commit and `signoff run signoff/spr.toml --release` end in
+The release run of R5 with the rows removed, `signoff run
+signoff/spr.toml --release -D work=build/flow -j 14` from a clone of
+c3e07bc on R5's work area, ended in SIGNOFF PASS (29 passed; frozen,
+antenna, rebuilt, levels and faults not applicable; record 18 of 18), so
+the mended RTL is signed off on R5's layout (runs/build-r5.rst). It is not
+yet named release 2.0: R5's layout was not built from an empty work area,
+and a `make` of this commit that meets R5's clock pin route stops there.
+Release 1.1 stays the last named release until a `make signoff` of a
+release commit from an empty work area and its release run end in
 SIGNOFF PASS.
 
 Each earlier release is rebuilt from a clean checkout of its commit and an
@@ -83,13 +88,13 @@ empty work area, as the following table gives.
 ## Targets and measured results
 
 The following table gives each target against the figures of run R5, the
-mended RTL of this branch (its `make signoff` at b19a82f, which ended
-SIGNOFF FAIL on stale pending rows only, section Releases), and beside
-them those of release run R1 (release 1.1), which are those of its
-`signoff run signoff/spr_eco.toml --release`, unless a project script is
-named. R5 is no release run. runs/README.rst holds the run table.
+mended RTL of this branch, which are those of its `signoff run
+signoff/spr.toml --release` (SIGNOFF PASS, equal to those of its `make
+signoff`), and beside them those of release run R1 (release 1.1), which
+are those of its `signoff run signoff/spr_eco.toml --release`, unless a
+project script is named. runs/README.rst holds the run table.
 
-| target (SS, 0.63 V, 100 C; hold also at FF) | specification | R5 (b19a82f, mended RTL, not signed off) | release 1.1 (R1) |
+| target (SS, 0.63 V, 100 C; hold also at FF) | specification | R5 (b19a82f; SIGNOFF PASS in its release run at c3e07bc) | release 1.1 (R1) |
 |---|---|---|---|
 | core clock `clk` setup | 900 MHz, slack >= 0 after routing | +7.5 ps (worst of both clocks, func, SS) | +5.7 ps (worst of both clocks, func, SS) |
 | fabric clock `fab_clk` setup | 1.0 GHz | met (within the worst above) | met (within the worst above) |
