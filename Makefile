@@ -96,13 +96,16 @@ ci-flow: synth floorplan place check-floorplan early
 # stock targets would redo synthesis whenever config.mk is newer than its
 # netlist. Each stage keeps its database and is redone only when its own
 # inputs or an earlier stage change. Detailed routing starts only when global
-# routing left no overflow. Its database is kept as 5_2_route_drt.odb, and
+# routing left no overflow. The global-route stage ends by moving register
+# clock pins over the slew limit to a nearer leaf (flow/grt_post.tcl, given
+# on the command line since config.mk is an input of synthesis and
+# placement). The detailed-routed database is kept as 5_2_route_drt.odb, and
 # the repair on routed parasitics (flow/eco.tcl) writes 5_2_route.odb from it.
 CTS_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/cts.inputs flow/cts_pre.tcl flow/post_cts.tcl flow/sram_guard.tcl)
-GRT_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/grt.inputs flow/grt_pre.tcl flow/grt_overflow.py)
+GRT_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/grt.inputs flow/grt_pre.tcl flow/grt_post.tcl flow/clock_leaves.tcl flow/grt_overflow.py)
 ECO_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/eco.inputs flow/eco.tcl flow/eco_route.tcl flow/vt_swaps.tcl flow/sram_guard.tcl)
 HOLD_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/hold.inputs flow/vt_swap.tcl flow/vt_swaps.tcl flow/sram_guard.tcl)
-SINKS_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/sinks.inputs flow/clock_sinks.tcl flow/eco_route.tcl)
+SINKS_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/sinks.inputs flow/clock_sinks.tcl flow/clock_leaves.tcl flow/eco_route.tcl)
 RETIME_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/retime.inputs flow/vt_final.tcl flow/vt_swaps.tcl flow/sram_guard.tcl)
 FINAL_INPUTS := $(shell python3 flow/stamp.py $(STAMPS)/final.inputs flow/layer_rc.tcl)
 
@@ -118,7 +121,8 @@ $(STAMPS)/cts.done: $(STAMPS)/place.done $(CTS_INPUTS)
 	touch $@
 
 $(STAMPS)/grt.done: $(STAMPS)/cts.done $(GRT_INPUTS)
-	$(ORFS) do-5_1_grt
+	$(ORFS) do-5_1_grt POST_GLOBAL_ROUTE_TCL=$(ROOT)/flow/grt_post.tcl
+	cat $(WORK)/reports/asap7/spr/base/5_1_clock_sinks.rpt
 	python3 flow/grt_overflow.py $(WORK)/logs/asap7/spr/base/5_1_grt.log
 	touch $@
 

@@ -3,21 +3,27 @@
 # ==============================================================================
 # Defines spr_eco_route, used by the routed repair (flow/eco.tcl) and the
 # clock pin moves (flow/clock_sinks.tcl) once they have removed the wires of
-# the nets they changed. A routed block's ECO route can stop on a pin
-# without an access point (DRT-1231), on a net that was not touched. That
-# instance's nets lose their wires too and the route is run again, at most
-# three times. The error returns only its number, so the pin is read from
-# the session's log, which ORFS writes as it runs. The log gives the
-# instance name as the database holds it, with its brackets escaped, and
-# findInst takes it so. In run S1 the pin was
-# u_staging.g_parity[0].g_chroma[5].cb_data[12]/SE, and in run R5
-# u_ref_list.g_next[2].entry_data[16]/D, after 50 minutes. A route that
-# ends with violations in its -output_drc report is an error too: in R5 the
-# router ended its 64 passes with 894 (spacing of clock root nets, which
-# carry the tree's non-default rule, to VSS on M1 and M2), which the
-# original detailed route of the same wires had not reported. Returns the
-# names of the instances whose nets were routed again.
-proc spr_eco_route {route_arguments session_log} {
+# the nets they changed.
+#
+# Nets that keep their wires are routed already, so the route is run with
+# the tree's non-default rule (double spacing) taken off every net that
+# keeps its wires, and the rule is put back afterwards. A new router session
+# reads a kept clock net's pin access shapes on M1 and M2 as wires of its
+# rule: in run R5 it reported 894 spacing violations on such nets, mostly
+# against VDD and VSS, which the original route of the same wires had not,
+# and swept the whole die for an hour trying to mend them. Sign-off holds
+# these nets to the LEF's spacing. A net whose wires were removed keeps its
+# rule and is routed under it.
+#
+# A routed block's ECO route can also stop on a pin without an access point
+# (DRT-1231), on a net that was not touched. That instance's nets lose their
+# wires too and the route is run again, at most three times. The error
+# returns only its number, so the pin is read from the session's log, which
+# ORFS writes as it runs; the log gives the instance name as the database
+# holds it, with its brackets escaped, and findInst takes it so. A route
+# that ends with violations in its -output_drc report is an error. Returns
+# the names of the instances whose nets were routed again.
+proc spr_eco_route_attempts {route_arguments session_log} {
   set block [ord::get_db_block]
   set blocked_list {}
   set drc_index [lsearch -exact $route_arguments -output_drc]
@@ -65,4 +71,22 @@ proc spr_eco_route {route_arguments session_log} {
     lappend blocked_list $blocked
     utl::warn FLW 981 "eco_route: route attempt $attempt stopped at $blocked, its nets are routed again"
   }
+}
+
+proc spr_eco_route {route_arguments session_log} {
+  set lifted {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if { $rule != "NULL" && [$net getWire] != "NULL" } {
+      lappend lifted [list $net $rule]
+      $net setNonDefaultRule NULL
+    }
+  }
+  utl::info FLW 973 "eco_route: non-default rule taken off [llength $lifted] routed nets for the route"
+  set status [catch { spr_eco_route_attempts $route_arguments $session_log } result options]
+  foreach item $lifted {
+    lassign $item net rule
+    $net setNonDefaultRule $rule
+  }
+  return -options $options $result
 }
