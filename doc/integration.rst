@@ -618,9 +618,10 @@ abstract unchanged. Run S4, which took S2's database through the port skew
 swaps (Vt swaps of clock buffers, no new wire), wrote a LEF identical to
 S2's. The timing views differ from 1.1's, because the
 netlist and the layout are new. The views of the mended RTL were built by
-``make signoff`` in runs R4 and R5 (runs/build-r4.rst, runs/build-r5.rst),
-and flow/check_views.py passed on them. Their LEF has not been compared
-with 1.1's or S2's, whose views are not on the machine of R4 and R5.
+``make signoff`` in runs R4, R5 and R7 (runs/build-r4.rst,
+runs/build-r5.rst, runs/build-r7.rst), and flow/check_views.py passed on
+them. Their LEF has not been compared with 1.1's or S2's, whose views are
+not on the machines of those runs.
 
 The flow of release 2.0 holds a guard band at the SRAM pins. The flow's
 repairs add 11 ps to the hold uncertainty at each SRAM clock pin, from the

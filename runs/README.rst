@@ -40,6 +40,7 @@ R3  62c15a7 cts       -166.8 (worst) --      not built none     n/a    --     pl
 R4  a9c8630 route     +7.5 (worst)   0       +2.0 FF   0        0      52,997 build-r4.rst
 R5  b19a82f sign-off  +7.5 (worst)   0       +2.3 FF   0        894    52,997 build-r5.rst
 R6  e209aec grt       +1.3 (worst)   0       +6.0 FF   0        n/a    --     build-r5.rst
+R7  795aafd sign-off  +5.4 (worst)   0       +2.7 FF   0        0      52,997 build-r7.rst
 === ======= ========= ============== ======= ========= ======== ====== ====== ======================
 
 Stage placement is global placement. P4 reached detailed routing, and its
@@ -107,3 +108,9 @@ all spacing of clock nets with the tree's non-default rule. R6 is ``make final``
 clean clone and an empty work area, stopped nine minutes into detailed
 routing to free memory for R5's route; up to global routing it gave R4's
 results, and its figures are the flow's after global routing.
+R7 is ``make cts`` of 76e7fd9 from a clean clone and an empty work area,
+then ``make signoff`` of 795aafd in the same work area from global
+routing on (the earlier stages' inputs are the same files at both
+commits), and its release run at 795aafd, which ended in SIGNOFF PASS. Its
+figures are the sign-off command's, and its DRC figure the detailed
+route's final count; no later stage routed again (build-r7.rst).

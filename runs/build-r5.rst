@@ -282,3 +282,7 @@ Its figures equal those of ``make signoff`` above.
 * R5 is R4's work area taken on; no build of the mended RTL has gone from
   an empty work area to the GDS (R6 showed R4's results up to global
   routing).
+
+Run R7 (build-r7.rst) follows these two items up: the move is made on the
+global route, so its detailed route is the block's own, and an ECO route
+takes the tree's rule off the nets that keep their wires.

@@ -26,56 +26,27 @@ were last run in runs E1 and R1, on release 1.0.
 Release 2.0 is being prepared on this branch. The latency fix is part of
 the RTL, the RTL supports 2, 4 and 8 pixel lanes, and the block is built
 from that RTL at four lanes by `make signoff` and signed off with
-signoff/spr.toml. After run S4 (runs/build-s2.rst) three RTL faults were
-mended: a CU header that reuses entries and brings none, sent after a
-pause, read the entries of the old list; a CTU start with enable clear did
-not close an open CTU whose blocks were all claimed but whose last CU was
-short, so no sample left; and a CU that fetches its row above after the
-unit went idle missed the 11-cycle latency. The last Vt swaps now hold
-their margins, which had reached the timing query in seconds. The mended
-RTL placed as the mirror image of the earlier runs and missed by 229 ps
-(run R3), so the registers of the sequencer, descriptor FIFO and reference
-list are anchored during global placement (runs/place-anchors.rst). Run R4
-lays out the mended RTL with the anchors. It routed with no violation and
-met setup and hold in sign-off (slack 36 of 36 items), but sign-off's
-clocks check failed on port skew on `clk` at SS (55.62 ps against
-55.55 ps, one late register) and on one flip-flop clock pin's slew at TT
-(79.3 ps against 60 ps, a register that the tree builder hung on a leaf
-46 um away), and `make sram-guard` on setup into the output FIFO's odd
-macro at SS (28.8 ps against 40 ps); R4's `make signoff` and release run
-had not ended when the session that ran them closed (runs/build-r4.rst).
-The flow now mends all three on the routed database (runs/build-r5.rst):
-the port skew swaps also speed the clock path of a late register, the last
-Vt swaps hold the setup guard into the macros, a new stage moves a clock
-pin of slow slew to the nearest leaf of its own branch and routes again,
-and the swaps are then made again on the new extraction. Run R5 takes R4's
-work area through these stages.
-In R5's `make signoff` (work area of R4, stages from the routed repair on
-run again at b19a82f), the views, scan (17 chains), reset, unit and
-floorplan checks passed, and `make sram-guard` passed all five guards
-(setup into the output FIFO's odd macro 63.7 ps against 40 ps). Its
-`signoff run signoff/spr.toml` ended SIGNOFF FAIL with 28 checks passed
-(among them slack, 36 of 36, setup +7.5 ps at SS and hold +2.3 ps at FF;
-routing; DRC on 54 of 270 windows; LVS; equivalence; bench, coverage,
-mutants and gate-level simulation; record, 18 of 18) and one failed:
-clocks, only on the three pending rows of R4's misses, under which nothing
-failed any more. With those rows removed (c3e07bc), `signoff run --only
-clocks` on R5 passed 22 of 22 items (worst clock pin slew 47.5 ps at TT).
-The moved clock pin's detailed route ended with 894 spacing violations on
-clock nets by the router's own count, which the flow's stage did not catch
-then and now fails on (runs/build-r5.rst), so a `make` of this commit
-that meets the same route stops in that stage; why a new router session
-reads those nets so is open.
-The release run of R5 with the rows removed, `signoff run
-signoff/spr.toml --release -D work=build/flow -j 14` from a clone of
-c3e07bc on R5's work area, ended in SIGNOFF PASS (29 passed; frozen,
-antenna, rebuilt, levels and faults not applicable; record 18 of 18), so
-the mended RTL is signed off on R5's layout (runs/build-r5.rst). It is not
-yet named release 2.0: R5's layout was not built from an empty work area,
-and a `make` of this commit that meets R5's clock pin route stops there.
-Release 1.1 stays the last named release until a `make signoff` of a
-release commit from an empty work area and its release run end in
-SIGNOFF PASS.
+signoff/spr.toml. The RTL carries three mends since run S4: a CU header
+that reuses entries and brings none, sent after a pause, reads the new
+list; a CTU start with enable clear closes an open CTU whose last CU was
+short; and a CU that fetches its row above after the unit went idle meets
+the 11-cycle latency (runs/build-r4.rst). Global placement anchors the
+registers of the sequencer, descriptor FIFO and reference list
+(runs/place-anchors.rst).
+Run R7 (runs/build-r7.rst) built the block from an empty work area on
+this machine with `NUM_CORES=8`: `make cts` at 76e7fd9, whose inputs to
+synthesis, floorplan, placement and clock tree are the same files as at
+795aafd, and then `make signoff` at 795aafd from global routing on. The
+global-route stage moved one clock pin, detailed routing ended with no
+violation, and no later stage routed again. `make signoff` exited 0,
+its `signoff run signoff/spr.toml` ending in SIGNOFF PASS (28 passed; the
+lock check was not applicable, since that clone had no locked limits
+beside it), and the release run, `signoff run signoff/spr.toml --release`
+at 795aafd on the same work area, ended in SIGNOFF PASS (29 passed,
+among them lock and record, 18 of 18). A single `make signoff` of one
+commit from an empty work area was not run.
+Release 1.1 stays the last named release: release 2.0 has no release
+notes yet.
 
 Each earlier release is rebuilt from a clean checkout of its commit and an
 empty work area, as the following table gives.
@@ -87,64 +58,59 @@ empty work area, as the following table gives.
 
 ## Targets and measured results
 
-The following table gives each target against the figures of run R5, the
-mended RTL of this branch, which are those of its `signoff run
-signoff/spr.toml --release` (SIGNOFF PASS, equal to those of its `make
-signoff`), and beside them those of release run R1 (release 1.1), which
-are those of its `signoff run signoff/spr_eco.toml --release`, unless a
-project script is named. runs/README.rst holds the run table.
+The following table gives each target against the figures of run R7, the
+block of this branch, which are those of its `signoff run signoff/spr.toml
+--release` (SIGNOFF PASS, equal to those of its `make signoff`), and
+beside them those of release run R1 (release 1.1), which are those of its
+`signoff run signoff/spr_eco.toml --release`, unless a project script is
+named. runs/README.rst holds the run table.
 
-| target (SS, 0.63 V, 100 C; hold also at FF) | specification | R5 (b19a82f; SIGNOFF PASS in its release run at c3e07bc) | release 1.1 (R1) |
+| target (SS, 0.63 V, 100 C; hold also at FF) | specification | R7 (795aafd; SIGNOFF PASS in `make signoff` and its release run) | release 1.1 (R1) |
 |---|---|---|---|
-| core clock `clk` setup | 900 MHz, slack >= 0 after routing | +7.5 ps (worst of both clocks, func, SS) | +5.7 ps (worst of both clocks, func, SS) |
+| core clock `clk` setup | 900 MHz, slack >= 0 after routing | +5.4 ps (worst of both clocks, func, SS) | +5.7 ps (worst of both clocks, func, SS) |
 | fabric clock `fab_clk` setup | 1.0 GHz | met (within the worst above) | met (within the worst above) |
-| hold at FF | slack >= 0 | +2.3 ps, into `u_desc_fifo.input_data[2]` | +0.4 ps, on an SRAM write-data pin |
-| SRAM guard bands | specification, section 7.7 | all five held (`make sram-guard`): hold into a macro 13.0 ps at FF against 11, setup into one 63.7 ps at SS against 40 | hold into a macro at FF 0.4 ps against 11 (`make sram-guard` fails) |
-| shift mode | 100 MHz, both corners | setup +7,110.6 ps at SS | setup +7,117 ps at SS |
+| hold at FF | slack >= 0 | +2.7 ps, into `u_regs.held_ctu_cycles[8]` | +0.4 ps, on an SRAM write-data pin |
+| SRAM guard bands | specification, section 7.7 | all five held (`make sram-guard`): hold into a macro 13.2 ps at FF against 11, setup into one 47.4 ps at SS against 40 | hold into a macro at FF 0.4 ps against 11 (`make sram-guard` fails) |
+| shift mode | 100 MHz, both corners | setup +7,111.4 ps at SS | setup +7,117 ps at SS |
 | throughput | ctu_cycles x lanes <= 6,400 | 1,276 x 4 = 5,104 (bench workload run) | 1,276 x 4 = 5,104 |
 | latency | 11 cycles without contention (specification, sections 7.1 and 7.6) | met in the bench's latency run and the cases of a paused stream (bench passes 17 of 17) | met in the same cases but b2b_banks, which 1.1's bench lacks |
 | placed instances | about 48,000 | 49,132 standard cells synthesized; 52,997 routed standard cells | 49,511 synthesized (patched RTL); 53,370 routed standard cells |
 | approved cell list | no cell off the list | no instance off the list (flow/cell_report.py) | no instance off the list (flow/cell_report.py) |
-| SLVT share | <= 28% of instances | 6.79% (3,598 of 52,997) | 6.04% (3,224 of 53,370) |
+| SLVT share | <= 28% of instances | 6.78% (3,593 of 52,997) | 6.04% (3,224 of 53,370) |
 | outline | frozen, die_area_um2 <= 24,519 | 171.018 x 143.370 um, 56.2% utilization when routed; LEF not compared with 1.1's | 171.018 x 143.370 um, 56.4% utilization when routed |
-| routing, DRC, LVS | clean | routing passes; drc passes (54 of 270 windows); lvs passes; the moved clock pin's route ended with 894 spacing violations by the router's own count (open) | no router violation; drc passes; lvs passes (pins traced, no deck in the kit) |
+| routing, DRC, LVS | clean | no router violation; routing passes; drc passes (54 of 270 windows); lvs passes | no router violation; drc passes; lvs passes (pins traced, no deck in the kit) |
 | scan | full scan, chains <= 500 flops | 17 chains, at most 476 flops; all 17 shifted by `make scan-sim` | 17 chains, at most 496 flops |
-| clock tree | slew <= 60 ps at TT | 47.5 ps; skew 85.5 ps, port skew 50.8 ps at SS against 55.6 | 49.3 ps; skew 81.0 ps, port skew 37.7 ps |
-| static IR drop | <= 3% per rail | 1.19% on the worst rail (VSS) | 1.13% on the worst rail |
+| clock tree | slew <= 60 ps at TT | 45.9 ps; skew 85.2 ps, port skew 46.1 ps at SS against 55.6 | 49.3 ps; skew 81.0 ps, port skew 37.7 ps |
+| static IR drop | <= 3% per rail | 1.20% on the worst rail (VSS) | 1.13% on the worst rail |
 | power | reported | 79.3 mW on the workload at TT, 65.0 mW of it SRAM (estimate) | 79.7 mW on the workload at TT, 65.0 mW of it SRAM (estimate) |
 | bench, coverage, mutants | BENCH PASS, 90%, mutant bars | pass (17 of 17 bench items); lines 100%, branches 99.4%; mutants 96.7%, control 95% | pass; lines 100%, branches 99.4%, mutants 96.7% |
 
-The flow takes seven changes since release 1.1. The routed repair
+The flow has these changes since release 1.1. The routed repair
 (flow/eco.tcl) first swaps Vt on the failing paths of the routed database
 (flow/vt_swaps.tcl), which needs no new wire. Only if the swaps leave a
 setup, hold, slew or load miss does it repair with new cells, load the
 database's global routes with `grt::have_routes` before its incremental
-global route (runs/rsz-0074.rst), and route again, because that detailed
-route runs over the whole die at about 20 minutes an iteration (run S1,
-runs/build-s1.rst). In S2 the swaps took setup at SS from -27.8 ps to
-+4.4 ps and hold at FF from -5.1 ps to +0.5 ps by the flow's figures, with
-15 cells swapped and nothing routed. The last Vt swaps (flow/vt_swap.tcl)
-work every endpoint under a margin of 5 ps on setup and 2 ps on hold, as
-the latency ECO's did, and then swap clock buffers above the earliest port registers to RVT
-until the port skew is 3 ps inside sign-off's limits; in S4 seven buffers
-took the port skew on `clk` from 63.3 ps to 47.0 ps by the flow's timing.
-The repairs after the clock tree, on routed parasitics and by Vt swap hold
-the SRAM guard band of hold at FF (section SRAM guard bands below). Until
-5c0de42 the swaps passed their margins to the timing query in seconds,
-which it reads in ps, so only failing endpoints were worked: S4's last
-swaps started at +4.4 ps setup and +0.5 ps hold and made no timing swap.
-In R4 the routed repair's swaps started from endpoints at +0.2 to
-+4.8 ps setup and 0.0 to +1.3 ps hold, and ended at +7.5 ps and +2.0 ps
-(runs/build-r4.rst). Global placement holds the registers of the sequencer,
-descriptor FIFO and reference list at the places of R2's placement
-(flow/anchors.tcl, runs/place-anchors.rst). After the last swaps, a
-stage moves each register clock pin over 60 ps of slew at SS to the
-nearest leaf of its own branch and routes the moved nets again
+global route (runs/rsz-0074.rst), and route again. The last Vt swaps
+(flow/vt_swap.tcl) work every endpoint under a margin of 5 ps on setup,
+with the SRAM setup guard, and 2 ps on hold, and then swap Vt on the clock
+paths of port registers outside the port skew limit, early or late, until
+the port skew is 3 ps inside sign-off's limits. The repairs after the
+clock tree, on routed parasitics and by Vt swap hold the SRAM guard band
+of hold at FF (section SRAM guard bands below). Global placement holds
+the registers of the sequencer, descriptor FIFO and reference list at the
+places of R2's placement (flow/anchors.tcl, runs/place-anchors.rst). At the end of
+the global-route stage, each register clock pin over 60 ps of slew at SS
+on global-route parasitics moves to the nearest leaf of its own branch,
+and the incremental global route routes the two nets again
+(flow/grt_post.tcl), so detailed routing routes the mended tree. After
+the last swaps, a stage does the same on routed parasitics for any pin
+that detailed routing put over the limit, with an ECO route
 (flow/clock_sinks.tcl), and another extracts the result and makes the
-swaps again (flow/vt_final.tcl). The detailed route of such a move sweeps
-the whole die: in R5 it took over two hours, in two attempts, for one pin
-(runs/build-r5.rst), and a route that ends with violations now stops the
-stage.
+swaps again (flow/vt_final.tcl). An ECO detailed route (flow/eco_route.tcl)
+takes the tree's non-default rule off every net that keeps its wires and
+puts it back afterwards, retries a stop on a pin without an access point,
+and fails on any violation in its report; such a route sweeps the whole
+die once, about 20 minutes on four threads (runs/build-r7.rst).
 
 ## SRAM guard bands
 
@@ -163,9 +129,9 @@ sram-guard` times the routed database one corner a session from the project
 SDC and fails on any slack at the macro pins below its guard. It failed on
 the database of release 1.1 (hold into a macro at FF 0.4 ps against 11)
 and on run R4 (setup into a macro at SS 28.8 ps against 40), passed on run
-R5 (hold into a macro 72.9 ps at SS and 13.0 ps at FF, setup into one
-63.7 ps and from one 383.3 ps at SS, hold from one 177.0 ps at FF), and
-passed on runs S2 and S4: hold into a macro 78.3 ps at SS and 11.5 ps
+R7 (hold into a macro 72.2 ps at SS and 13.2 ps at FF, setup into one
+47.4 ps and from one 379.8 ps at SS, hold from one 176.8 ps at FF), and
+passed on runs R5, S2 and S4: hold into a macro 78.3 ps at SS and 11.5 ps
 at FF, setup into one 80.1 ps and from one 352.0 ps at SS, and hold from
 one 186.5 ps at FF (S4). On release 1.1 the
 other four guards held: hold into a macro 59.4 ps at SS, setup into one
@@ -286,10 +252,8 @@ reset simulation (with its planted fault), `signoff run signoff/spr.toml
 eight lanes and the order proofs with their planted fault, and then the
 floorplan check, `signoff run --early` on the placed database and the
 floorplan fault tests. A dry run of it with an empty HOME and
-`NUM_CORES=4` took 32.8 minutes at commit aa518d5, beside a detailed route
-on eight threads (15.1 minutes at 73c5527, before the five bench cases of a
-paused descriptor stream; the mutant check alone took 22 minutes at
-aa518d5).
+`NUM_CORES=4` took 28.6 minutes at commit 795aafd, beside the global and
+detailed routes of run R7 on eight threads.
 
 | target | what it does |
 |---|---|
@@ -302,8 +266,8 @@ aa518d5).
 | `make bench-lanes` | workload and latency runs at 2 and 8 lanes, and a workload run on one-pixel strings, a CTU period run and the five runs of a paused descriptor stream at each count of `BENCH_LANES` (default 2 4 8); `BENCH_LANES_FAULT=1` plants a late word and `BENCH_LANES_FAULT=period` lowers the period bound to 767 cycles, and both must fail |
 | `make formal` | the chroma order proofs at 4 and 8 lanes; `make formal-fault` passes only when both fail on the planted fault |
 | `make sizing` | the flow's synthesis at `SIZING_LANES` (default 2 4 8), cells and slack without wires |
-| `make cts grt route` | clock tree, global route (fails on overflow) and detailed route, each kept and redone only when its inputs change |
-| `make eco` | Vt swaps on routed parasitics, and only if they leave a miss a repair with incremental routing on the database's global routes (flow/eco.tcl); then Vt swaps up to a margin of 5 ps on setup (with the SRAM setup guard) and 2 ps on hold, and on the clock paths of port registers outside the port skew limit, early or late (flow/vt_swap.tcl); then register clock pins over 60 ps of slew at SS move to the nearest leaf of their own branch, and only those nets are routed again (flow/clock_sinks.tcl); then the result is extracted and the same swaps are made again, since that route changes wires across the die (flow/vt_final.tcl); reports 5_2_eco.rpt, 5_2_vt_swap.rpt, 5_2_clock_sinks.rpt and 5_2_vt_final.rpt |
+| `make cts grt route` | clock tree, global route (fails on overflow; ends by moving register clock pins over 60 ps of slew at SS to the nearest leaf of their own branch and routing those nets again, flow/grt_post.tcl, report 5_1_clock_sinks.rpt) and detailed route, each kept and redone only when its inputs change |
+| `make eco` | Vt swaps on routed parasitics, and only if they leave a miss a repair with incremental routing on the database's global routes (flow/eco.tcl); then Vt swaps up to a margin of 5 ps on setup (with the SRAM setup guard) and 2 ps on hold, and on the clock paths of port registers outside the port skew limit, early or late (flow/vt_swap.tcl); then register clock pins that the detailed route put over 60 ps of slew at SS move to the nearest leaf of their own branch, and only those nets are routed again (flow/clock_sinks.tcl; with none over, nothing is routed); then the result is extracted and the same swaps are made again (flow/vt_final.tcl); reports 5_2_eco.rpt, 5_2_vt_swap.rpt, 5_2_clock_sinks.rpt and 5_2_vt_final.rpt |
 | `make final` | fill, final database, SPEF and GDS, then `make reports` |
 | `make views` | hand-off views into build/flow/views and their check (`VIEWS_FAULT=rename` or `edge` plants a fault and must fail) |
 | `make reports` | slack at SS and FF, clock insertion delay and skew, the approved-cell and SLVT report, the bump feed points against the grid, the layout picture |
@@ -313,11 +277,11 @@ aa518d5).
 | `make signoff` | every stage that its inputs call for (all of them in an empty work area), the views, scan and reset simulations, unit benches, floorplan check, SRAM guard check and `signoff run signoff/spr.toml` in both modes at SS, TT and FF |
 
 `FLOW_WORK` moves the flow's work area, and `NUM_CORES` (default 8) sets its
-threads. At `NUM_CORES=8`, run S1 took 2 h 14 min from an empty work area
-to the end of detailed routing (1 h 36 min of it in detailed routing), and
-the routed repair's detailed route then ran about 55 minutes before it
-stopped. Detailed routing takes most of the time and varies most with the
-machine. `make reports
+threads. At `NUM_CORES=8`, run R7 took 22 minutes from an empty work area
+through the clock tree, 20 minutes in global routing, 2 h 2 min in
+detailed routing, 17 minutes from the routed repair to the GDS, and
+33 minutes more to the end of `make signoff` (runs/build-r7.rst). Detailed routing takes most of the time and
+varies most with the machine. `make reports
 CELL_BAR=<cell>` bars one more cell in the approved-cell report, which must
 then fail.
 
