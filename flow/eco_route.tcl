@@ -7,13 +7,15 @@
 #
 # Nets that keep their wires are routed already, so the route is run with
 # the tree's non-default rule (double spacing) taken off every net that
-# keeps its wires, and the rule is put back afterwards. A new router session
-# reads a kept clock net's pin access shapes on M1 and M2 as wires of its
-# rule: in run R5 it reported 894 spacing violations on such nets, mostly
-# against VDD and VSS, which the original route of the same wires had not,
-# and swept the whole die for an hour trying to mend them. Sign-off holds
-# these nets to the LEF's spacing. A net whose wires were removed keeps its
-# rule and is routed under it.
+# keeps its wires, and the rule is put back afterwards; a net whose wires
+# were removed keeps its rule and is routed under it. With the rule on, a
+# new router session reported 894 spacing violations on M1 and M2 on such
+# nets in run R5, mostly against VDD and VSS, where the original route of
+# the same wires had reported none, and spent an hour on them. With the
+# rule taken off, a trial route of one moved clock pin on run R7's routed
+# database ended with none (runs/build-r7.rst). Which shapes the router
+# read as violations was not found. Sign-off holds these nets to the LEF's
+# spacing.
 #
 # A routed block's ECO route can also stop on a pin without an access point
 # (DRT-1231), on a net that was not touched. That instance's nets lose their

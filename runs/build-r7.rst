@@ -65,6 +65,11 @@ under /var/cache and ``NUM_CORES=8``:
   The inputs of synthesis, floorplan, placement and clock tree are the
   same files at both commits, so those stages were not run again.
 
+After R7 the header comment of flow/eco_route.tcl was worded to what was
+seen (section 5), with no change of code; since that file is an input of
+the stages from the routed repair on, a ``make`` of a later commit in
+R7's work area runs those stages again.
+
 Global route (R7):
 
 .. code-block:: text
