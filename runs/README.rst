@@ -41,6 +41,7 @@ R4  a9c8630 route     +7.5 (worst)   0       +2.0 FF   0        0      52,997 bu
 R5  b19a82f sign-off  +7.5 (worst)   0       +2.3 FF   0        894    52,997 build-r5.rst
 R6  e209aec grt       +1.3 (worst)   0       +6.0 FF   0        n/a    --     build-r5.rst
 R7  795aafd sign-off  +5.4 (worst)   0       +2.7 FF   0        0      52,997 build-r7.rst
+R8  05565ee grt       +1.3 (worst)   0       +6.0 FF   0        n/a    --     build-r7.rst
 === ======= ========= ============== ======= ========= ======== ====== ====== ======================
 
 Stage placement is global placement. P4 reached detailed routing, and its
@@ -114,3 +115,6 @@ routing on (the earlier stages' inputs are the same files at both
 commits), and its release run at 795aafd, which ended in SIGNOFF PASS. Its
 figures are the sign-off command's, and its DRC figure the detailed
 route's final count; no later stage routed again (build-r7.rst).
+R8 is ``make signoff`` of 05565ee from a clean clone and an empty work
+area in one make; it had reached detailed routing, with R7's global-route
+results, when this was written (build-r7.rst).

@@ -257,8 +257,14 @@ Worst items of that run:
 =======
 
 * R7 ran its stages in two makes, at two commits whose inputs to each
-  stage it ran are the same files; a single ``make signoff`` of one
-  commit from an empty work area was not run.
+  stage it ran are the same files. Run R8, a single ``make signoff
+  NUM_CORES=8`` of 05565ee in a clean clone from an empty work area,
+  started at 10:16 and reached detailed routing at 10:58; its
+  global-route stage wrote a clock pin report identical byte for byte to
+  R7's (the same pin moved, 104.6 ps to 21.7 ps), with overflow 0 and a
+  worst setup slack of +1.34 ps. It was in detailed routing when these
+  results were committed, so no result of it after global routing is on
+  record.
 * No stage of R7 ran an ECO detailed route, so the rule taken off the
   kept nets was tried only in the session of section 5, not in a stage.
   An ECO route of either stage still sweeps the whole die once (20

@@ -44,7 +44,9 @@ lock check was not applicable, since that clone had no locked limits
 beside it), and the release run, `signoff run signoff/spr.toml --release`
 at 795aafd on the same work area, ended in SIGNOFF PASS (29 passed,
 among them lock and record, 18 of 18). A single `make signoff` of one
-commit from an empty work area was not run.
+commit from an empty work area has not finished: run R8, at 05565ee,
+reached detailed routing with R7's global-route results when this was
+committed.
 Release 1.1 stays the last named release: release 2.0 has no release
 notes yet.
 
